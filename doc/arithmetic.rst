@@ -1,0 +1,306 @@
+Arithmetic
+==========
+
+The lanes compute in an internal float of 19 bits (F19) that holds every BF16
+and FP16 value exactly. Values are stored in BF16 or FP16 (``fmt`` 0 or 1),
+the cross-lane tree and the row accumulator sum in FP32, and the requantizer
+produces int8. Every operation is defined on the exact mathematical result of
+its operands and rounds once, so the bit-exact model (``model/vpu_arith.py``)
+and the RTL agree on every bit.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Sign
+     - Exponent
+     - Fraction
+     - Bias
+     - Largest finite value
+     - Smallest normal value
+   * - F19
+     - bit 18
+     - 17:10
+     - 9:0
+     - 127
+     - 0x3FBFF, (2 - 2^-10) 2^127
+     - 2^-126
+   * - BF16
+     - bit 15
+     - 14:7
+     - 6:0
+     - 127
+     - 0x7F7F, (2 - 2^-7) 2^127
+     - 2^-126
+   * - FP16
+     - bit 15
+     - 14:10
+     - 9:0
+     - 15
+     - 0x7BFF, 65504
+     - 2^-14
+   * - FP32
+     - bit 31
+     - 30:23
+     - 22:0
+     - 127
+     - 0x7F7FFFFF, (2 - 2^-23) 2^127
+     - 2^-126
+
+F19 is the upper 19 bits of FP32. No format holds infinities, NaNs or
+subnormal values in this unit, and zero is always +0 (all bits 0).
+
+Reading a value
+~~~~~~~~~~~~~~~
+
+Every operand is read by the same rules, in every format:
+
+* An exponent field of 0 reads as +0, whatever the sign and the fraction. This
+  flushes subnormal inputs and turns -0 into +0.
+* An all-ones exponent field reads as the largest finite magnitude of the
+  operand's own format, with the operand's sign. An FP16 infinity reads as
+  65504 and a BF16 NaN as 0x7F7F.
+* Any other pattern reads as its IEEE value.
+
+Rounding
+~~~~~~~~
+
+A result is rounded to a target format in three steps:
+
+1. The exact result is rounded to the target's precision (11 significant bits
+   for F19 and FP16, 8 for BF16, 24 for FP32), to nearest with ties to even,
+   with an unbounded exponent.
+2. A rounded magnitude below the target's smallest normal value gives +0.
+3. A rounded magnitude above the target's largest finite value gives that
+   largest finite value with the result's sign.
+
+An exact zero gives +0. Note that step 1 comes first, so a value just below
+the smallest normal value that rounds up to it is kept, and a value that
+rounds up to 2^128 saturates.
+
+Conversions
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Conversion
+     - Model function
+     - Rule
+   * - BF16 or FP16 to F19
+     - ``bf16_to_f19``, ``fp16_to_f19``, ``fmt_to_f19``
+     - read the value, then represent it exactly
+   * - F19 to BF16 or FP16
+     - ``f19_to_fmt``
+     - read the value, then round to ``fmt``
+   * - BF16 or FP16 to FP32
+     - ``fmt_to_fp32``
+     - read the value, then represent it exactly; equal to the F19 pattern
+       followed by 13 zero bits
+   * - FP32 to F19
+     - ``fp32_to_f19``
+     - read the value, then round to F19
+
+Dequantization
+--------------
+
+A tile element q (int8, or int4 sign-extended to 8 bits, two's complement)
+of a group with zero point zp (signed int8) and scale s (BF16) gives
+
+   x = round_fmt((q - zp) s)
+
+on the exact product, so (q - zp) is never rounded on its own. x is then
+widened to F19 (``dequant``, and ``dequant_fmt`` for the stored pattern). A
+scale with a zero exponent field gives x = +0, and a scale with an all-ones
+exponent field reads as 0x7F7F. A scratch element, or a scalar or a second
+row's element, is read in ``fmt`` and widened to F19 unchanged.
+
+Lane operations
+---------------
+
+Every lane operation gives two results from the same exact or approximated
+value v: y = round_F19(v), which feeds the requantizer, and
+y_fmt = round_fmt(v), which is stored and feeds the tree. y_fmt is never
+rounded from y. Operand b is the dequantized scalar or second row's element,
+or the broadcast register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``func``
+     - Name
+     - v
+     - Model function for y
+   * - 0
+     - pass
+     - x
+     - (y = x)
+   * - 1
+     - add
+     - x + b
+     - ``f19_add``
+   * - 2
+     - multiply
+     - x b
+     - ``f19_mul``
+   * - 3
+     - maximum
+     - max(x, b)
+     - ``f19_max``
+   * - 4
+     - exponent
+     - E(x)
+     - ``f19_exp``
+   * - 5
+     - reciprocal
+     - R(x)
+     - ``f19_recip``
+   * - 6
+     - subtract and exponent
+     - E(d), with d = round_F19(x - b)
+     - ``f19_exp(f19_sub(x, b))``
+   * - 7
+     - reserved
+     - x, as pass
+     -
+
+The maximum compares values, so +0 is larger than every negative value and
+max(x, x) is x. ``f19_abs`` clears the sign and is used only by the tree.
+Subtract and exponent rounds twice, once for each of its two steps, because
+the exponent is defined on an F19 input. ``lane(func, fmt, x, b)`` in the
+model returns the pair (y, y_fmt).
+
+Exponent
+~~~~~~~~
+
+E(x) approximates exp(x) = 2^(x log2 e) with integer steps. Let x have sign
+s, biased exponent e and 11-bit significand m (the hidden bit and the
+fraction).
+
+1. x = +0 gives exactly 1.0. With e of 134 or more (\|x\| >= 128) the
+   result saturates for positive x and is +0 for negative x.
+2. The product P = m L, with L = 1512775 = round(log2(e) 2^20), is exact
+   (32 bits).
+3. Z = floor(P 2^(e - 139)), a fixed-point value of \|x\| log2 e with 18
+   fraction bits. The shift discards bits, so the magnitude is truncated. Z is
+   negated when s is 1, giving a two's complement value.
+4. The integer part is I = floor(Z / 2^18) and the fraction f = Z mod 2^18.
+   The top 5 bits of f select a segment i, and the low 13 bits are r.
+5. The mantissa is M = T(i) + floor(S(i) r / 2^13), with
+   T(i) = round(2^(16 + i/32)) for i from 0 to 32 and S(i) = T(i + 1) - T(i).
+   T is rounded to the nearest integer, so T(0) = 65536 and T(32) = 131072.
+6. E(x) = M 2^(I - 16), which the rounding then takes to F19 and to ``fmt``,
+   with saturation above and flush to +0 below.
+
+The table holds 32 pairs of a 17-bit base and a 12-bit slope.
+
+Reciprocal
+~~~~~~~~~~
+
+R(x) approximates 1/x from a table of 1/(1 + f) on 64 segments with linear
+interpolation. Let x have sign s, biased exponent e and fraction field F
+(10 bits).
+
+1. x = +0 gives the largest finite value of the target format (positive).
+2. The top 6 bits of F select a segment i, and the low 4 bits are r.
+3. The mantissa is Q = B(i) - floor(D(i) r / 16), with
+   B(i) = round(2^23 / (64 + i)) for i from 0 to 64 and D(i) = B(i) - B(i + 1).
+   B(0) = 131072 and B(64) = 65536.
+4. R(x) = (-1)^s Q 2^(-17 - (e - 127)), rounded to F19 and to ``fmt``.
+
+R(x) is exact for powers of two. An input above 2^126 gives a result below
+2^-126 and is flushed to +0. The table holds 64 pairs of an 18-bit base and an
+11-bit step.
+
+Accuracy
+~~~~~~~~
+
+The error of y against the exact function was measured by the model's
+self-test (``python3 -m model.vpu_arith``), which sweeps all 2^19 F19 patterns
+with a normal or zero exponent field, computes exp and 1/x in double
+precision, and expresses \|y - f(x)\| in F19 units in the last place of
+f(x). Inputs whose exact result lies outside the F19 normal range are checked
+for saturation or +0 instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Worst error
+     - Worst input
+     - Saturation and flush
+   * - E(x), exponent
+     - 0.629 ulp
+     - 0x614DB (-77.6875)
+     - every input with exp(x) above the largest F19 value saturates, and
+       every input with exp(x) below 2^-126 gives +0
+   * - R(x), reciprocal
+     - 0.613 ulp
+     - 0x0041B (1.026 2^-126)
+     - +0 gives the largest value; inputs above 2^126 give +0
+
+Rounding alone accounts for 0.5 ulp. The remainder comes from the
+interpolation (about 6 10^-5 relative for both tables) and, for the
+exponent, from L and the truncation of Z. The self-test fails when either
+figure exceeds its bound (0.63 and 0.62 ulp) or when a result outside the
+normal range is not saturated or flushed. The error of y_fmt was not swept,
+and it is bounded by half a unit of ``fmt`` plus the same approximation error.
+
+FP32 sums
+---------
+
+Every FP32 addition (``fp32_add``) rounds the exact sum of its two operands
+once, to nearest even, with flush to +0 below 2^-126 and saturation at
+0x7F7FFFFF.
+
+Tree sum
+~~~~~~~~
+
+The tree sums the ``LANES`` stored values y_fmt of one element group. Each is
+widened exactly to FP32, the list is padded with +0 to eight entries, and the
+sum is taken pairwise: (v0 + v1), (v2 + v3), (v4 + v5), (v6 + v7) on the first
+level, then the pairs of those, then the last pair (``tree_sum``). Adding +0
+leaves a value unchanged, so the padding has no effect on the result.
+
+Row sum
+~~~~~~~
+
+The row accumulator keeps two FP32 partial sums. Accepted element groups are
+counted from 0 at the first group of a pass. Group k is added to P_even when k
+is even and to P_odd when k is odd, each partial starting at +0, and the row
+sum is P_even + P_odd (``row_sum``). The partials alternate by accepted group,
+not by cycle, so cycles without a valid group change nothing. Note that the
+result differs from a sequential sum in general. For example the groups 2^24,
+1, 1, 1 give P_even = 2^24 (the tie rounds to even), P_odd = 2 and a row sum of
+2^24 + 2.
+
+Maxima
+~~~~~~
+
+The tree's maximum (``tree_max``) is the largest of the lanes' stored values,
+widened to F19, or the largest magnitude when a pass asks for one. The row
+maximum (``row_max``) is the largest of the groups' maxima. Both are exact.
+
+Broadcast value
+~~~~~~~~~~~~~~~
+
+After a sum pass the broadcast register holds R(round_F19(row sum))
+(``sum_recip``). After a maximum pass it holds the row maximum, or R of it
+where the pass asks for the reciprocal.
+
+Requantizer
+-----------
+
+The requantizer forms the exact product of the lane result y (F19) and the
+BF16 scale s, rounds it to an integer with ties to even, and saturates to the
+int8 range:
+
+   q = min(127, max(-128, round_half_even(y s)))
+
+(``requant``). A zero or flushed y or s gives 0, and an all-ones exponent
+field reads as the largest finite value of its format, as for every operand.
+For example 2.5 gives 2, 3.5 gives 4, -2.5 gives -2, 127.5 gives 127 and
+-128.5 gives -128.
