@@ -7,7 +7,7 @@ module vpu_clock_mux (
 
   logic sel_n;
 
-  // kit cells kept by name, so the constraints can find both clock pins and the output.
+  // kit cells kept by name, so the constraints can find both clock pins and the output
   // the select only changes while both clocks are stopped low, so no glitch guard is needed
   INVx2_ASAP7_75t_R u_sel_inv (
     .Y(sel_n),

@@ -7,46 +7,33 @@ module vpu_reset_sync (
 
   logic pin_rst_n;
   logic stage1;
-  logic stage2_n;
+  logic stage2;
   logic stage3;
-  logic stage4_n;
+  logic stage4;
 
   // test mode holds the pin inactive
   assign pin_rst_n = rst_n | test_mode;
 
   // asynchronous assertion, synchronous release
-  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
-    .QN(stage1),
-    .D(1'b1),
-    .RESETN(pin_rst_n),
-    .SETN(1'b1),
-    .CLK(clk)
-  );
-
-  DFFASRHQNx1_ASAP7_75t_R u_stage2 (
-    .QN(stage2_n),
-    .D(stage1),
-    .RESETN(1'b1),
-    .SETN(pin_rst_n),
-    .CLK(clk)
-  );
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      stage1 <= 1'b1;
+      stage2 <= 1'b1;
+    end else begin
+      stage1 <= 1'b0;
+      stage2 <= stage1;
+    end
+  end
 
   // two plain flops, so that assertion also reaches the logic on a clock edge.
   // the asynchronous edge of the pin would otherwise drop the port handshakes
   // inside the neighbour's setup window
-  DFFHQNx1_ASAP7_75t_R u_stage3 (
-    .QN(stage3),
-    .D(stage2_n),
-    .CLK(clk)
-  );
-
-  DFFHQNx1_ASAP7_75t_R u_stage4 (
-    .QN(stage4_n),
-    .D(stage3),
-    .CLK(clk)
-  );
+  always_ff @(posedge clk) begin
+    stage3 <= stage2;
+    stage4 <= stage3;
+  end
 
   // bypass in test mode
-  assign rst = ~stage4_n & ~test_mode;
+  assign rst = stage4 & ~test_mode;
 
 endmodule

@@ -4,19 +4,14 @@ module vpu_sync (
   output logic q
 );
 
-  logic stage1_n;
+  logic stage1;
+  logic stage2;
 
-  // two kit flops with inverting outputs, so the pair passes d through uninverted
-  DFFHQNx1_ASAP7_75t_R u_stage1 (
-    .QN(stage1_n),
-    .D(d),
-    .CLK(clk)
-  );
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
 
-  DFFHQNx1_ASAP7_75t_R u_stage2 (
-    .QN(q),
-    .D(stage1_n),
-    .CLK(clk)
-  );
+  assign q = stage2;
 
 endmodule
