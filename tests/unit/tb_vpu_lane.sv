@@ -1,0 +1,92 @@
+`timescale 1ns / 1ps
+
+module tb_vpu_lane;
+
+  logic        clk = 1'b0;
+  logic        rst;
+  logic        in_valid;
+  logic [2:0]  func;
+  logic        fmt;
+  logic        b_sel;
+  logic [18:0] x;
+  logic [18:0] b;
+  logic [18:0] bcast;
+  logic        out_valid;
+  logic [18:0] y;
+  logic [15:0] y_fmt;
+
+  vpu_lane dut (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(1'b0),
+    .in_valid(in_valid),
+    .func(func),
+    .fmt(fmt),
+    .b_sel(b_sel),
+    .x(x),
+    .b(b),
+    .bcast(bcast),
+    .out_valid(out_valid),
+    .y(y),
+    .y_fmt(y_fmt)
+  );
+
+  always #5 clk = ~clk;
+
+  string cases;
+  int    stim_file;
+  int    expect_file;
+  int    fields;
+  int    cycle = 0;
+  int    checks = 0;
+  int    misses = 0;
+  string header;
+  logic        e_valid;
+  logic [18:0] e_y;
+  logic [15:0] e_y_fmt;
+
+  initial begin
+    if (!$value$plusargs("cases=%s", cases)) begin
+      $fatal(1, "no +cases");
+    end
+    stim_file = $fopen({cases, "/vpu_lane.stim"}, "r");
+    expect_file = $fopen({cases, "/vpu_lane.expect"}, "r");
+    if (stim_file == 0 || expect_file == 0) begin
+      $fatal(1, "vector files missing in %s", cases);
+    end
+    void'($fgets(header, stim_file));
+    void'($fgets(header, expect_file));
+    forever begin
+      @(negedge clk);
+      fields = $fscanf(stim_file, "%h %h %h %h %h %h %h %h\n", rst, in_valid, func, fmt, b_sel, x, b, bcast);
+      if (fields != 8) begin
+        break;
+      end
+      @(posedge clk);
+      #1;
+      fields = $fscanf(expect_file, "%h %h %h\n", e_valid, e_y, e_y_fmt);
+      if (fields != 3) begin
+        $display("MISS cycle %0d: expect file short", cycle);
+        misses++;
+        break;
+      end
+      if (out_valid !== e_valid) begin
+        misses++;
+        if (misses <= 20) $display("MISS cycle %0d: out_valid %b, expected %b", cycle, out_valid, e_valid);
+      end else if (e_valid) begin
+        checks++;
+        if (y !== e_y || y_fmt !== e_y_fmt) begin
+          misses++;
+          if (misses <= 20) $display("MISS cycle %0d: y %05h y_fmt %04h, expected %05h %04h", cycle, y, y_fmt, e_y, e_y_fmt);
+        end
+      end
+      cycle++;
+    end
+    $display("RESULT vpu_lane cycles %0d checks %0d misses %0d", cycle, checks, misses);
+    if (misses != 0 || checks == 0) begin
+      $fatal(1, "vpu_lane failed");
+    end
+    $finish;
+  end
+
+endmodule
