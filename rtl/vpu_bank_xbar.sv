@@ -105,7 +105,7 @@ module vpu_bank_xbar
   assign pack_load = write_valid & write_enable & write_int8 & ~write_odd;
 
   vpu_clock_gate u_pack_gate (
-    .clk(clk_q[2]),
+    .clk(clk_q[1]),
     .en(pack_load),
     .test_en(scan_en),
     .gclk(pack_clk)
@@ -178,7 +178,7 @@ module vpu_bank_xbar
 
   // scale and zero point are zero for a scratch source, which reads no P bank
   vpu_clock_gate u_param_gate (
-    .clk(clk_q[1]),
+    .clk(clk_q[0]),
     .en(flight_valid),
     .test_en(scan_en),
     .gclk(param_clk)

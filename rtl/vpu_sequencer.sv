@@ -32,7 +32,7 @@ module vpu_sequencer
   output logic             pass_write_full,
   output logic             pass_needs_bcast,
   output logic             bcast_pending,
-  input  logic             issue,
+  input  logic             issue_hold,
   input  logic             bcast_valid,
   input  logic             pass_written,
   input  logic [1:0]       pass_written_dst,
@@ -129,6 +129,7 @@ module vpu_sequencer
   logic [7:0]  addr_dst;
   logic        tile_done;
   issue_t      ctrl;
+  logic        issue;
   logic        issue_clk;
 
   logic [2:0]  written [4];
@@ -227,6 +228,8 @@ module vpu_sequencer
   end
 
   assign decode_tile = ~decode.src[1];
+
+  assign issue = c_valid & ~issue_hold;
 
   // start in order
   assign ops_block = load_done & op_written & drain_done;

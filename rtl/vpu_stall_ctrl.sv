@@ -11,8 +11,7 @@ module vpu_stall_ctrl
   input  logic             pass_write_full,
   input  logic             pass_needs_bcast,
   input  logic             bcast_pending,
-  output logic             issue_hold,
-  output logic             issue
+  output logic             issue_hold
 );
 
   logic       source_wait;
@@ -21,6 +20,7 @@ module vpu_stall_ctrl
   logic       pause;
   logic [3:0] issued;
   logic       pause_next;
+  logic       issue;
 
   // waits at the head of a pass
   // a pass starts only when every bank it reads has no compute write in
