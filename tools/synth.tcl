@@ -1,0 +1,39 @@
+set top      $::env(SYNTH_TOP)
+set out      $::env(SYNTH_OUT)
+set reports  $::env(SYNTH_REPORTS)
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries: standard cells at SS, macros last since the first library sets the units
+foreach lib $::env(SYNTH_CELL_LIBS) {
+  read_liberty $lib
+}
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# every flop must be DFFHQN so that the scan swap finds its SDFH twin.
+# DFFHQx4 has Q, the falling-edge and set/reset flops and the latches have no twin,
+# and scan flops and clock gates come only from the flow or the RTL
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# registers keep their names and polarity for the equivalence and sign-off checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $top {*}$::env(SYNTH_RTL)
+
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+write_hints $out/hints
+
+write_netlist $out/synth.v
+
+report_results > $reports/synth_results.rpt
+report_cell_usage > $reports/synth_cells.rpt
+stat > $reports/synth_stat.rpt
+report_checks -path_count 20 -group_path_count 20 > $reports/synth_paths.rpt
+report_wns > $reports/synth_wns.rpt
+report_tns > $reports/synth_tns.rpt
