@@ -1,0 +1,19 @@
+set constraints [file dirname [info script]]
+
+source $constraints/clock_core.sdc
+source $constraints/clock_ring.sdc
+source $constraints/clock_shift.sdc
+
+# the quarter multiplexers pass either the functional or the shift clocks,
+# never both. scan_en and test_mode stay free here, so that placement and
+# repair see the functional and the shift paths in one session
+set_clock_groups -logically_exclusive \
+  -group [get_clocks {clk ring_clk}] \
+  -group [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
+
+source $constraints/environment.sdc
+source $constraints/port_core.sdc
+source $constraints/port_ring.sdc
+source $constraints/port_scan.sdc
+source $constraints/crossing.sdc
+source $constraints/reset.sdc
