@@ -304,3 +304,201 @@ int8 range:
 field reads as the largest finite value of its format, as for every operand.
 For example 2.5 gives 2, 3.5 gives 4, -2.5 gives -2, 127.5 gives 127 and
 -128.5 gives -128.
+
+Datapath pipelines
+------------------
+
+Every datapath unit registers its outputs and takes one element group per
+cycle. There are no stalls inside these units: a cycle either carries a group
+(the unit's valid input is high) or nothing. Each stage's data registers are
+loaded only in a cycle whose valid is high, through a clock gate enabled by
+that valid, and only the valid bits and the row accumulator's loop control
+have a synchronous reset. Cycle numbers below count from the cycle in which
+the unit samples a group.
+
+.. list-table:: Dequantizer (``vpu_dequant``), 2 cycles
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 1
+     - q - zp, its magnitude, and the exact product with the scale's significand; scratch and operand values are held
+   * - 2
+     - normalization, rounding to ``fmt``, widening to F19
+
+.. list-table:: Lane (``vpu_lane``), 6 cycles for every function
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 1
+     - operand select (``b_sel``), decode, magnitude compare, alignment of the smaller addend with a sticky bit; product of the significands
+   * - 2
+     - addition or subtraction, leading-zero count and normalization; normalization of the product
+   * - 3
+     - rounding to F19 of the exponent's or reciprocal's input (d = x - b for subtract and exponent)
+   * - 4
+     - exponent: product with L, shift to fixed point, negation; reciprocal: table and interpolation
+   * - 5
+     - exponent: 2^f by table and interpolation
+   * - 6
+     - rounding of the same value to F19 (y) and to ``fmt`` (y_fmt)
+
+Functions that need fewer steps pass their value through the later stages,
+so every function leaves the lane six cycles after it enters.
+
+.. list-table:: Requantizer (``vpu_requant``), 2 cycles
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 1
+     - exact product of the significands of y and the scale, sum of the exponents
+   * - 2
+     - shift to an integer, rounding to nearest even, saturation to int8
+
+.. list-table:: Reduction tree (``vpu_reduce_tree``), 6 cycles
+   :header-rows: 1
+
+   * - Cycle
+     - Sum
+     - Maximum
+   * - 1
+     - widening to FP32; first level: alignment and addition
+     - widening to F19 (magnitudes where asked); first and second levels
+   * - 2
+     - first level: normalization and rounding
+     - third level
+   * - 3 and 4
+     - second level
+     - held
+   * - 5 and 6
+     - third level
+     - held
+
+Each FP32 adder (``vpu_fp32_add``) splits into an alignment and addition
+half, with two guard bits and a sticky bit below the 24-bit significand, and
+a normalization and rounding half.
+
+Row accumulator
+~~~~~~~~~~~~~~~
+
+``vpu_row_accum`` takes the tree's sum and maximum with ``first``, ``last``
+and ``mode`` (1 sum, 2 maximum). With t the cycle in which the last group of
+a pass is presented, its outputs appear as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Cycle
+     - Value
+   * - ``row_max_valid``
+     - t + 1
+     - ``row_max``, the row maximum, held until the next maximum pass
+   * - ``row_sum_valid``
+     - t + 4
+     - ``row_sum``, P_even + P_odd, held until the next sum pass
+   * - ``bcast_valid`` after a maximum pass
+     - t + 2
+     - ``bcast`` = row maximum
+   * - ``bcast_valid`` after a maximum pass with ``bcast_recip_max``
+     - t + 4
+     - ``bcast`` = R(row maximum)
+   * - ``bcast_valid`` after a sum pass
+     - t + 7
+     - ``bcast`` = R(round_F19(row sum))
+
+A group read from a tile bank in cycle 0 reaches the tree in cycle 10 and the
+accumulator in cycle 16, so the row sum is registered at the end of cycle 19,
+20 cycles after the read, and the reciprocal of the sum is in ``bcast`` from
+cycle 23.
+
+The broadcast path takes one result at a time. Two passes with a reduction
+must end at least seven cycles apart, except that a sum pass may follow a sum
+pass at any distance. Two assertions in the unit fire when a row sum and a row
+maximum, or two broadcast updates, meet in one cycle. The sequencer starts a
+pass that reads ``bcast`` only after ``bcast_valid``, which keeps to this rule
+in normal operation.
+
+Loops
+~~~~~
+
+The running maximum is a one-cycle loop: the ``row_max`` register, one F19
+comparison (sign, then 18 bits of exponent and fraction) and a multiplexer
+back into the register, which loads the group's maximum instead when
+``first`` is high.
+
+The row sum is a two-cycle loop through one pipelined FP32 adder. In the
+first cycle the partial of the group's parity (or +0 for the first group of
+each parity) is aligned and added to the group's sum. In the second cycle the
+result is normalized, rounded and written back into that partial. Groups
+alternate between the partials by accepted group, so each partial is read at
+most every second cycle, after its previous update has been written, whatever
+the bubbles between groups. A parity bit and a flag that an odd group has
+been seen are the loop's control, and ``first`` clears both. The combine reads
+both partials two cycles after the last group and adds them in a second FP32
+adder of the same kind.
+
+Timing of the units alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each unit was synthesized alone at the SS corner (0.63 V, 100 C) with RVT and
+LVT cells and no SLVT, built for a 1.1 ns clock, and the netlist was timed at
+1.25 ns with 35 ps setup uncertainty, a 5% late derate, inputs arriving 60 ps
+after the clock edge (a register's clock-to-output delay) and no wires. The
+aim is at most 1.15 ns from clock edge to the end of setup, which leaves the
+rest for placement and the clock tree. These are pre-layout estimates from
+one run each, not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Behind a clock gate
+     - Worst path
+     - Arrival (ps)
+     - Slack (ps)
+   * - ``vpu_lane`` (one lane)
+     - 3009
+     - 231
+     - 97%
+     - ``x`` to the stage 1 product register
+     - 1007
+     - 172
+   * - ``vpu_reduce_tree``
+     - 7036
+     - 622
+     - 99%
+     - ``fmt`` to a first-level adder's stage register
+     - 1054
+     - 131
+   * - ``vpu_row_accum``
+     - 3016
+     - 269
+     - 94%
+     - ``sum_in`` to the accumulating adder's stage register
+     - 1007
+     - 179
+   * - ``vpu_dequant``
+     - 5233
+     - 580
+     - 99%
+     - ``zero_point`` to the stage 1 product register
+     - 1099
+     - 77
+   * - ``vpu_requant`` (one lane)
+     - 422
+     - 72
+     - 97%
+     - ``y`` to the stage 1 product register
+     - 1031
+     - 154
+
+In the same run the running maximum loop arrives at 749 ps (slack 430 ps),
+and the two halves of the row-sum loop at 877 ps and 874 ps (slack 309 ps and
+311 ps). With ``LANES`` = 8 the datapath comes to about 42,700 cells before
+scan insertion (eight lanes and eight requantizers with one tree, accumulator
+and dequantizer).
