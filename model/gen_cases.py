@@ -434,6 +434,12 @@ def stalls():
     for _ in range(3):
         run.play(mixed_segment(run, 2))
 
+    # throttled rows with free ports, for the row time
+    segment = run.segment()
+    softmax_rows(segment, rng, 4)
+    segment.row_words = 32
+    run.play(segment)
+
 
 def core_reset():
     run = Run("core_reset", 15)
