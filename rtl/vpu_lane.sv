@@ -1,4 +1,6 @@
-module vpu_lane (
+module vpu_lane
+  import vpu_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -13,14 +15,6 @@ module vpu_lane (
   output logic [18:0] y,
   output logic [15:0] y_fmt
 );
-
-  localparam logic [2:0] LANE_PASS = 3'd0;
-  localparam logic [2:0] LANE_ADD = 3'd1;
-  localparam logic [2:0] LANE_MUL = 3'd2;
-  localparam logic [2:0] LANE_MAX = 3'd3;
-  localparam logic [2:0] LANE_EXP = 3'd4;
-  localparam logic [2:0] LANE_RECIP = 3'd5;
-  localparam logic [2:0] LANE_SUBEXP = 3'd6;
 
   logic [5:0] valid;
 

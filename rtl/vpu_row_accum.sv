@@ -1,4 +1,6 @@
-module vpu_row_accum (
+module vpu_row_accum
+  import vpu_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -17,14 +19,11 @@ module vpu_row_accum (
   output logic        bcast_valid
 );
 
-  localparam logic [1:0] MODE_SUM = 2'd1;
-  localparam logic [1:0] MODE_MAX = 2'd2;
-
   logic accept_sum;
   logic accept_max;
 
-  assign accept_sum = in_valid && mode == MODE_SUM;
-  assign accept_max = in_valid && mode == MODE_MAX;
+  assign accept_sum = in_valid && mode == ACC_SUM;
+  assign accept_max = in_valid && mode == ACC_MAX;
 
   // partial selection by accepted group
   logic odd_next;
