@@ -39,12 +39,10 @@ module vpu_clock_ctrl #(
       count <= 2'd0;
       armed <= 1'b0;
       shift_q <= 4'd0;
-      scan_phase <= 1'b0;
     end else begin
       count <= count_next;
       armed <= armed_next;
       shift_q <= shift_next;
-      scan_phase <= scan_phase ^ shift_next[0];
     end
   end
 
@@ -97,6 +95,16 @@ module vpu_clock_ctrl #(
     .sel(scan_en),
     .clk_out(clk_q[3])
   );
+
+  // scan_phase toggles on quarter 0, which carries shift_clk0 in shift, so the
+  // port is launched by the clock it is timed on. clk clears it otherwise
+  always_ff @(posedge clk_q[0]) begin
+    if (!scan_en) begin
+      scan_phase <= 1'b0;
+    end else begin
+      scan_phase <= ~scan_phase;
+    end
+  end
 
   // ring clock
   vpu_clock_mux u_ring_mux (

@@ -223,9 +223,16 @@ module tb_ring;
   // frames leaving the last node
   frame_t incoming;
   int incoming_length = 0;
+  int ring_cycle = 0;
+  int send_cycle = 0;
+  int return_cycle = 0;
 
   always @(posedge ring_clk) begin
+    ring_cycle++;
     if (link_frame[UNITS]) begin
+      if (incoming_length == 0) begin
+        return_cycle = ring_cycle;
+      end
       if (incoming_length < 8) begin
         incoming.bytes[incoming_length] = link_data[UNITS];
       end
@@ -239,6 +246,7 @@ module tb_ring;
 
   task automatic send_frame(input frame_t frame);
     @(negedge ring_clk);
+    send_cycle = ring_cycle + 1;
     for (int i = 0; i < frame.length; i++) begin
       master_frame = 1'b1;
       master_data = frame.bytes[i];
@@ -440,6 +448,14 @@ module tb_ring;
     wait_reply(reply, arrived);
     check(arrived && reply.length == 7 && reply.bytes[0] == 8'd3 && reply.bytes[1] == 8'h80, "frame for hop 5 not passed on");
     check(scratch[0] == 32'h5A5A_2222 && scratch[1] == 32'hA5A5_1111, "frame for hop 5 changed a register");
+    check(return_cycle - send_cycle == 20, $sformatf("trip through two nodes took %0d ring cycles", return_cycle - send_cycle));
+
+    // an addressed node with an idle core adds three cycles for the handshake
+    make_frame(0, 1'b0, REG_ID, 32'd0, request);
+    send_frame(request);
+    wait_reply(reply, arrived);
+    check(arrived && frame_data(reply) == ID_VALUE, "read of unit 0 failed");
+    check(return_cycle - send_cycle == 23, $sformatf("trip with an access took %0d ring cycles", return_cycle - send_cycle));
 
     // a short frame is forwarded, hop count lowered, and not acted on
     make_frame(0, 1'b1, REG_SCRATCH, 32'hDEAD_BEEF, request);
