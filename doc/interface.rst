@@ -174,8 +174,10 @@ even bank (T0 or T2) and bits 127:64 in its odd bank (T1 or T3).
 
 A ``LOAD`` of a parameter bank takes ``count`` + 1 beats and writes bits
 32j+31:32j of beat i to parameter word ``base`` + 4i + j, for j from 0 to 3.
-The bank is written one word a cycle, so the tile port accepts at most one
-beat in four cycles during such a load.
+The bank is written one word a cycle, so such a load of n beats takes at
+least 4n cycles. The tile port's skid buffer can take up to two beats ahead
+of the writes, so ``tile_ready`` may stay high for two beats before it
+falls to one beat in four cycles.
 
 A ``DRAIN`` sends output words ``dst_base`` to ``dst_base`` + ``count`` in
 order, one word per transfer.
