@@ -434,11 +434,12 @@ def stalls():
     for _ in range(3):
         run.play(mixed_segment(run, 2))
 
-    # throttled rows with free ports, for the row time
-    segment = run.segment()
-    softmax_rows(segment, rng, 4)
-    segment.row_words = 32
-    run.play(segment)
+    # rows with free ports at throttles 1, 3 and 0, for the row time
+    for _ in range(3):
+        segment = run.segment()
+        softmax_rows(segment, rng, 4)
+        segment.row_words = 32
+        run.play(segment)
 
 
 def core_reset():

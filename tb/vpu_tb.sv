@@ -701,7 +701,8 @@ module vpu_tb;
   endtask
 
   task automatic run_stalls();
-    longint unsigned row_cycles;
+    int throttled [2];
+    int free_row;
     op_gap_pct = 30;
     tile_gap_pct = 30;
     res_stall_pct = 40;
@@ -726,20 +727,33 @@ module vpu_tb;
     ring_write_expect(REG_CONTROL, 32'h0000_0F01, 1'b0);
     play("stalls", "s04");
 
-    // with a throttle of 1 every issue cycle is followed by a pause, so a
-    // row of three 64-cycle passes takes at least 383 cycles
+    // A throttle of T adds one pause after every T issue cycles, so a row of
+    // 192 issue cycles grows by 192 / T cycles, less the pauses that fall
+    // into the fill between passes.
     op_gap_pct = 0;
     tile_gap_pct = 0;
     res_stall_pct = 0;
     ring_write_expect(REG_CONTROL, 32'h0000_0101, 1'b0);
     play("stalls", "s05");
-    row_cycles = (result_cycle[3 * 32] - result_cycle[32]) / 2;
-    $display("throttled row: %0d cycles", row_cycles);
-    if (row_cycles < 383)
-      miss($sformatf("a row took %0d cycles with a throttle of 1, at least 383 expected", row_cycles));
+    throttled[0] = row_time();
+    ring_write_expect(REG_CONTROL, 32'h0000_0301, 1'b0);
+    play("stalls", "s06");
+    throttled[1] = row_time();
     ring_write_expect(REG_CONTROL, 32'h0000_0001, 1'b0);
     ring_expect(REG_CONTROL, 32'h0000_0001, "CONTROL");
+    play("stalls", "s07");
+    free_row = row_time();
+    $display("row cycles at throttle 1, 3 and 0: %0d %0d %0d", throttled[0], throttled[1], free_row);
+    if (throttled[0] < free_row + 188 || throttled[0] > free_row + 193)
+      miss($sformatf("throttle 1 added %0d cycles a row, 188 to 193 expected", throttled[0] - free_row));
+    if (throttled[1] < free_row + 60 || throttled[1] > free_row + 65)
+      miss($sformatf("throttle 3 added %0d cycles a row, 60 to 65 expected", throttled[1] - free_row));
   endtask
+
+  // row time of the segment just played, between its second and fourth rows
+  function automatic int row_time();
+    return int'((result_cycle[3 * 32] - result_cycle[32]) / 2);
+  endfunction
 
   task automatic expect_reset_registers();
     ring_expect(REG_CONTROL, 32'h0000_0001, "CONTROL");
@@ -962,6 +976,7 @@ module vpu_tb;
     logic [7:0] read_only [4];
     logic [7:0] unmapped [6];
     bit error;
+    int previous;
 
     // reset values
     ring_expect(REG_ID, ID_VALUE, "ID");
@@ -1033,6 +1048,18 @@ module vpu_tb;
     ring_pass_through(ring_frame(8'h00, 1'b1, 1'b0, REG_SCRATCH, 32'h0000_0011), 4);
     ring_pass_through(ring_frame(8'h00, 1'b1, 1'b0, REG_SCRATCH, 32'h0022_2222), 6);
     ring_pass_through(ring_frame(8'h00, 1'b1, 1'b0, REG_SCRATCH, 32'h0), 1);
+    ring_expect(REG_SCRATCH, 32'hC0DE_0007, "SCRATCH");
+
+    // a frame sent while the node holds the previous one is ignored
+    previous = frames_out;
+    ring_send(ring_frame(8'h00, 1'b0, 1'b0, REG_SCRATCH, 32'h0), 7);
+    ring_send(ring_frame(8'h00, 1'b1, 1'b0, REG_SCRATCH, 32'h0BAD_0BAD), 7);
+    repeat (100) @(negedge ring_clk);
+    if (frames_out != previous + 1)
+      miss($sformatf("%0d frames came out for a frame and one sent over it", frames_out - previous));
+    else if (frame_length != 7 || frame_bytes[1] !== 8'h00 || {frame_bytes[6], frame_bytes[5], frame_bytes[4],
+                                                                 frame_bytes[3]} !== 32'hC0DE_0007)
+      miss("the read sent before an ignored frame came back wrong");
     ring_expect(REG_SCRATCH, 32'hC0DE_0007, "SCRATCH");
 
     // busy while operations run
