@@ -342,7 +342,8 @@ Ports
    * - tile
      - ``tile_data`` sampled every cycle; ``tile_ready`` register, reset to 1
      - ready while the two-entry skid buffer and the port register hold one
-       beat or none
+       beat or none and the next beat is owed to the running pair load;
+       otherwise only while they are empty
    * - result
      - ``res_data`` and its valid register, loaded from the queue
      - a read is issued only while the words in flight and queued number
@@ -352,8 +353,10 @@ Each ready or valid output is its register through one AND gate with the
 inverted internal reset and inverted ``test_mode``. A ready register resets
 to 1, so every port accepts a transfer in the first cycle after its reset
 ends. Tile beats that arrive before their ``LOAD`` wait in the skid buffer.
-A parameter load writes the four words of a beat in four cycles, so the tile
-port takes at most one beat in four cycles during it. The result queue holds
+A parameter load writes the four words of a beat in four cycles. A beat that
+the running pair load does not owe is taken only into an empty buffer, so
+the beats of a parameter load, including those taken before it starts, are
+at least four cycles apart (five in practice). The result queue holds
 four words, the output register included, and cannot overflow under any
 pattern of ``res_ready``. A drain has finished when its last word has entered
 the queue. The registers behind the ports are not clock gated.
@@ -450,7 +453,7 @@ quarter 1 (drain read stage).
      - 130
      - 71
    * - ``u_tile_ingress``
-     - 34
+     - 43
      - 36
      - 182
      - 160
@@ -459,16 +462,22 @@ quarter 1 (drain read stage).
      - 64
      - 161
      - 166
+   * - ``u_clock_ctrl`` (``scan_phase``)
+     - 1
+     - 0
+     - 0
+     - 0
    * - total
-     - 1634
+     - 1644
      - 1638
      - 1635
      - 1632
 
-The four totals lie within 0.37% of their mean, against the limit of 2%.
-The 16 flops of the shift-clock generator, ``scan_phase`` and the two reset
-synchronizers (``u_clock_ctrl``) run on the raw clocks and stay out of the
-chains and out of this table.
+The four totals lie within 0.73% of their mean, against the limit of 2%.
+The 15 flops of the shift-clock generator and the two reset synchronizers
+(``u_clock_ctrl``) run on the raw clocks and stay out of the chains and out
+of this table. ``scan_phase`` also stays out of the chains but is a sink of
+quarter 0, so it is counted there.
 
 The register groups of the units that use several quarters are placed as
 follows (unit quarter j is quarter (j + rotation) mod 4 of the block).
@@ -495,7 +504,8 @@ follows (unit quarter j is quarter (j + rotation) mod 4 of the block).
      - 0
      - port register slice k (32) on k; port valid and ready on 0; skid
        entries (128 each) on 2 and 3; load command and counters (22) on 2;
-       skid count and pointers on 1
+       skid count and pointers on 1; count of beats owed to a pair load (9)
+       on 0
    * - ``vpu_result_egress``
      - 2
      - output register slice k (32) on k; output valid on 0; queue entry k
@@ -517,7 +527,7 @@ Clock gating
 
 Every register group of 8 bits or more with a load condition is behind a
 ``vpu_clock_gate``, whose test enable is ``scan_en``. The exceptions are the
-registers behind the ports. The same netlist has 5964 of its 6555 flops
+registers behind the ports. The same netlist has 5973 of its 6564 flops
 behind a gate, 91.0%, against the target of 85%. The ungated flops are the
 port registers (about 330), the single-bit state and the counters below 8
 bits, and the issue-stage read enables, which load on every cycle.

@@ -49,6 +49,13 @@ module vpu_tile_ingress
   logic         command_clk;
   logic         command_load;
 
+  logic [8:0]   owed;
+  logic [8:0]   owed_start;
+  logic         owed_load;
+  logic         owed_clk;
+  logic         owed_after;
+  logic [1:0]   held;
+
   // port side
   assign tile_ready = ready_q & ~rst & ~test_mode;
   assign transfer = tile_valid & tile_ready;
@@ -81,11 +88,38 @@ module vpu_tile_ingress
   assign push = in_valid & ~(pop & (count == 2'd0));
   assign count_next = count + 2'(push) - 2'(buffer_pop);
 
+  // pacing
+  // a beat that the running pair load still owes may follow the previous
+  // one at once; any other beat waits until the buffer is empty, so the
+  // beats of a parameter load, whether taken before or after it starts,
+  // are at least four cycles apart
+  assign held = count_next + 2'(transfer);
+  assign owed_start = (load_target[1] | (9'(load_count) + 9'd1 <= 9'(held))) ? 9'd0 : 9'(load_count) + 9'd1 - 9'(held);
+  assign owed_load = load_start | (transfer & (owed != 9'd0));
+  assign owed_after = load_start ? (owed_start != 9'd0) : ((owed > 9'd1) | ((owed == 9'd1) & ~transfer));
+
+  vpu_clock_gate u_owed_gate (
+    .clk(clk_q[0]),
+    .en(owed_load | rst),
+    .test_en(scan_en),
+    .gclk(owed_clk)
+  );
+
+  always_ff @(posedge owed_clk) begin
+    if (rst) begin
+      owed <= 9'd0;
+    end else if (load_start) begin
+      owed <= owed_start;
+    end else begin
+      owed <= owed - 9'd1;
+    end
+  end
+
   always_ff @(posedge clk_q[0]) begin
     if (rst) begin
       ready_q <= 1'b1;
     end else begin
-      ready_q <= (count_next + 2'(transfer) <= 2'd1);
+      ready_q <= owed_after ? (held <= 2'd1) : (held == 2'd0);
     end
   end
 
