@@ -48,6 +48,7 @@ module vpu_ring_node (
   logic       load_rdata;
   logic [FRAME_BYTES-1:0] byte_enable;
   logic [FRAME_BYTES-1:0] byte_clk;
+  logic [7:0] send_byte;
 
   // crossings from the core
   vpu_sync u_ack_sync (
@@ -218,6 +219,20 @@ module vpu_ring_node (
     assign frame_byte[k] = value;
   end
 
+  // byte 0 leaves with the hop count one lower
+  always_comb begin
+    case (index)
+      3'd0: send_byte = frame_byte[0] - 8'd1;
+      3'd1: send_byte = frame_byte[1];
+      3'd2: send_byte = frame_byte[2];
+      3'd3: send_byte = frame_byte[3];
+      3'd4: send_byte = frame_byte[4];
+      3'd5: send_byte = frame_byte[5];
+      3'd6: send_byte = frame_byte[6];
+      default: send_byte = 8'd0;
+    endcase
+  end
+
   // output port registers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -225,11 +240,7 @@ module vpu_ring_node (
       ring_out_data <= 8'd0;
     end else if (state == SEND) begin
       ring_out_frame <= 1'b1;
-      if (index == 3'd0) begin
-        ring_out_data <= frame_byte[0] - 8'd1;
-      end else begin
-        ring_out_data <= frame_byte[index];
-      end
+      ring_out_data <= send_byte;
     end else begin
       ring_out_frame <= 1'b0;
       ring_out_data <= 8'd0;
