@@ -69,7 +69,7 @@ module vpu_config
     .q(epoch_sync)
   );
 
-  vpu_sync u_ring_reset_sync (
+  vpu_sync u_ring_state_sync (
     .clk(clk),
     .d(ring_rst),
     .q(ring_in_reset)
