@@ -175,6 +175,7 @@ module vpu_tb;
   bit segment_active = 1'b0;
   bit beat_to_param [MAX_BEATS];
   int beat_load [MAX_BEATS];
+  int beat_in_load [MAX_BEATS];
   longint unsigned last_beat_cycle = 0;
   bit abort_drivers = 1'b0;
   bit hold_tiles = 1'b0;
@@ -233,10 +234,10 @@ module vpu_tb;
 
       if (op_fire)
         note_op(op_data);
-      // a parameter bank takes at most one beat in four cycles
+      // a parameter load takes two beats at once, then one in four cycles
       if (tile_fire) begin
         if (beat_index > 0 && beat_index < MAX_BEATS && beat_to_param[beat_index]
-            && beat_load[beat_index] == beat_load[beat_index - 1] && cycle - last_beat_cycle < 4)
+            && beat_in_load[beat_index] >= 2 && cycle - last_beat_cycle < 4)
           miss($sformatf("%s: parameter beats %0d cycles apart", segment_label, cycle - last_beat_cycle));
         last_beat_cycle = cycle;
         tile_transfers++;
@@ -347,6 +348,7 @@ module vpu_tb;
           for (int k = 0; k <= int'(word[43:36]) && beat < MAX_BEATS; k++) begin
             beat_to_param[beat] = word[53];
             beat_load[beat] = i;
+            beat_in_load[beat] = k;
             beat++;
           end
       end
