@@ -203,6 +203,25 @@ module tb_clock;
       check(edges == 4, $sformatf("phase %0d release took %0d edges", phase, edges));
     end
 
+    // a pin pulse shorter than a cycle still asserts the reset for at least one cycle
+    repeat (4) @(posedge clk);
+    #(CLK_HALF / 2);
+    rst_n = 1'b0;
+    #(CLK_HALF / 2);
+    rst_n = 1'b1;
+    edges = 0;
+    while (!rst && edges < 8) begin
+      @(posedge clk);
+      edges++;
+      #1;
+    end
+    check(edges == 2, $sformatf("short pulse asserted after %0d edges", edges));
+    @(posedge clk);
+    #1;
+    check(rst == 1'b1, "short pulse asserted the reset for less than two cycles");
+    repeat (8) @(posedge clk);
+    check(rst == 1'b0, "short pulse did not release");
+
     // test mode holds the resets inactive
     stop_clock();
     test_mode = 1'b1;
