@@ -53,13 +53,16 @@ BANKS = {
     "o1": "fakeram_256x128",
 }
 
-# supply
+# supply; the standard cells' power is an estimate until the workload's run:
+# 2.0 W/mm2 of placed cell area at 800 MHz (about 0.3 uW a cell)
+CELL_POWER_DENSITY = 2.0
 SUPPLY_V = 0.70
 BUMP_PITCH = 50.0
 PAD_SIZE = 16.0
-STRAP_PITCH = 5.0
-STRAP_WIDTH = 1.0
+STRAP_PITCH = 3.125
+STRAP_WIDTH = 0.96
 RAIL_STRAP_WIDTH = 0.2
+SRAM_STRAP_WIDTH = 0.3
 FEED_STEP = 4.0
 
 # pins: interface, edge, layer, port patterns (order is the order along the edge)
@@ -343,8 +346,9 @@ def supply_plan(die, core):
     # straps: each net repeats every STRAP_PITCH, VDD a quarter pitch west of
     # every bump column and VSS a quarter pitch east, so each pad covers
     # straps of both nets
-    offset_vdd = (x_first - STRAP_PITCH / 4) % STRAP_PITCH
-    offset_vss = (x_first + STRAP_PITCH / 4) % STRAP_PITCH
+    half_pitch = math.floor(STRAP_PITCH / 2 * 1000) / 1000
+    offset_vdd = round((x_first - half_pitch / 2) % STRAP_PITCH, 3)
+    offset_vss = round((offset_vdd + half_pitch) % STRAP_PITCH, 3)
 
     def centers(offset, edge):
         first = offset
@@ -355,7 +359,7 @@ def supply_plan(die, core):
     straps = {
         "M9": {"width": STRAP_WIDTH, "pitch": STRAP_PITCH,
                "VDD": round(centers(offset_vdd, core["x0"]), 3), "VSS": round(centers(offset_vss, core["x0"]), 3)},
-        "M8": {"width": RAIL_STRAP_WIDTH, "over": "M2 rails"},
+        "M8": {"width": RAIL_STRAP_WIDTH, "sram_width": SRAM_STRAP_WIDTH, "over": "M2 rails and SRAM M4 stripes"},
     }
 
     # feed points for sign-off: on each M9 strap of the bump's net that lies
@@ -515,7 +519,8 @@ def main():
         "pins": [{"interface": name, "edge": edge, "layer": layer, "ports": ports, "spans": segments[edge]}
                  for name, edge, layer, ports in INTERFACES],
         "routing": {"min_layer": "M2", "max_layer": "M7", "supply_layers": ["M1", "M2", "M8", "M9"]},
-        "supply": {"volts": SUPPLY_V, "bump_pitch": BUMP_PITCH, "pad_size": PAD_SIZE, "bumps": bumps,
+        "supply": {"volts": SUPPLY_V, "cell_power_density_w_mm2": CELL_POWER_DENSITY,
+                   "cell_mw": round(final_area * CELL_POWER_DENSITY * 1e-3, 2), "bump_pitch": BUMP_PITCH, "pad_size": PAD_SIZE, "bumps": bumps,
                    "straps": straps, "sources": sources, "vsrc": vsrc},
         "banks": banks,
     }

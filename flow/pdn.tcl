@@ -1,0 +1,115 @@
+source $::env(FLOORPLAN_DATA)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set straps [dict get $floorplan_supply straps]
+set m9 [dict get $straps M9]
+set m8 [dict get $straps M8]
+
+# supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails on M1 and M2, straps on M9, via stacks from the rails to M9
+# the stack's cuts are split so that M3 to M5 keep single cuts; V6 and V8
+# cuts stand 0.114 um apart, wider than the kit's default arrays, which the
+# DRC deck rejects there
+set core [dict get $floorplan_core]
+set m9_offset [expr {min([dict get $m9 VDD], [dict get $m9 VSS]) - [dict get $m9 width] / 2 - [dict get $core x0]}]
+set m9_first [expr {[dict get $m9 VDD] < [dict get $m9 VSS] ? "POWER" : "GROUND"}]
+set m9_gap [expr {abs([dict get $m9 VSS] - [dict get $m9 VDD])}]
+set m9_gap [expr {min($m9_gap, [dict get $m9 pitch] - $m9_gap)}]
+set m9_spacing [expr {$m9_gap - [dict get $m9 width]}]
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width [dict get $m9 width] -pitch [dict get $m9 pitch] \
+  -spacing $m9_spacing -offset $m9_offset -starts_with $m9_first
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 \
+  -split_cuts {M3 0.6 M4 0.6 M5 0.6 M6 0.6 M7 0.6 M8 0.6}
+
+# SRAMs: their M4 supply stripes straight up to the M9 straps, in full via
+# arrays, since an SRAM draws up to 5 mA through the few stacks above it
+set sram_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] eq "BLOCK" && [lsearch -exact $sram_masters $master] < 0} {
+    lappend sram_masters $master
+  }
+}
+define_pdn_grid -macro -cells $sram_masters -name sram -voltage_domains CORE \
+  -halo [list [dict get $floorplan_macro_halo x] [dict get $floorplan_macro_halo y]] -grid_over_boundary
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+pdngen
+
+# M8 straps over every M2 rail of the same net, for current across the M9
+# straps, narrow enough to clear the other net's via stacks; drawn here and joined to M9 by a second pass, because a grid that
+# holds M8 straps makes no via stacks through M8
+set m2_layer [[ord::get_db_tech] findLayer M2]
+set m8_layer [[ord::get_db_tech] findLayer M8]
+set half [expr {round([dict get $m8 width] * $dbu / 2)}]
+set half_sram [expr {round([dict get $m8 sram_width] * $dbu / 2)}]
+set drawn 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set rails {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m2_layer && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMax]]
+      }
+    }
+  }
+
+  # and over every M4 supply stripe of the SRAMs, which have no rows above
+  # them and would otherwise cut the M8 mesh for up to 84 um; these run on
+  # into the keep-out, short of the rows, to join the straps of an abutting
+  # SRAM
+  set sram_stripes {}
+  set reach [expr {round(([dict get $floorplan_macro_halo x] - 0.2) * $dbu)}]
+  set core_x0 [expr {round([dict get $core x0] * $dbu)}]
+  set core_x1 [expr {round([dict get $core x1] * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getName] ne $net_name} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] eq "M4"} {
+            set y_mid [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+            lappend sram_stripes [list [expr {max($core_x0, [$box xMin] - $reach)}] $y_mid \
+              [expr {min($core_x1, [$box xMax] + $reach)}]]
+          }
+        }
+      }
+    }
+  }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach rail $rails {
+    lassign $rail x_low y_mid x_high
+    odb::dbSBox_create $swire $m8_layer $x_low [expr {$y_mid - $half}] $x_high [expr {$y_mid + $half}] STRIPE
+    incr drawn
+  }
+  foreach stripe $sram_stripes {
+    lassign $stripe x_low y_mid x_high
+    odb::dbSBox_create $swire $m8_layer $x_low [expr {$y_mid - $half_sram}] $x_high [expr {$y_mid + $half_sram}] STRIPE
+    incr drawn
+  }
+}
+
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -existing
+add_pdn_connect -grid existing_grid -layers {M8 M9} -cut_pitch 0.114
+pdngen
+
+puts "pdn: M9 straps [dict get $m9 width] um every [dict get $m9 pitch] um a net, $drawn M8 straps over rails and SRAM stripes"
