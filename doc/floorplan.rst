@@ -1,0 +1,407 @@
+Floorplan and power grid
+========================
+
+Jihlava-VPU is an L-shaped block. The NPU's DMA engine fills a notch at the
+north-east corner, so the tile port faces it across the notch's inner edges,
+the operation port faces the command processor on the west edge, and results
+leave on the south edge towards the operand buffer. The ten SRAMs stand at
+the outer edges of the L with their pin sides facing the logic, and the
+power grid runs on M8 and M9 above the seven signal layers.
+
+The outline, the macro sites, the pin stretches and the bump plan are
+computed by ``flow/floorplan.py`` from the synthesized netlist. It writes
+``floorplan.mk`` (the flow's outline, hooks and routing layers), the
+floorplan data (``floorplan.json``, and ``floorplan_data.tcl`` with the same
+content for the layout scripts) and the pads' feed points, all into
+``build/vpu/floorplan``. The figures below are those of the first
+synthesized netlist (51,419 cells).
+
+Outline
+-------
+
+The core is sized so that the cells and macros fill 54% of the L-shaped
+core after clock tree synthesis and timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Source
+   * - Standard cells, synthesized
+     - 6,592
+     - netlist, LEF sizes
+   * - Scan flops (6,532 flops, each swapped for its SDFH twin)
+     - +476
+     - LEF sizes
+   * - Clock tree and timing repair, 16% of the scanned cells
+     - +1,131
+     - allowance
+   * - Tap and end cells (3,750 estimated from the rows)
+     - 109
+     - row plan
+   * - SRAMs (LEF outlines)
+     - 9,129
+     - LEFs
+   * - L-shaped core at 54%
+     - 32,300
+     -
+
+The tree and repair allowance is 16%. On this kit cell area grew 8 to 24%
+from the scan netlist to the routed one, the more the further timing was
+missed, and 800 MHz is expected to close narrowly. The tap count is taken
+from the row segments that the macro plan leaves (two end cells a segment
+and a tap every 50 um), and the tap step of the flow placed 3,939.
+
+The bounding box is 1.5:1 and the notch takes a third of its width and 40%
+of its height, so the L's area is 13/15 of the box. The box is solved from
+the core area and snapped to the 0.27 um rows and 0.054 um sites. The die
+adds a 2.16 um margin, the smallest step common to the rows, the sites and
+the 0.048 um M4 and M5 tracks, so that macros flush with the core stand on
+track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die, bounding box
+     - 240.732 x 162.000 um
+   * - Core, bounding box
+     - 236.412 x 157.680 um (aspect 1.499)
+   * - Notch
+     - 78.786 x 63.180 um, from (161.946, 98.820) in die coordinates
+   * - South band (core height below the notch)
+     - 94.50 um
+   * - North-west block (core above the south band, west of the notch)
+     - 157.63 x 63.18 um
+   * - L-shaped core
+     - 32,300 um2; its bounding box is 37,277 um2
+
+The die is a polygon. The router's placement rows are cut to the L, so no
+row and no cell enters the notch, and the detailed router treats the notch
+as an obstruction. A pin that touches the notch edge is marked as a short
+against it, so the pins on the notch faces stop 0.096 um short of the edge.
+Note that the core area that the placement tools report for a polygon die is
+its bounding box (37,277 um2), and a utilization read against it comes out
+about 13% low (the placed design reads 44.9% against it and 51.8% against the
+L). The project's floorplan check uses the L. Whether the sign-off
+command's ``utilisation_pct`` reads the box or the L was not seen, because
+it needs the routed database.
+
+Macros
+------
+
+Every macro has all its signal pins on M4 along one 42 um or 84 um side (the
+west side in R0). Macros stand in R0 or MY only, so that side stays vertical
+and its M4 pins face logic across a channel. The 84 um banks fit only in the
+94.5 um south band, and the 42 um banks in the 63.2 um north-west block.
+Macros are flush with the core edges where they meet one, to leave no short
+rows without taps, and their positions put the pin column on an M4 track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Macro
+     - Lower left (um)
+     - Orientation
+     - Pins face
+     - Channel (um)
+   * - S0
+     - ``fakeram_256x128``
+     - 2.168, 2.160
+     - MY
+     - east, the lane array
+     - 124.2
+   * - S1
+     - ``fakeram_256x128``
+     - 143.040, 2.160
+     - R0
+     - west, the lane array
+     - 124.2
+   * - O0
+     - ``fakeram_256x128``
+     - 159.800, 2.160
+     - MY
+     - east, the result channel
+     - 45.3
+   * - O1
+     - ``fakeram_256x128``
+     - 221.808, 2.160
+     - R0
+     - west, the result channel
+     - 45.3
+   * - T2
+     - ``fakeram_256x64``
+     - 2.168, 117.840
+     - MY
+     - east, pair B channel
+     - 18.6
+   * - T3
+     - ``fakeram_256x64``
+     - 37.440, 117.840
+     - R0
+     - west, pair B channel
+     - 18.6
+   * - P1
+     - ``fakeram7_256x32``
+     - 54.160, 117.840
+     - MY
+     - east, its own channel
+     - 18.5
+   * - T0
+     - ``fakeram_256x64``
+     - 81.032, 117.840
+     - MY
+     - east, pair A channel
+     - 18.6
+   * - T1
+     - ``fakeram_256x64``
+     - 116.304, 117.840
+     - R0
+     - west, pair A channel
+     - 18.6
+   * - P0
+     - ``fakeram7_256x32``
+     - 133.024, 117.840
+     - MY
+     - east, the tile ingress
+     - 18.4
+
+The placement follows the data flow. S0 and S1 stand on either side of the
+lane array, which fills the 124 um between them in the west of the south
+band, so each lane's slice of a scratch word lies beside its lane. The
+reduction tree and row accumulator sit in the middle of the array, so the
+gather from every lane and the broadcast back span the array's 84 um height
+and never cross the inside corner. O0 and O1 stand under the notch, facing
+each other across the result channel, which holds the result egress and
+the requantizers and opens onto the result pins on the south edge. S1 and O0
+stand back to back.
+
+The tile banks stand flush with the north edge in two clusters: pair A
+(T0, T1) and P0 beside the notch's west face, and pair B (T2, T3) and P1
+west of them. In each cluster the two tile banks face each other across one
+channel that opens south towards the lanes, and the parameter bank faces its
+own channel. The clusters' four channels share the width that the banks
+leave, 18.5 um each, which keeps rows of more than 14 um between the
+keep-outs so that they get taps. P0's channel ends at the notch's west face,
+where the tile pins arrive and the tile ingress sits at the inside corner.
+The dequantizer fills the strip between the clusters and the lane array
+(the north-west block is 21 um deeper than the tile banks). The sequencer
+and operation ingress sit at the west edge between S0 and T2, beside the
+operation pins, and the ring node and test control under the north pins.
+
+The banks are found by query: the instance of the bank's master that has
+``u_<bank>`` (``u_t0`` to ``u_o1``) as one level of its name. Rows keep
+2.16 um clear of a macro's sides and 1.08 um of its top and bottom.
+
+Pins
+----
+
+Each interface has one stretch or more of its edge, clear of the macros and
+their keep-outs, and its pins are spread evenly over the tracks there in
+port order, buses by bit. Pins on the west edge and the notch's west face
+are on M4, those on the south and north edges on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Stretch (um, die coordinates)
+   * - Operation
+     - ``op_valid``, ``op_ready``, ``op_data``
+     - west, between S0 and T2
+     - y 89.24 to 114.76
+   * - Tile
+     - ``tile_valid``, ``tile_ready``, ``tile_data``
+     - the notch's west face
+     - y 98.66 to 160.00
+   * - Result
+     - ``res_valid``, ``res_ready``, ``res_data``
+     - south, between O0 and O1
+     - x 180.68 to 217.65
+   * - Ring, scan, test control, clocks and resets
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_*``,
+       ``scan_en``, ``test_mode``, ``scan_phase``, ``scan_in``, ``scan_out``
+     - north, west of the notch, over the four tile-cluster channels
+     - x 23.05 to 33.28, 66.68 to 76.87, 101.91 to 112.14, 145.54 to 157.79
+
+The tile port uses the west face only, since every tile and parameter bank
+lies west of the notch. The floorplan check accepts both inner faces for it.
+
+Power grid
+----------
+
+Signals route on M2 to M7 (``MIN_ROUTING_LAYER`` M2, ``MAX_ROUTING_LAYER``
+M7), and supply straps use M1, M2, M8 and M9 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+   * - M1, M2
+     - rails along the rows, 0.018 um
+   * - M9
+     - straps 0.96 um wide, each net every 3.125 um (sixteen to the bump
+       pitch), VDD at x 3.960 and VSS at x 5.522 plus multiples of 3.125
+   * - M8
+     - straps 0.2 um wide over every M2 rail of the same net, and 0.3 um
+       wide over every M4 supply stripe of the SRAMs, run on 1.96 um into the
+       keep-outs to join abutting SRAMs
+   * - Vias
+     - stacks from the rails to M9 under every M9 strap, with single cuts on
+       V2 to V5; full arrays from the SRAMs' M4 stripes to M9; V6 and V8
+       cuts on a 0.114 um pitch
+
+The grid is built in two passes. A grid that holds M8 straps makes no via
+stacks through M8, so the first pass builds the rails, the M9 straps and the
+stacks, and the M8 straps are then drawn over the rails and SRAM stripes
+(narrow enough to clear the other net's stacks) and joined to M9 in a second
+pass. The M8 straps over the SRAMs carry current across the 84 um of the
+south band that has no rows. Note that each stack lands on M6, M7 and M8 in
+a bar as wide as its M9 strap, so the M9 straps close 61% of the M7
+tracks at every rail that they cross.
+
+Bumps stand on a 50 um grid, VDD and VSS alternating, so each rail has a
+bump every 71 um diagonally. The grid is centred on the die's bounding box
+(first column at x 20.366, first row at y 31.000), and a bump is kept if its
+16 um pad lies wholly on the L. That leaves 13 bumps, 7 VDD and 6 VSS, in
+five columns and three rows, the notch taking two. Every bump column has
+five straps of each net wholly under each pad. The grid is fed only over the
+pads: ``power_sources.toml`` gives the sign-off configuration four feed
+points on each of those straps (140 for VDD, 120 for VSS), and ``VDD.vsrc``
+and ``VSS.vsrc`` give the pads' footprints to the estimate below.
+
+IR-drop budget
+--------------
+
+Static drop is held to 3% of the supply per rail at 1.25 times the power of
+each workload (the sustained softmax run and the shift run with random
+fill). Drop scales with current, so the sign-off limit is 2.4% at 1.0 times
+the power, once for each workload. This block is implemented flat and is fed
+straight from the package bumps, so it owns the whole budget at its level.
+An NPU top that adds a grid of its own between the bumps and this block must
+take its share out of the same 3%.
+
+Early estimate
+--------------
+
+The drop was estimated on the floorplan's grid before placement by
+``flow/ir_estimate.tcl``. Every SRAM draws its accessed-every-cycle power
+(24.4 mW for the ten), which bounds any workload from above. The standard
+cells are an estimate: 2.0 W/mm2 of placed cell area at 800 MHz (about
+0.3 uW a cell), so 16.4 mW for 8,199 um2, spread evenly over the 1,179 tap
+cells, which stand on a regular grid over every row. The grid is fed only
+over the 13 pads' footprints. The platform gives M8 and M9 no resistance;
+the estimate takes 0.336 ohm a square for M8 (the extraction rules) and 0.4
+for M9 (the sign-off figure). The script fails when a rail exceeds 2.4%
+times the scale.
+
+Run: the floorplan of the first synthesized netlist (51,419 cells), each
+grid built by the floorplan steps (27 s) and estimated at each scale (about
+2 s each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Scale
+     - VDD drop
+     - VSS drop
+     - Limit
+   * - M9 1.0 um every 5 um, M8 over the rails only
+     - 1.0
+     - 5.43%
+     - 5.74%
+     - 2.4%
+   * - M9 1.0 um every 5 um, M8 also over the SRAM stripes
+     - 1.0
+     - 1.98%
+     - 2.34%
+     - 2.4%
+   * - M9 0.7 um every 3.125 um
+     - 1.0
+     - 1.79%
+     - 2.16%
+     - 2.4%
+   * - M9 0.96 um every 3.125 um (built)
+     - 1.0
+     - 1.43% (10.0 mV)
+     - 1.59% (11.1 mV)
+     - 2.4%
+   * - M9 0.96 um every 3.125 um (built)
+     - 1.25
+     - 1.79% (12.5 mV)
+     - 1.99% (13.9 mV)
+     - 3.0%
+
+With M8 over the rails only, the south band had no M8 across the 84 um
+SRAMs, and S1, which stands under no pad, reached its pads only along the
+M9 straps. The worst points are still the SRAMs: the analysis draws each
+macro's current through its supply stripes' centres, so a macro away from
+the pads depends on the straps above it. The SRAM
+figures rest on the macros' typical-only models and the cell figure on an
+assumed power density, so these drops are estimates. Sign-off judges the drop
+at the measured power of each workload, with the feed points above.
+
+Checks
+------
+
+``checks/check_floorplan.py`` holds a DEF written after global placement to
+this plan, and fails on any miss or on an input that it cannot read. Its
+checks, with the figures of the placed design of the first synthesized
+netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - Placed design
+   * - Outline
+     - die polygon equals the plan's L; no row reaches into the notch
+     - met
+   * - Utilization
+     - placed cells with the 16% allowance, taps and macros over the L core,
+       54% within 2 points (the 8 to 24% spread of the allowance moves it
+       by about that much)
+     - 55.5% projected, 51.8% placed
+   * - Macros
+     - ten banks found by master and name, R0 or MY, fixed at their planned
+       sites
+     - met
+   * - Channels and keep-outs
+     - 10 um free in front of each pin side; no cell or row within 2.16 um
+       of a macro's sides or 1.08 um of its top and bottom
+     - 18.4 um narrowest (P0)
+   * - Pins
+     - every port on its interface's edge, on M1 to M7
+     - 383 met
+   * - Scan chains
+     - 16 chains, chains 4k to 4k+3 on ``shift_clk`` k, lengths within 5%,
+       every flop in the placed design
+     - 406 to 409 flops (0.7%)
+   * - Layers
+     - ``MIN_ROUTING_LAYER`` within M1 to M7 and ``MAX_ROUTING_LAYER`` M7; the
+       locked limits name M7 and M9; supply wires only on M1, M2, M8 and M9
+       (the grid's short fill patches in its via stacks excepted)
+     - met
+
+The check was seen failing on copies of that DEF in which T0 was turned to
+R90 (orientation and site fail) and ``res_data[0]`` was moved to the north
+edge (result pins fail), and with a missing chain file (read fails).
+
+Open items
+----------
+
+- The M9 straps close 61% of the M7 tracks at the rails that they cross.
+  Global routing has not been run on this grid yet, so its congestion is not
+  known.
+- The sign-off command's placement figures and its IR drop with the feed
+  points have not been run, since they need the routed database.
+- The macro placement and the grid have not been checked against the kit's
+  DRC deck.
