@@ -258,7 +258,9 @@ Cycles are counted from the read of a group, cycle 0.
 stage a cycle, and drops every field after its last use: the source format
 at cycle 2, the lane function at 4, the requantizer scale and the tree
 controls at 10, the write address at 12 and the accumulator controls at 16.
-Each stage loads only behind a valid group. Every datapath unit samples its
+Each stage loads only behind a valid group. The lane controls of cycle 4 are
+held in one copy a lane, on the lane's quarter, so that no register drives
+the first stage of all eight lanes across the array. Every datapath unit samples its
 controls in the cycle of its data, and simulation asserts that each unit's
 output valid meets the control pipe's valid of the same cycle.
 
@@ -443,10 +445,10 @@ quarter 1 (drain read stage).
      - 64
      - 64
    * - ``u_ctrl_pipe``
-     - 102
-     - 118
-     - 129
-     - 122
+     - 112
+     - 124
+     - 139
+     - 132
    * - ``u_op_ingress``
      - 64
      - 64
@@ -468,10 +470,10 @@ quarter 1 (drain read stage).
      - 0
      - 0
    * - total
+     - 1654
      - 1644
-     - 1638
-     - 1635
-     - 1632
+     - 1645
+     - 1642
 
 The four totals lie within 0.73% of their mean, against the limit of 2%.
 The 15 flops of the shift-clock generator and the two reset synchronizers
@@ -495,7 +497,9 @@ follows (unit quarter j is quarter (j + rotation) mod 4 of the block).
        point (24) on 0; int8 pack register (64) on 1
    * - ``vpu_ctrl_pipe``
      - 1
-     - valid bits (16) on 0; stage k (1 to 16) on k mod 4
+     - valid bits (16) on 0; stage k (1 to 16) on k mod 4; the copy of the
+       lane controls for lane l (5) on block quarter l mod 4, outside the
+       rotation
    * - ``vpu_op_ingress``
      - 2
      - queue entry k (64) on k; port register, valid and ready (66) on 0;
@@ -527,7 +531,7 @@ Clock gating
 
 Every register group of 8 bits or more with a load condition is behind a
 ``vpu_clock_gate``, whose test enable is ``scan_en``. The exceptions are the
-registers behind the ports. The same netlist has 5973 of its 6564 flops
+registers behind the ports. The same netlist has 6009 of its 6600 flops
 behind a gate, 91.0%, against the target of 85%. The ungated flops are the
 port registers (about 330), the single-bit state and the counters below 8
 bits, and the issue-stage read enables, which load on every cycle.

@@ -136,9 +136,9 @@ module vpu
   logic             dequant_qfmt;
   logic             dequant_fmt;
   logic             lane_valid;
-  logic [2:0]       lane_func;
-  logic             lane_fmt;
-  logic             lane_b_sel;
+  logic [LANES-1:0][2:0] lane_func;
+  logic [LANES-1:0] lane_fmt;
+  logic [LANES-1:0] lane_b_sel;
   logic             tree_valid;
   logic             tree_fmt;
   logic             tree_abs_max;
@@ -388,6 +388,7 @@ module vpu
   // pipeline control and crossbar
   vpu_ctrl_pipe u_ctrl_pipe (
     .clk_q(clk_ctrl_pipe),
+    .lane_clk_q(clk_q),
     .rst(rst),
     .scan_en(scan_en),
     .iss_valid(iss_valid),
@@ -503,9 +504,9 @@ module vpu
       .rst(rst),
       .scan_en(scan_en),
       .in_valid(lane_valid),
-      .func(lane_func),
-      .fmt(lane_fmt),
-      .b_sel(lane_b_sel),
+      .func(lane_func[l]),
+      .fmt(lane_fmt[l]),
+      .b_sel(lane_b_sel[l]),
       .x(x[l]),
       .b(b[l]),
       .bcast(bcast),

@@ -1,46 +1,47 @@
 module vpu_ctrl_pipe
   import vpu_pkg::*;
 (
-  input  logic [3:0]  clk_q,
-  input  logic        rst,
-  input  logic        scan_en,
-  input  logic        iss_valid,
-  input  issue_t      iss_ctrl,
-  output logic        flight_valid,
-  output logic        flight_tile,
-  output logic        flight_pair,
-  output logic        flight_qfmt,
-  output logic [1:0]  flight_sub,
-  output logic        flight_src_s1,
-  output logic        flight_scalar,
-  output logic        flight_second,
-  output logic        flight_second_s1,
-  output logic [15:0] flight_imm,
-  output logic        dequant_valid,
-  output logic        dequant_tile,
-  output logic        dequant_qfmt,
-  output logic        dequant_fmt,
-  output logic        lane_valid,
-  output logic [2:0]  lane_func,
-  output logic        lane_fmt,
-  output logic        lane_b_sel,
-  output logic        tree_valid,
-  output logic        tree_fmt,
-  output logic        tree_abs_max,
-  output logic [15:0] requant_scale,
-  output logic        write_valid,
-  output logic        write_enable,
-  output logic [1:0]  write_dst,
-  output logic [7:0]  write_addr,
-  output logic        write_int8,
-  output logic        write_odd,
-  output logic        write_last,
-  output logic        write_op_last,
-  output logic        accum_valid,
-  output logic        accum_first,
-  output logic        accum_last,
-  output logic [1:0]  accum_mode,
-  output logic        accum_recip_max
+  input  logic [3:0]             clk_q,
+  input  logic [3:0]             lane_clk_q,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic                   iss_valid,
+  input  issue_t                 iss_ctrl,
+  output logic                   flight_valid,
+  output logic                   flight_tile,
+  output logic                   flight_pair,
+  output logic                   flight_qfmt,
+  output logic [1:0]             flight_sub,
+  output logic                   flight_src_s1,
+  output logic                   flight_scalar,
+  output logic                   flight_second,
+  output logic                   flight_second_s1,
+  output logic [15:0]            flight_imm,
+  output logic                   dequant_valid,
+  output logic                   dequant_tile,
+  output logic                   dequant_qfmt,
+  output logic                   dequant_fmt,
+  output logic                   lane_valid,
+  output logic [LANES-1:0][2:0]  lane_func,
+  output logic [LANES-1:0]       lane_fmt,
+  output logic [LANES-1:0]       lane_b_sel,
+  output logic                   tree_valid,
+  output logic                   tree_fmt,
+  output logic                   tree_abs_max,
+  output logic [15:0]            requant_scale,
+  output logic                   write_valid,
+  output logic                   write_enable,
+  output logic [1:0]             write_dst,
+  output logic [7:0]             write_addr,
+  output logic                   write_int8,
+  output logic                   write_odd,
+  output logic                   write_last,
+  output logic                   write_op_last,
+  output logic                   accum_valid,
+  output logic                   accum_first,
+  output logic                   accum_last,
+  output logic [1:0]             accum_mode,
+  output logic                   accum_recip_max
 );
 
   localparam int LAST = STAGE_ACCUM;
@@ -50,7 +51,8 @@ module vpu_ctrl_pipe
   logic [LAST:1]      stage_load;
   issue_t             flight_ctrl;
   logic [1:0]         source_ctrl;
-  logic [3:0]         lane_ctrl [STAGE_DEQUANT-1:STAGE_LANE];
+  logic [3:0]         lane_ctrl [STAGE_DEQUANT-1:STAGE_LANE-1];
+  logic [3:0]         lane_copy_clk;
   logic [17:0]        tree_ctrl [STAGE_DEQUANT-1:STAGE_TREE];
   logic [13:0]        write_ctrl [STAGE_DEQUANT-1:STAGE_WRITE];
   logic [4:0]         accum_ctrl [STAGE_DEQUANT-1:LAST];
@@ -93,7 +95,7 @@ module vpu_ctrl_pipe
 
   // each later stage carries what is still needed
   for (genvar k = STAGE_DEQUANT; k <= LAST; k++) begin : g_stage
-    if (k <= STAGE_LANE) begin : g_lane
+    if (k < STAGE_LANE) begin : g_lane
       logic [3:0] data;
 
       always_ff @(posedge stage_clk[k]) begin
@@ -134,6 +136,30 @@ module vpu_ctrl_pipe
     end
   end
 
+  // lane controls
+  // each lane has its own copy on its own quarter, so that no register
+  // fans out across the lane array into the lanes' first stage
+  for (genvar q = 0; q < 4; q++) begin : g_lane_gate
+    vpu_clock_gate u_gate (
+      .clk(lane_clk_q[q]),
+      .en(valid[STAGE_LANE - 1]),
+      .test_en(scan_en),
+      .gclk(lane_copy_clk[q])
+    );
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_copy
+    logic [4:0] data;
+
+    always_ff @(posedge lane_copy_clk[l % 4]) begin
+      data <= {lane_ctrl[STAGE_LANE - 1], tree_ctrl[STAGE_LANE - 1][17]};
+    end
+
+    assign lane_func[l] = data[4:2];
+    assign lane_b_sel[l] = data[1];
+    assign lane_fmt[l] = data[0];
+  end
+
   assign flight_valid = valid[1];
   assign flight_tile = flight_ctrl.tile;
   assign flight_pair = flight_ctrl.pair;
@@ -151,9 +177,6 @@ module vpu_ctrl_pipe
   assign dequant_fmt = tree_ctrl[STAGE_DEQUANT][17];
 
   assign lane_valid = valid[STAGE_LANE];
-  assign lane_func = lane_ctrl[STAGE_LANE][3:1];
-  assign lane_b_sel = lane_ctrl[STAGE_LANE][0];
-  assign lane_fmt = tree_ctrl[STAGE_LANE][17];
 
   assign tree_valid = valid[STAGE_TREE];
   assign tree_fmt = tree_ctrl[STAGE_TREE][17];

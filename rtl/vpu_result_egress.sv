@@ -55,6 +55,10 @@ module vpu_result_egress
   logic         out_valid;
   logic         out_pop;
   logic         out_take;
+  logic [1:0]   count_take;
+  logic [1:0]   count_hold;
+  logic [1:0]   write_ptr_next;
+  logic [1:0]   read_ptr_next;
 
   // credit
   // every word read or landing has a place reserved, counted before this
@@ -167,15 +171,22 @@ module vpu_result_egress
       write_ptr <= 2'd0;
       read_ptr <= 2'd0;
     end else begin
-      count <= count + 2'(push) - 2'(fifo_pop);
+      count <= out_take ? count_take : count_hold;
       if (push) begin
-        write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
+        write_ptr <= write_ptr_next;
       end
       if (fifo_pop) begin
-        read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
+        read_ptr <= read_ptr_next;
       end
     end
   end
+
+  // both outcomes of the output register's transfer are formed from
+  // registers, so that res_ready only selects between them
+  assign count_take = (count != 2'd0) ? count + 2'(land_valid) - 2'd1 : 2'd0;
+  assign count_hold = count + 2'(land_valid);
+  assign write_ptr_next = (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
+  assign read_ptr_next = (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     assign entry_load[k] = push & (write_ptr == 2'(k));
