@@ -66,6 +66,12 @@ module vpu_bank_xbar
   logic [LANES-1:0]       lane_clk;
   logic                   param_clk;
 
+  // the element select and the int8 packing follow the layout of eight
+  // elements a scratch word, so another lane count needs a new crossbar
+  if (LANES != 8) begin : g_lane_count
+    $error("vpu_bank_xbar supports LANES = 8 only");
+  end
+
   // requests
   // loads write T and P, the lanes read T, P and S and write S and O at
   // cycle 12, drains read O; the sequencer's scoreboard keeps them apart
