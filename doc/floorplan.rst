@@ -399,8 +399,10 @@ Open items
 ----------
 
 - The M9 straps close 61% of the M7 tracks at the rails that they cross.
-  Global routing has not been run on this grid yet, so its congestion is not
-  known.
+  Global routing of the first netlist's global placement on this grid (no
+  scan stitching, clock tree or repair; a 0.25 adjustment on M2 to M7) left
+  one gcell edge over its capacity by one track, at the north edge above T1.
+  Detailed routing has not been run on it.
 - The sign-off command's placement figures and its IR drop with the feed
   points have not been run, since they need the routed database.
 - The macro placement and the grid have not been checked against the kit's

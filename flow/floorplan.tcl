@@ -11,6 +11,7 @@ if {[$die xMax] != $want_x1 || [$die yMax] != $want_y1} {
   error "floorplan: die is [expr {[$die xMax] / double($dbu)}] x [expr {[$die yMax] / double($dbu)}] um,\
     the floorplan data wants [dict get $floorplan_die x1] x [dict get $floorplan_die y1]"
 }
+
 # no row may reach into the notch, which a box die would fill
 set notch_x [expr {round([dict get $floorplan_notch x0] * $dbu)}]
 set notch_y [expr {round([dict get $floorplan_notch y0] * $dbu)}]

@@ -12,10 +12,10 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails on M1 and M2, straps on M9, via stacks from the rails to M9
-# the stack's cuts are split so that M3 to M5 keep single cuts; V6 and V8
-# cuts stand 0.114 um apart, wider than the kit's default arrays, which the
-# DRC deck rejects there
+# rails on M1 and M2, straps on M9, via stacks from the rails to M9; the
+# stacks' cuts are split so that M3 to M5 keep single cuts, and V6 and V8
+# cuts stand 0.114 um apart, since the kit's DRC deck rejects the default
+# arrays there
 set core [dict get $floorplan_core]
 set m9_offset [expr {min([dict get $m9 VDD], [dict get $m9 VSS]) - [dict get $m9 width] / 2 - [dict get $core x0]}]
 set m9_first [expr {[dict get $m9 VDD] < [dict get $m9 VSS] ? "POWER" : "GROUND"}]
@@ -46,8 +46,9 @@ add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
 pdngen
 
 # M8 straps over every M2 rail of the same net, for current across the M9
-# straps, narrow enough to clear the other net's via stacks; drawn here and joined to M9 by a second pass, because a grid that
-# holds M8 straps makes no via stacks through M8
+# straps, narrow enough to clear the other net's via stacks; they are drawn
+# here and joined to M9 in a second pass, because a grid that holds M8
+# straps makes no via stacks through M8
 set m2_layer [[ord::get_db_tech] findLayer M2]
 set m8_layer [[ord::get_db_tech] findLayer M8]
 set half [expr {round([dict get $m8 width] * $dbu / 2)}]
