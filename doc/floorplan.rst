@@ -269,7 +269,8 @@ tracks at every rail that they cross.
 Bumps stand on a 50 um grid, VDD and VSS alternating, so each rail has a
 bump every 71 um diagonally. The grid is centred on the die's bounding box
 (first column at x 20.366, first row at y 31.000), and a bump is kept if its
-16 um pad lies wholly on the L. That leaves 13 bumps, 7 VDD and 6 VSS, in
+16 um pad lies wholly on the L. The NPU must place the block so that its own
+bump grid falls on these points, since the straps are aligned to them. That leaves 13 bumps, 7 VDD and 6 VSS, in
 five columns and three rows, the notch taking two. Every bump column has
 five straps of each net wholly under each pad. The grid is fed only over the
 pads: ``power_sources.toml`` gives the sign-off configuration four feed
