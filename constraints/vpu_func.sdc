@@ -10,5 +10,6 @@ set_case_analysis 0 [get_ports test_mode]
 source $constraints/environment.sdc
 source $constraints/port_core.sdc
 source $constraints/port_ring.sdc
+source $constraints/port_scan_static.sdc
 source $constraints/crossing.sdc
 source $constraints/reset.sdc
