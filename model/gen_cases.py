@@ -390,6 +390,21 @@ def eltwise():
     segment.drain(1, 0, 22)
     run.play(segment)
 
+    # exact powers of two in every lane, where the reciprocal takes its
+    # table's first entry, and a row whose largest magnitude is one
+    segment = run.segment()
+    values = [(1 << ((e + e // 8) % 7)) * (-1 if (e // 3) % 2 else 1) for e in range(64)]
+    segment.load_pair(0, 100, pack(values, 8))
+    params = [bf16(0), bf16(-3), bf16(9), bf16(-9)]
+    segment.load_params(0, 100, params, rng)
+    for fmt in (0, 1):
+        segment.op(compute(vm.OP_ELTWISE, 64, fmt=fmt, src=0, src_base=100, group=4,
+                           param_base=100, dst=2 + fmt, dst_base=32, func=4))
+        segment.op(compute(vm.OP_NORM_MAX, 64, fmt=fmt, src=0, src_base=100, group=4,
+                           param_base=100, dst=2 + fmt, dst_base=40))
+        segment.drain(fmt, 32, 16)
+    run.play(segment)
+
 
 def mixed_segment(run, rows):
     rng = run.rng

@@ -234,11 +234,17 @@ module vpu_tb;
 
       if (op_fire)
         note_op(op_data);
-      // a parameter load takes two beats at once, then one in four cycles
+      // A parameter load takes two beats at once, then one in four cycles.
+      // A running pair load takes a beat every cycle, so with no gaps from
+      // the DMA engine its beats follow each other once it has started.
       if (tile_fire) begin
         if (beat_index > 0 && beat_index < MAX_BEATS && beat_to_param[beat_index]
             && beat_in_load[beat_index] >= 2 && cycle - last_beat_cycle < 4)
           miss($sformatf("%s: parameter beats %0d cycles apart", segment_label, cycle - last_beat_cycle));
+        if (beat_index > 0 && beat_index < MAX_BEATS && !beat_to_param[beat_index] && tile_gap_pct == 0
+            && !hold_tiles && beat_in_load[beat_index] >= 3 && cycle - last_beat_cycle != 1)
+          miss($sformatf("%s: pair load beat %0d taken %0d cycles after the one before", segment_label,
+                         beat_in_load[beat_index], cycle - last_beat_cycle));
         last_beat_cycle = cycle;
         tile_transfers++;
       end
@@ -700,6 +706,7 @@ module vpu_tb;
     play("eltwise", "s00");
     play("eltwise", "s01");
     play("eltwise", "s02");
+    play("eltwise", "s03");
   endtask
 
   task automatic run_stalls();
@@ -1062,6 +1069,18 @@ module vpu_tb;
     else if (frame_length != 7 || frame_bytes[1] !== 8'h00 || {frame_bytes[6], frame_bytes[5], frame_bytes[4],
                                                                  frame_bytes[3]} !== 32'hC0DE_0007)
       miss("the read sent before an ignored frame came back wrong");
+    ring_expect(REG_SCRATCH, 32'hC0DE_0007, "SCRATCH");
+
+    // a frame that starts while the node sends the previous one is ignored
+    // in full, also the bytes that arrive after the node is free again
+    previous = frames_out;
+    ring_send(ring_frame(8'h00, 1'b0, 1'b0, REG_SCRATCH, 32'h0), 7);
+    while (received_length < 2)
+      @(negedge ring_clk);
+    ring_send(ring_frame(8'h00, 1'b1, 1'b0, REG_SCRATCH, 32'h0BAD_0BAD), 7);
+    repeat (100) @(negedge ring_clk);
+    if (frames_out != previous + 1)
+      miss($sformatf("%0d frames came out for a frame and one sent as it went out", frames_out - previous));
     ring_expect(REG_SCRATCH, 32'hC0DE_0007, "SCRATCH");
 
     // busy while operations run
