@@ -1,5 +1,8 @@
 source /opt/signoff/sdc.tcl
-set ring_clock [at_mean_arrival ring_clk]
+if {![info exists ring_port_clock]} {
+  set ring_port_clock ring_clk
+}
+set ring_clock [at_mean_arrival $ring_port_clock]
 
 # configuration ring
 set ring_in [get_ports {ring_in_data[*] ring_in_frame}]

@@ -9,6 +9,15 @@ source $constraints/clock_shift.sdc
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# the ring node shifts on the shift clock that the ring multiplexer selects,
+# so its ports are timed on that clock too
+set ring_select [get_pins -hierarchical *u_ring_mux.u_mux/B1]
+set ring_shift_driver [get_pins -of_objects [get_nets -of_objects $ring_select] -filter "direction == output"]
+if {![regexp {u_shift_buf_([0-3])/Y$} [get_full_name $ring_shift_driver] -> ring_quarter]} {
+  error "shift: the ring multiplexer is not driven by a shift-clock buffer"
+}
+set ring_port_clock shift_clk$ring_quarter
+
 source $constraints/environment.sdc
 source $constraints/port_core.sdc
 source $constraints/port_ring.sdc
