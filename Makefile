@@ -1,0 +1,154 @@
+ROOT    := $(abspath .)
+TOP     := vpu
+THREADS ?= 6
+
+BUILD      := $(ROOT)/build/vpu
+FLOW_BUILD := $(ROOT)/build/flow
+STAMPS     := $(BUILD)/stamps
+SYNTH_DIR  := $(BUILD)/synth
+
+# sources, as the design description lists them
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_CONFIG  := signoff/vpu.toml
+SIGNOFF_HELPERS := /opt/signoff
+
+# libraries: setup at SS for synthesis, in RVT and LVT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS  := RVT LVT
+cell_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SYNTH_CELL_LIBS := $(strip $(call cell_libs,SS))
+MACROS          := fakeram_256x64 fakeram_256x128 fakeram7_256x32
+MACRO_LIBS      := $(MACROS:%=$(LIB_DIR)/%.lib)
+
+# every flop must map to DFFHQN, whose scan twin is SDFH. Flops with Q, falling
+# edges, set or reset, and latches have no twin. Scan flops and clock gates come
+# only from the scan step and from the RTL
+SYNTH_DONT_USE := DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+FLOW_DONT_USE  := DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+
+CLOCK_PORTS         := clk ring_clk
+EQUIV_IGNORED_CELLS := TAPCELL* FILLER* DECAP*
+EQUIV_WALL_S        := 1800
+
+include tools/tools.mk
+
+# the router's flow, which is given the synthesized netlist
+ORFS_WORK    := $(BUILD)/flow
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  SYNTH_NETLIST_FILES=$(SYNTH_DIR)/synth.v $(FLOW_TOOL_VARS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_OVERRIDES)
+keep_old = $(foreach file,$(1),-o $(ORFS_RESULTS)/$(file))
+
+.PHONY: all synth floorplan place timing eqcheck early check bench ci clean FORCE
+all: place
+
+# content stamps: a stage is redone when the content of its inputs changes
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(1)); echo '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# the flow's SDC and the files that it sources
+FLOW_SDC = constraints/vpu_flow.sdc constraints/clock_core.sdc constraints/clock_ring.sdc \
+  constraints/clock_shift.sdc constraints/environment.sdc constraints/port_core.sdc \
+  constraints/port_ring.sdc constraints/port_scan.sdc constraints/crossing.sdc constraints/reset.sdc
+
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC)
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS))
+
+$(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sha
+	$(call run_synthesis,$(SYNTH_DIR),$(firstword $(FLOW_SDC)))
+
+synth: $(SYNTH_DIR)/synth.v
+
+# floorplan, macros, pins, grid and the scan swap
+FLOORPLAN_SOURCES = flow/config.mk flow/hooks/post_floorplan.tcl flow/scan_swap.tcl \
+  $(wildcard flow/floorplan.py flow/floorplan.tcl flow/pin_place.tcl flow/macro_place.tcl flow/pdn.tcl)
+FLOORPLAN_MK ?= $(BUILD)/floorplan/floorplan.mk
+
+$(BUILD)/floorplan/floorplan.mk: flow/floorplan.py $(SYNTH_DIR)/synth.v
+	python3 flow/floorplan.py --out $(BUILD)/floorplan $(SYNTH_DIR)/synth.v
+
+$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/synth.v $(FLOORPLAN_MK) FORCE
+	$(call stamp,$(SYNTH_DIR)/synth.v $(FLOORPLAN_MK) $(FLOORPLAN_SOURCES) $(FLOW_SDC),$(FLOW_DONT_USE) $(FLOW_OVERRIDES))
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/reports $(ORFS_WORK)/objects
+	rm -f $(BUILD)/placed.def $(BUILD)/placed.v
+	mkdir -p $(ORFS_RESULTS) $(BUILD)/scan
+	cp $(SYNTH_DIR)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
+	echo 'source $(ROOT)/constraints/vpu_flow.sdc' > $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) FLOORPLAN_MK=$(FLOORPLAN_MK) $(call keep_old,1_2_yosys.v 1_2_yosys.sdc) floorplan
+
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+# global placement, with the scan chains stitched after the first pass
+PLACE_SOURCES = flow/hooks/post_global_place.tcl flow/scan_stitch.tcl flow/hooks/export_placed.tcl
+PLACED_STEP   = 3_place
+$(STAMPS)/place.sha: $(ORFS_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SOURCES),$(PLACED_STEP))
+
+$(BUILD)/placed.def: $(STAMPS)/place.sha
+	rm -f $(ORFS_RESULTS)/3_*
+	$(ORFS) FLOORPLAN_MK=$(FLOORPLAN_MK) \
+	  $(call keep_old,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc) \
+	  $(ORFS_RESULTS)/$(PLACED_STEP).odb
+	cd $(ROOT) && PLACED_DB=$(ORFS_RESULTS)/$(PLACED_STEP).odb PLACED_DIR=$(BUILD) \
+	  $(ROUTER) flow/hooks/export_placed.tcl > $(BUILD)/export_placed.log 2>&1 || \
+	  { tail -20 $(BUILD)/export_placed.log; exit 1; }
+
+place: $(BUILD)/placed.def
+
+# equivalence of the placed netlist, chains stitched, with the RTL
+$(STAMPS)/eqcheck.sha: $(BUILD)/placed.def FORCE
+	$(call stamp,$(BUILD)/placed.v $(RTL_FILES) tools/tools.mk,$(TOOL_VERSIONS))
+
+$(BUILD)/eqcheck/passed: $(STAMPS)/eqcheck.sha
+	rm -f $@
+	$(call run_equivalence,$(BUILD)/placed.v,$(realpath $(BUILD))/eqcheck)
+	touch $@
+
+eqcheck: $(BUILD)/eqcheck/passed
+
+# timing of the placed layout at SS in each mode, ideal clocks and placement parasitics
+MODES       := func shift capture
+TIMING_DIR  := $(FLOW_BUILD)/timing
+TIMING_LIBS  = $(SYNTH_CELL_LIBS) $(MACRO_LIBS)
+
+$(TIMING_DIR)/%.summary: $(BUILD)/placed.def constraints/vpu_%.sdc
+	mkdir -p $(TIMING_DIR)
+	cd $(ROOT) && TIMING_MODE=$* TIMING_DIR=$(TIMING_DIR) TIMING_LIBS="$(TIMING_LIBS)" \
+	  PLACED_DB=$(ORFS_RESULTS)/$(PLACED_STEP).odb TIMING_SDC=constraints/vpu_$*.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(ROUTER) flow/hooks/report_modes.tcl > $(TIMING_DIR)/$*.log 2>&1 || { tail -20 $(TIMING_DIR)/$*.log; exit 1; }
+
+timing: $(MODES:%=$(TIMING_DIR)/%.summary)
+	python3 flow/hooks/worst_paths.py $(TIMING_DIR)/func.setup.rpt 20 > $(TIMING_DIR)/func.worst.txt
+	cat $(MODES:%=$(TIMING_DIR)/%.summary) $(TIMING_DIR)/func.worst.txt
+
+# sign-off's early run on the placed layout, and the project's floorplan check
+early: $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+
+check: $(BUILD)/placed.def
+	python3 checks/check_floorplan.py $(BUILD)/placed.def --floorplan $(BUILD)/floorplan/floorplan.json \
+	  --chains $(BUILD)/scan/scan_chains.txt --config flow/config.mk
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: bench synth place eqcheck early check
+
+clean:
+	rm -rf $(BUILD) $(FLOW_BUILD)
+
+FORCE:

@@ -1,0 +1,2 @@
+# scan chains by location
+source $::env(SCAN_STITCH_TCL)
