@@ -315,7 +315,7 @@ module vpu_row_accum
 
   // the broadcast pipeline takes one result at a time, so reduction passes
   // must end at least seven cycles apart
-  assert property (@(posedge clk) disable iff (rst) !(row_sum_valid && row_max_valid));
-  assert property (@(posedge clk) disable iff (rst) !(recip_round_valid && max_load));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_sum_valid && row_max_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(recip_round_valid && max_load));
 
 endmodule
