@@ -1,0 +1,183 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work,
+by reviewers who had no part in it and worked concrete cases through it. A
+second set of cases came later from a reading of the plan. Each finding below
+has its failing case, its severity, the fix that was taken, and the test or
+run that covers it. Bench runs are named by their plusargs (``test=...``),
+unit tests by their runner under ``tests/unit``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Softmax of r0 into O0 and r1 into O1, a drain of O0, then softmax of r2
+       into O0 while ``res_ready`` stays low. The drain still holds words of r0
+       when r2's third pass overwrites the rest of O0, so the port sends r0's
+       first words followed by r2's data.
+     - high
+     - One owner per bank. A compute that writes an output bank waits until
+       the previous drain of that bank has read its last word.
+     - bench ``test=stalls`` (that sequence with ``res_ready`` low for 600
+       cycles after the drain's first beat, every beat against the model)
+   * - R2
+     - The stages reached only one of the two partial sums in 19 cycles. The
+       end-of-row add of the partials is another two-cycle FP32 add, so a
+       tile-bank read reached the row sum in 21 cycles, one over the limit.
+     - high
+     - Element select in the flight stage, the combine counted, every
+       operation at the same depth. The path is exactly 20 cycles (Pipeline
+       document).
+     - own latency check on RTL (open: not written yet)
+   * - R3
+     - With 9 or 10 lanes, pass 2 needs more than 128 bits a cycle from one
+       single-port scratch bank, so throughput does not scale, and a fourth
+       tree level adds two cycles to the 20-cycle path.
+     - medium
+     - ``LANES`` is 6 to 8, built at 8. The planned size is corrected from
+       synthesis rather than the design padded or cut.
+     - bench ``test=workload`` at 8 lanes (``FIGURE softmax_row_cycles``);
+       elaboration and bench at 6 lanes not run (the data layout is fixed
+       at eight elements a word)
+   * - R4
+     - The platform's macro models OR a write into the old word and give
+       unknown read data on idle cycles, so from the first reuse of a scratch
+       word every stored value is old OR new.
+     - medium
+     - Own macro models in which a write replaces the word and read data is
+       unknown on idle cycles. Read data is used only in the cycle after the
+       read, and int8 results are packed two cycles to a word.
+     - unit test of the macro models (0xF0 then 0x0F reads 0x0F); bench
+       ``test=workload`` (16 rows reusing S0 and S1)
+   * - R5
+     - Register writes crossed as held data with a toggle. A ring reset after
+       an odd number of writes flipped the toggle and reloaded stale values
+       mid-softmax; a core reset after an even number missed a write; a ring
+       write during a core reset was kept or lost by parity.
+     - high
+     - Registers only in ``vpu_config``. Each access crosses over a four-phase
+       request and acknowledge, and each side clears its half on its own reset
+       and on a synchronized level saying the other side is in reset.
+     - bench ``test=ring_reset`` and ``test=core_reset`` (resets after one and
+       two writes during a softmax, a ring write during a core reset, a
+       transfer on every port in the first cycle after each reset); ring unit
+       tests
+   * - R6
+     - The scan ports were budgeted on the shift clocks, which are made inside
+       the block, but no port carried a shift clock or its phase.
+     - medium
+     - Output ``scan_phase`` toggles on each rising edge of ``shift_clk0`` and
+       is timed on it with the scan ports' 2 ns.
+     - bench ``test=shift`` (``scan_phase`` against ``clk``); clock unit test
+       of the shift-clock waveforms
+   * - R7
+     - Ready and valid outputs must drop at once on reset, which needs an
+       asynchronous clear, and ASAP7 has no scan flop with one.
+     - low
+     - Synchronous resets everywhere. Each ready and valid output is its
+       register through one AND gate with the inverted internal reset and the
+       inverted ``test_mode``.
+     - bench ``test=core_reset`` and ``test=shift`` (ports low in reset and in
+       test mode); the scan swap's list of unswapped flops
+   * - R8
+     - With ``clk`` stopped high, three quarter multiplexers switch from a low
+       shift clock to a high ``clk`` when ``scan_en`` falls, which is a rising
+       edge at every flop of those quarters.
+     - low
+     - Clocks stop low at every change of ``scan_en`` or ``test_mode`` (test
+       protocol in the Clocking document).
+     - bench ``test=shift`` follows the protocol
+   * - R9
+     - Six 42 um banks need 252 um of edge with pins facing logic, and turning
+       a bank by 90 degrees puts its M4 pins on a horizontal edge. The SRAM
+       area from the LEF outlines is 9,129 um2, not 8,944.
+     - high
+     - Macros in R0 or MY. The 84 um banks in the south band and the 42 um
+       banks in the north-west block, the two banks of a pair facing each
+       other across one channel. The core is recomputed from the LEF areas.
+     - floorplan generator's fit check; CI floorplan check (orientation,
+       channels, pin sides)
+   * - R10
+     - About 40 mW over 32,400 um2 fed from six or seven bumps a rail, each as
+       one point, scales to about 4% of drop against the 2.4% limit.
+     - high
+     - An M9 strap under every bump column, dense M8 and M9, each bump fed
+       over its 16 um pad, and an estimate on the floorplan's grid before
+       placement.
+     - early IR estimate on the floorplan grid; sign-off ir check (open: not
+       run yet)
+   * - R11
+     - Sign-off judges IR at the power of one run per configuration, so the
+       shift workload's drop was checked nowhere.
+     - medium
+     - A second sign-off configuration of the level, with the same locked
+       limits, takes the shift run and the ``shift`` mode for its power.
+     - sign-off ir check of the second configuration (open: not run yet)
+   * - R12
+     - Summing even and odd partials by cycle parity makes the FP32 sum depend
+       on where a stall falls, and gated registers on a port path can fall
+       outside the port skew window.
+     - low
+     - Partials alternate by accepted element group. Port registers are not
+       clock gated.
+     - bench ``test=stalls`` (issue throttle set through the ring, results bit
+       for bit); datapath unit test of the accumulator with bubbles; sign-off
+       clocks check (open: not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - ``rst_n`` falls while the DMA engine is mid-burst, and the asynchronous
+       AND gate drops ``tile_ready`` inside the set-up window of the DMA's next
+       edge, so the neighbour counts a beat that the unit did not take. The
+       same holds for ``res_valid``, and for a ring request loaded on the edge
+       at which ``ring_rst_n`` falls.
+     - high
+     - Each reset synchronizer's output passes through two further flops on
+       its clock, and the synchronous resets and port gates are driven from
+       the last one, so assertion is timed too.
+     - bench ``test=core_reset``; clock and reset unit tests
+   * - S2
+     - Four identical copies share the ring, and nothing tells a copy its own
+       address, so a write meant for one unit is applied by all four.
+     - high
+     - Addressing by position: every node lowers the frame's hop count as it
+       forwards it, and the node that receives zero takes it.
+     - ring unit test with two nodes in series; bench ``test=registers``
+   * - S3
+     - A core reset shorter than the ring's synchronizer delay lets the core
+       apply a write whose frame then reports an error.
+     - high
+     - After a core reset, ``vpu_config`` holds its reset indication and keeps
+       its half of the handshake cleared until the ring node acknowledges,
+       through a synchronizer, that it has seen it.
+     - ring unit test with core resets of one to three cycles at several
+       phases
+   * - S4
+     - A core reset in mid-load leaves the DMA engine with the rest of its
+       burst, which the unit would take as the start of the next tile.
+     - medium
+     - The DMA engine ends its burst before ``rst_n`` is released, and the
+       operand buffer drops a drain that a reset cut short (Interface,
+       Resets).
+     - bench ``test=core_reset``
