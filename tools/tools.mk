@@ -52,3 +52,6 @@ define run_equivalence
 endef
 
 SIMULATE = $(SIM_EXE) sim
+
+# the flow's own checks, read from the router's logs and reports
+FLOW_CHECKS = python3 $(TOOLS_DIR)/flow_checks.py
