@@ -47,7 +47,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_OVERRIDES)
 keep_old = $(foreach file,$(1),-o $(ORFS_RESULTS)/$(file))
 
-.PHONY: all synth floorplan place timing eqcheck early check bench ci clean FORCE
+.PHONY: all synth floorplan place timing flowcheck eqcheck early check bench ci clean FORCE
 all: place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -125,11 +125,24 @@ MODES       := func shift capture
 TIMING_DIR  := $(FLOW_BUILD)/timing
 TIMING_LIBS  = $(SYNTH_CELL_LIBS) $(MACRO_LIBS)
 
-$(TIMING_DIR)/%.summary: $(BUILD)/placed.def constraints/vpu_%.sdc
+$(TIMING_DIR)/%.summary: $(BUILD)/placed.def constraints/vpu_%.sdc flow/hooks/report_modes.tcl
 	mkdir -p $(TIMING_DIR)
 	cd $(ROOT) && TIMING_MODE=$* TIMING_DIR=$(TIMING_DIR) TIMING_LIBS="$(TIMING_LIBS)" \
 	  PLACED_DB=$(ORFS_RESULTS)/$(PLACED_STEP).odb TIMING_SDC=constraints/vpu_$*.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(ROUTER) flow/hooks/report_modes.tcl > $(TIMING_DIR)/$*.log 2>&1 || { tail -20 $(TIMING_DIR)/$*.log; exit 1; }
+
+# the flow's own checks: constraints that match nothing, unconstrained endpoints,
+# illegal macros and placement, and supplies left open
+CHECKED_SDCS := $(MODES) flow
+
+$(TIMING_DIR)/layout_checks.rpt: $(BUILD)/placed.def
+	mkdir -p $(TIMING_DIR)
+	cd $(ROOT) && PLACED_DB=$(ORFS_RESULTS)/$(PLACED_STEP).odb CHECK_DIR=$(TIMING_DIR) CHECK_MACROS=10 \
+	  $(ROUTER) flow/hooks/check_layout.tcl > $(TIMING_DIR)/layout_checks.log 2>&1 || \
+	  { tail -20 $(TIMING_DIR)/layout_checks.log; exit 1; }
+
+flowcheck: $(CHECKED_SDCS:%=$(TIMING_DIR)/%.summary) $(TIMING_DIR)/layout_checks.rpt
+	$(FLOW_CHECKS) $(TIMING_DIR) "$(CHECKED_SDCS)"
 
 timing: $(MODES:%=$(TIMING_DIR)/%.summary)
 	python3 flow/hooks/worst_paths.py $(TIMING_DIR)/func.setup.rpt 20 > $(TIMING_DIR)/func.worst.txt
@@ -146,7 +159,7 @@ check: $(BUILD)/placed.def
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-ci: bench synth place eqcheck early check
+ci: bench synth place flowcheck eqcheck early check
 
 clean:
 	rm -rf $(BUILD) $(FLOW_BUILD)

@@ -17,3 +17,9 @@ source $constraints/port_ring.sdc
 source $constraints/port_scan.sdc
 source $constraints/crossing.sdc
 source $constraints/reset.sdc
+
+# scan_en and test_mode are static in every mode. Here they are free, and take
+# clk with no outside delay so that the scan enable tree is timed like any input
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}[at_mean_arrival clk] -max 0 $test_controls
+set_input_delay {*}[at_mean_arrival clk] -min 0 $test_controls

@@ -5,9 +5,20 @@ foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
 }
 read_db $::env(PLACED_DB)
+
+# the constraints, between marks so that their warnings can be found in the log
+puts "constraints begin $mode"
 read_sdc $::env(TIMING_SDC)
+puts "constraints end $mode"
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+
+# the flow's own SDC reaches the quarter clocks with both the functional and the shift clocks
+set checks {-unconstrained_endpoints -no_output_delay -no_clock -generated_clocks -loops}
+if {$mode ne "flow"} {
+  lappend checks -multiple_clock
+}
+check_setup -verbose {*}$checks > $out/$mode.check_setup.rpt
 
 # summary first, so that a missing figure shows as a missing line
 set summary [open $out/$mode.summary w]
