@@ -1,4 +1,5 @@
 ROOT    := $(abspath .)
+export FLOW_HOME ?= /opt/orfs/flow
 TOP     := vpu
 THREADS ?= 6
 
@@ -150,14 +151,16 @@ timing: $(MODES:%=$(TIMING_DIR)/%.summary)
 
 # sign-off's early run on the placed layout, and the project's floorplan check
 early: $(BUILD)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(ROOT)/build/signoff/vpu.early --early $(BUILD)/placed.def
 
 check: $(BUILD)/placed.def
 	python3 checks/check_floorplan.py $(BUILD)/placed.def --floorplan $(BUILD)/floorplan/floorplan.json \
 	  --chains $(BUILD)/scan/scan_chains.txt --config flow/config.mk
 
+# mutants join the CI checks once the bench passes
+BENCH_CHECKS ?= lock,design,bench
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(ROOT)/build/signoff/vpu.bench --only $(BENCH_CHECKS)
 
 ci: bench synth place flowcheck eqcheck early check
 
