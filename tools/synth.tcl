@@ -22,6 +22,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# for the count by unit only: the units keep their borders, logic is still optimized across them
+set by_unit [expr {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)}]
+if {$by_unit} {
+  set_keep_hierarchy -all -across
+}
+
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
@@ -29,11 +35,14 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 synthesize -stages $out/stages
 write_hints $out/hints
 
-write_netlist $out/synth.v
-
-report_results > $reports/synth_results.rpt
-report_cell_usage > $reports/synth_cells.rpt
-stat > $reports/synth_stat.rpt
-report_checks -path_count 20 -group_path_count 20 > $reports/synth_paths.rpt
-report_wns > $reports/synth_wns.rpt
-report_tns > $reports/synth_tns.rpt
+if {$by_unit} {
+  write_netlist -flat -paths $out/synth_units.v
+} else {
+  write_netlist $out/synth.v
+  report_results > $reports/synth_results.rpt
+  report_cell_usage > $reports/synth_cells.rpt
+  stat > $reports/synth_stat.rpt
+  report_checks -path_count 20 -group_path_count 20 > $reports/synth_paths.rpt
+  report_wns > $reports/synth_wns.rpt
+  report_tns > $reports/synth_tns.rpt
+}

@@ -6,7 +6,7 @@ SIM_EXE    := poppy
 TOOLS_DIR  := $(ROOT)/tools
 TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version; $(ROUTER_EXE) -version; $(EQUIV_EXE) --version; $(SIM_EXE) --version)
 
-# synthesis: $(1) output folder, $(2) SDC
+# synthesis: $(1) output folder, $(2) SDC, $(3) 1 for the count by unit
 define run_synthesis
 	rm -rf $(1)/stages $(1)/hints
 	mkdir -p $(1)/reports
@@ -21,10 +21,11 @@ define run_synthesis
 	SYNTH_RTL="$(RTL_FILES)" \
 	SYNTH_SDC=$(2) \
 	SYNTH_SDC_DIR=$(SIGNOFF_HELPERS) \
+	SYNTH_BY_UNIT=$(3) \
 	$(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 || \
 	  { tail -40 $(1)/synth.log; exit 1; }
-	$(SYNTH_EXE) counts $(addprefix --lib ,$(SYNTH_CELL_LIBS)) $(addprefix --macro-lib ,$(MACRO_LIBS)) --top $(TOP) \
-	  -o $(1)/reports/synth_counts.txt $(1)/synth.v
+	[ "$(3)" = 1 ] || $(SYNTH_EXE) counts $(addprefix --lib ,$(SYNTH_CELL_LIBS)) $(addprefix --macro-lib ,$(MACRO_LIBS)) \
+	  --top $(TOP) -o $(1)/reports/synth_counts.txt $(1)/synth.v
 endef
 
 # the router as the flow's OpenROAD, and for the project's own scripts
