@@ -48,7 +48,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_OVERRIDES)
 keep_old = $(foreach file,$(1),-o $(ORFS_RESULTS)/$(file))
 
-.PHONY: all synth floorplan place timing flowcheck eqcheck early check bench ci clean FORCE
+.PHONY: all synth units floorplan place timing flowcheck eqcheck early check bench ci clean FORCE
 all: place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -71,6 +71,15 @@ $(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sha
 	$(call run_synthesis,$(SYNTH_DIR),$(firstword $(FLOW_SDC)))
 
 synth: $(SYNTH_DIR)/synth.v
+
+# cell count by unit, from a second synthesis with the units' borders kept
+UNITS_DIR := $(FLOW_BUILD)/units
+$(UNITS_DIR)/units.txt: $(STAMPS)/synth.sha
+	$(call run_synthesis,$(UNITS_DIR),$(firstword $(FLOW_SDC)),1)
+	python3 flow/hooks/unit_counts.py $(UNITS_DIR)/synth_units.v $(SYNTH_CELL_LIBS) $(MACRO_LIBS) > $@
+
+units: $(UNITS_DIR)/units.txt
+	cat $<
 
 # floorplan, macros, pins, grid and the scan swap
 FLOORPLAN_SOURCES = flow/config.mk flow/hooks/post_floorplan.tcl flow/scan_swap.tcl \
