@@ -23,7 +23,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # for the count by unit only: the units keep their borders, logic is still optimized across them
-set by_unit [expr {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)}]
+set by_unit [expr {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT) eq "1"}]
 if {$by_unit} {
   set_keep_hierarchy -all -across
 }
