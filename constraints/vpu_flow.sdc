@@ -11,6 +11,10 @@ set_clock_groups -logically_exclusive \
   -group [get_clocks {clk ring_clk}] \
   -group [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
 
+# the multiplexers' select is scan_en, which changes only while the clocks are
+# stopped, so no clock gating check is inferred on them
+set_disable_inferred_clock_gating [get_cells -hierarchical {*u_quarter_mux_*.u_mux *u_ring_mux.u_mux}]
+
 source $constraints/environment.sdc
 source $constraints/port_core.sdc
 source $constraints/port_ring.sdc
