@@ -28,6 +28,19 @@ puts $summary "setup_tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slac
 puts $summary "hold_wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]"
 puts $summary "hold_tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd min]}]]"
 puts $summary "setup_violations [sta::endpoint_violation_count max]"
+
+# instance area and count, macros included
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  incr cells
+}
+puts $summary "area_um2 [format %.0f $area]"
+puts $summary "cells $cells"
 close $summary
 
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack \
