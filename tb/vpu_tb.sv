@@ -235,8 +235,9 @@ module vpu_tb;
       if (op_fire)
         note_op(op_data);
       // A parameter load takes two beats at once, then one in four cycles.
-      // A running pair load takes a beat every cycle, so with no gaps from
-      // the DMA engine its beats follow each other once it has started.
+      // A running pair load takes a beat every cycle. Up to two beats wait in
+      // the skid buffer before their LOAD starts, so with no gaps from the
+      // DMA engine every beat from the fourth on follows the one before.
       if (tile_fire) begin
         if (beat_index > 0 && beat_index < MAX_BEATS && beat_to_param[beat_index]
             && beat_in_load[beat_index] >= 2 && cycle - last_beat_cycle < 4)
@@ -421,10 +422,9 @@ module vpu_tb;
 
     mask = info_mem[8];
     if (mask[0]) begin
-      if (status[1] !== info_mem[4][1])
-        miss($sformatf("%s: STATUS error bit %b, expected %b", segment_label, status[1], info_mem[4][1]));
-      else if (status[1] && status[7:4] !== info_mem[4][7:4])
-        miss($sformatf("%s: STATUS error code %0d, expected %0d", segment_label, status[7:4], info_mem[4][7:4]));
+      if (status[1] !== info_mem[4][1] || status[7:4] !== info_mem[4][7:4])
+        miss($sformatf("%s: STATUS error bit %b code %0d, expected %b code %0d", segment_label, status[1],
+                       status[7:4], info_mem[4][1], info_mem[4][7:4]));
     end
     if (mask[1])
       ring_expect(REG_OPS_DONE, info_mem[5], "OPS_DONE");
@@ -490,9 +490,17 @@ module vpu_tb;
   logic [7:0] frame_bytes [16];
   int frame_length = 0;
   int frames_out = 0;
+  longint unsigned ring_edges = 0;
+  longint unsigned sent_edge = 0;
+  longint unsigned first_out_edge = 0;
+
+  always @(posedge ring_clk)
+    ring_edges++;
 
   always @(negedge ring_clk) begin
     if (ring_out_frame === 1'b1) begin
+      if (received_length == 0)
+        first_out_edge = ring_edges;
       if (received_length < 16)
         received[received_length] = ring_out_data;
       received_length++;
@@ -510,6 +518,8 @@ module vpu_tb;
       @(negedge ring_clk);
       ring_in_frame = 1'b1;
       ring_in_data = frame[8*i +: 8];
+      if (i == 0)
+        sent_edge = ring_edges;
     end
     @(negedge ring_clk);
     ring_in_frame = 1'b0;
@@ -857,8 +867,9 @@ module vpu_tb;
     ring_write_expect(REG_SCRATCH, 32'h600D_F00D, 1'b0);
     ring_expect(REG_SCRATCH, 32'h600D_F00D, "SCRATCH");
 
-    // short core resets of 1 to 3 cycles, swept across a ring write: the
-    // write takes effect with no error bit, or has the error bit and no effect
+    // short core resets of 1 to 3 cycles and under one, swept across a ring
+    // write: the write takes effect with no error bit, or has the error bit
+    // and no effect
     kept = 0;
     dropped = 0;
     for (int i = 0; i < 40; i++) begin
@@ -870,7 +881,7 @@ module vpu_tb;
           repeat (4) @(posedge ring_clk);
           #(2.5 * real'(i) + 0.13);
           rst_n = 1'b0;
-          #(period_ns * real'(1 + i % 3));
+          #(i % 4 == 3 ? 0.4 * period_ns : period_ns * real'(1 + i % 4));
           rst_n = 1'b1;
         end
       join
@@ -977,6 +988,10 @@ module vpu_tb;
                      reply_length));
     else if (((reply ^ expected) & ((56'h1 << (8 * (length < 7 ? length : 7))) - 56'h1)) != 56'h0)
       miss($sformatf("frame %h of %0d bytes came out as %h", frame, length, reply));
+    // the next node samples byte 0 ten ring cycles after this node did
+    else if (length == 7 && first_out_edge - sent_edge != 10)
+      miss($sformatf("frame for another node took %0d ring cycles to pass, 10 expected",
+                     first_out_edge - sent_edge));
   endtask
 
   task automatic run_registers();
@@ -1040,9 +1055,7 @@ module vpu_tb;
     ring_write_expect(REG_STATUS, 32'hFFFF_FFFD, 1'b0);
     ring_expect(REG_STATUS, 32'h0000_0012, "STATUS");
     ring_write_expect(REG_STATUS, 32'h0000_0002, 1'b0);
-    ring_read(REG_STATUS, value, error);
-    if (error || value[1:0] !== 2'b00)
-      miss($sformatf("STATUS is %h after the error bit was cleared", value));
+    ring_expect(REG_STATUS, 32'h0000_0000, "STATUS");
 
     // frames for other nodes pass with the hop count lowered and no access
     ring_pass_through(ring_frame(8'h01, 1'b0, 1'b0, REG_SCRATCH, 32'hDEAD_BEEF), 7);
