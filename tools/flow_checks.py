@@ -9,7 +9,7 @@ import re
 import sys
 from pathlib import Path
 
-LAYOUT_ITEMS = ["macros", "placement", "supply_pins", "grid_VDD", "grid_VSS"]
+LAYOUT_ITEMS = ["macros", "placement", "supply_pins", "grid_VDD", "grid_VSS", "scan_enable"]
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|does nothing)")
 ERROR = re.compile(r"^(\[ERROR [A-Z]+-\d+\]|Error:)")
 
