@@ -145,9 +145,9 @@ $(TIMING_DIR)/%.summary: $(BUILD)/placed.def constraints/vpu_%.sdc flow/hooks/re
 # illegal macros and placement, and supplies left open
 CHECKED_SDCS := $(MODES) flow
 
-$(TIMING_DIR)/layout_checks.rpt: $(BUILD)/placed.def
+$(TIMING_DIR)/layout_checks.rpt: $(BUILD)/placed.def flow/hooks/check_layout.tcl
 	mkdir -p $(TIMING_DIR)
-	cd $(ROOT) && PLACED_DB=$(ORFS_RESULTS)/$(PLACED_STEP).odb CHECK_DIR=$(TIMING_DIR) CHECK_MACROS=10 \
+	cd $(ROOT) && PLACED_DB=$(ORFS_RESULTS)/$(PLACED_STEP).odb CHECK_DIR=$(TIMING_DIR) CHECK_MACROS=10 CHECK_MAX_FANOUT=64 \
 	  $(ROUTER) flow/hooks/check_layout.tcl > $(TIMING_DIR)/layout_checks.log 2>&1 || \
 	  { tail -20 $(TIMING_DIR)/layout_checks.log; exit 1; }
 

@@ -239,7 +239,7 @@ proc remove_if_unused {inst} {
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set definition [open $::env(SCAN_REPORTS)/scan_chains.txt w]
 puts $definition "# chain scan_in scan_out shift_clock length"
-puts $definition "# then one line a flop: chain position instance inverted"
+puts $definition "# then one line a flop: chain position instance inverted, instance names as the DEF writes them"
 puts $definition "# inverted 1: the register holds the complement of the bit that entered at scan_in."
 puts $definition "# scan_out is the complement of the last register."
 set index 0

@@ -112,4 +112,42 @@ foreach net {VDD VSS} {
   result grid_$net $faults "check_power_grid"
 }
 
+# scan_en reaches every scan enable through a tree of buffers and inverters
+set tree {}
+set faults {}
+set frontier [list [$block findNet scan_en]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    dict set tree [$net getName] 1
+    set loads 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      incr loads
+      set inst [$pin getInst]
+      if {![regexp {^(BUF|INV|CKINV|CKBUF|HB)} [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend next [$out getNet]
+        }
+      }
+    }
+    if {$loads > $::env(CHECK_MAX_FANOUT)} {
+      lappend faults "[$net getName]:$loads"
+    }
+  }
+  set frontier $next
+}
+set enables 0
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {$pin eq "NULL"} continue
+  incr enables
+  set net [$pin getNet]
+  if {$net eq "NULL" || ![dict exists $tree [$net getName]]} {
+    lappend faults "[$inst getName]/SE"
+  }
+}
+result scan_enable $faults "$enables enables, [dict size $tree] nets, fanout at most $::env(CHECK_MAX_FANOUT)"
+
 close $report
