@@ -386,8 +386,11 @@ def eltwise():
                            dst_base=16, func=0, imm=(0xC2C8 if fmt == 0 else 0xD640)))
         segment.op(compute(vm.OP_NORM_SUM, 32, fmt=fmt, src=2 + fmt, src_base=250,
                            dst=2 + fmt, dst_base=20, int8=1, imm=bf16(5)))
-    segment.drain(0, 0, 22)
-    segment.drain(1, 0, 22)
+        # requantizer scales with an all-ones exponent read as the largest value
+        segment.op(compute(vm.OP_REQUANT, 32, fmt=fmt, src=fmt + 2, src_base=250,
+                           dst=2 + fmt, dst_base=22, int8=1, imm=0x7FC1 if fmt == 0 else 0xFF80))
+    segment.drain(0, 0, 24)
+    segment.drain(1, 0, 24)
     run.play(segment)
 
     # exact powers of two in every lane, where the reciprocal takes its
