@@ -81,22 +81,63 @@ proc clock_source {net} {
   return $source
 }
 
-# the flop behind a data net, through buffers and inverters
-proc flop_behind {net} {
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set pin [driver_of $net]
-    if {$pin eq "NULL"} {
+# the clock domain of any flop: core or ring, by its quarter multiplexer or its clock port
+proc domain_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach port [$net getBTerms] {
+    return [expr {[$port getName] eq "ring_clk" ? "ring" : "core"}]
+  }
+  return [lindex [clock_source $net] 1]
+}
+
+# the flops in the data cone of a pin, through at most three cells of logic
+proc flops_behind {net} {
+  set found {}
+  set frontier [list $net]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      set pin [driver_of $net]
+      if {$pin eq "NULL"} continue
+      set inst [$pin getInst]
+      if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        lappend found $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# the one data pin that a flop's output reaches through buffers and inverters alone, or NULL
+proc lone_sink {net} {
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set sinks [lmap pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set pin
+    }]
+    if {[llength $sinks] != 1 || [llength [$net getBTerms]] > 0} {
       return NULL
     }
-    set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-      return $inst
+    set sink [lindex $sinks 0]
+    set inst [$sink getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        return NULL
+      }
+      continue
     }
-    if {![regexp {^(BUF|INV)} $master]} {
-      return NULL
-    }
-    set net [input_pin $inst A]
+    return $sink
   }
   return NULL
 }
@@ -112,12 +153,14 @@ foreach inst [$block getInsts] {
   dict lappend quarters $quarter $inst
 }
 
-# a synchronizer's first stage takes its data straight from a flop of the other domain
+# flops that take data, through little logic, from a flop of the other domain, among them
+# every synchronizer's first stage
 set first_stage {}
 dict for {inst source} $flops {
-  set from [flop_behind [input_pin $inst D]]
-  if {$from ne "NULL" && [dict exists $flops $from] && [lindex [dict get $flops $from] 1] ne [lindex $source 1]} {
-    dict set first_stage $inst 1
+  foreach from [flops_behind [input_pin $inst D]] {
+    if {[domain_of $from] ni [list "" [lindex $source 1]]} {
+      dict set first_stage $inst 1
+    }
   }
 }
 
@@ -128,12 +171,8 @@ set has_leader {}
 dict for {inst source} $flops {
   set out [[$inst findITerm QN] getNet]
   if {$out eq "NULL"} continue
-  set sinks [lmap pin [$out getITerms] {
-    if {[$pin isOutputSignal]} continue
-    set pin
-  }]
-  if {[llength $sinks] != 1 || [llength [$out getBTerms]] > 0} continue
-  set sink [lindex $sinks 0]
+  set sink [lone_sink $out]
+  if {$sink eq "NULL"} continue
   set next [$sink getInst]
   if {[[$sink getMTerm] getName] ne "D" || ![dict exists $flops $next] || $next eq $inst} continue
   if {[lindex [dict get $flops $next] 0] ne [lindex $source 0] || [dict exists $has_leader $next]} continue
@@ -202,6 +241,18 @@ foreach quarter {0 1 2 3} {
     lappend chains [list $quarter [lrange $order $start [expr {$cut - 1}]]]
     set start $cut
   }
+}
+
+# no chain ends on a flop fed from the other domain, such as a synchronizer's first stage
+set crossing_ends {}
+foreach chain $chains {
+  set last [lindex $chain 1 end]
+  if {[dict exists $first_stage $last]} {
+    lappend crossing_ends [$last getName]
+  }
+}
+if {[llength $crossing_ends]} {
+  utl::error FLW 121 "scan stitch: chains end on flops fed from the other domain: $crossing_ends"
 }
 
 # lengths within 5% of each other
@@ -310,6 +361,7 @@ set report [open $::env(SCAN_REPORTS)/scan_stitch.rpt w]
 puts $report "chains [llength $chains]"
 puts $report "lengths $lengths"
 puts $report "spread [format %.2f [expr {100.0 * ($longest - $shortest) / $shortest}]]%"
-puts $report "first_stages [dict size $first_stage]"
+puts $report "flops_fed_across_domains [dict size $first_stage]"
+puts $report "chains_ending_on_them [llength $crossing_ends]"
 close $report
 utl::info FLW 120 "scan stitch: [llength $chains] chains, lengths $lengths"
