@@ -36,6 +36,11 @@ before code 3, and code 3 before code 2, as in the operation-level model.
 The ``group`` field is checked only for a tile source, and the parameter
 range is computed only with a valid ``group``. A ``NOP`` or a dropped
 operation is retired from the decode register and counts as finished.
+The sequencer reports the busy state, each error with its code and the
+number of operations finished in each cycle (up to three) to the registers.
+A ``NOP`` or dropped operation waits one cycle in the rare cycle in which a
+load, a compute and a drain all finish. The row maximum and the row sum go
+to the registers straight from the row accumulator.
 
 An engine that is free takes its operation from the decode register and
 then waits on its own for the banks it needs, so that the next operation can
