@@ -33,7 +33,7 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS)
 ROUTER = $(ROUTER_EXE) -exit -no_init -threads $(THREADS)
 
 # equivalence of a netlist with the RTL: $(1) netlist, $(2) work folder.
-# The checker refuses links and inputs in its own folder, so it runs in the
+# the checker refuses links and inputs in its own folder, so it runs in the
 # resolved folder with the inputs one level below
 define run_equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
