@@ -32,7 +32,7 @@ proc inside {x y outline} {
 }
 
 # macros: fixed, R0 or MY, inside the core outline and clear of each other.
-# A box lies in an orthogonal outline when its corners do and no corner of the outline lies strictly inside it
+# a box lies in an orthogonal outline when its corners do and no corner of the outline lies strictly inside it
 set outline [[$block getCoreAreaPolygon] getPoints]
 set macros {}
 foreach inst [$block getInsts] {
