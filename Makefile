@@ -134,12 +134,22 @@ eqcheck: $(BUILD)/eqcheck/passed
 MODES       := func shift capture
 TIMING_DIR  := $(FLOW_BUILD)/timing
 TIMING_LIBS  = $(SYNTH_CELL_LIBS) $(MACRO_LIBS)
+FAST_LIBS    = $(strip $(call cell_libs,FF)) $(MACRO_LIBS)
+
+# $(1) mode, $(2) tag of the reports, $(3) corner, $(4) libraries
+define time_mode
+	@mkdir -p $(TIMING_DIR)
+	@echo "timing $(1) at the $(3) corner"
+	@cd $(ROOT) && TIMING_MODE=$(1) TIMING_TAG=$(2) TIMING_CORNER=$(3) TIMING_DIR=$(TIMING_DIR) TIMING_LIBS="$(4)" \
+	  PLACED_DB=$(ORFS_RESULTS)/$(PLACED_STEP).odb TIMING_SDC=constraints/vpu_$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(ROUTER) flow/hooks/report_modes.tcl > $(TIMING_DIR)/$(2).log 2>&1 || { tail -20 $(TIMING_DIR)/$(2).log; exit 1; }
+endef
+
+$(TIMING_DIR)/%.fast.summary: $(BUILD)/placed.def constraints/vpu_%.sdc flow/hooks/report_modes.tcl
+	$(call time_mode,$*,$*.fast,fast,$(FAST_LIBS))
 
 $(TIMING_DIR)/%.summary: $(BUILD)/placed.def constraints/vpu_%.sdc flow/hooks/report_modes.tcl
-	mkdir -p $(TIMING_DIR)
-	cd $(ROOT) && TIMING_MODE=$* TIMING_DIR=$(TIMING_DIR) TIMING_LIBS="$(TIMING_LIBS)" \
-	  PLACED_DB=$(ORFS_RESULTS)/$(PLACED_STEP).odb TIMING_SDC=constraints/vpu_$*.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(ROUTER) flow/hooks/report_modes.tcl > $(TIMING_DIR)/$*.log 2>&1 || { tail -20 $(TIMING_DIR)/$*.log; exit 1; }
+	$(call time_mode,$*,$*,slow,$(TIMING_LIBS))
 
 # the flow's own checks: constraints that match nothing, unconstrained endpoints,
 # illegal macros and placement, and supplies left open
@@ -154,9 +164,9 @@ $(TIMING_DIR)/layout_checks.rpt: $(BUILD)/placed.def flow/hooks/check_layout.tcl
 flowcheck: $(CHECKED_SDCS:%=$(TIMING_DIR)/%.summary) $(TIMING_DIR)/layout_checks.rpt
 	$(FLOW_CHECKS) $(TIMING_DIR) "$(CHECKED_SDCS)"
 
-timing: $(MODES:%=$(TIMING_DIR)/%.summary)
+timing: $(MODES:%=$(TIMING_DIR)/%.summary) $(MODES:%=$(TIMING_DIR)/%.fast.summary)
 	python3 flow/hooks/worst_paths.py $(TIMING_DIR)/func.setup.rpt 20 > $(TIMING_DIR)/func.worst.txt
-	cat $(MODES:%=$(TIMING_DIR)/%.summary) $(TIMING_DIR)/func.worst.txt
+	cat $(MODES:%=$(TIMING_DIR)/%.summary) $(MODES:%=$(TIMING_DIR)/%.fast.summary) $(TIMING_DIR)/func.worst.txt
 
 # sign-off's early run on the placed layout, and the project's floorplan check
 early: $(BUILD)/placed.def

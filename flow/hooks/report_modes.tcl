@@ -1,4 +1,5 @@
 set mode $::env(TIMING_MODE)
+set tag $::env(TIMING_TAG)
 set out $::env(TIMING_DIR)
 
 foreach lib $::env(TIMING_LIBS) {
@@ -7,9 +8,9 @@ foreach lib $::env(TIMING_LIBS) {
 read_db $::env(PLACED_DB)
 
 # the constraints, between marks so that their warnings can be found in the log
-puts "constraints begin $mode"
+puts "constraints begin $tag"
 read_sdc $::env(TIMING_SDC)
-puts "constraints end $mode"
+puts "constraints end $tag"
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
@@ -18,11 +19,12 @@ set checks {-unconstrained_endpoints -no_output_delay -no_clock -generated_clock
 if {$mode ne "flow"} {
   lappend checks -multiple_clock
 }
-check_setup -verbose {*}$checks > $out/$mode.check_setup.rpt
+check_setup -verbose {*}$checks > $out/$tag.check_setup.rpt
 
 # summary first, so that a missing figure shows as a missing line
-set summary [open $out/$mode.summary w]
+set summary [open $out/$tag.summary w]
 puts $summary "mode $mode"
+puts $summary "corner $::env(TIMING_CORNER)"
 puts $summary "setup_wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]]"
 puts $summary "setup_tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]]"
 puts $summary "hold_wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]"
@@ -44,7 +46,7 @@ puts $summary "cells $cells"
 close $summary
 
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack \
-  -fields {fanout} -digits 1 > $out/$mode.setup.rpt
+  -fields {fanout} -digits 1 > $out/$tag.setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack \
-  -digits 1 > $out/$mode.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/$mode.electrical.rpt
+  -digits 1 > $out/$tag.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/$tag.electrical.rpt
