@@ -176,8 +176,7 @@ check: $(BUILD)/placed.def
 	python3 checks/check_floorplan.py $(BUILD)/placed.def --floorplan $(BUILD)/floorplan/floorplan.json \
 	  --chains $(BUILD)/scan/scan_chains.txt --config flow/config.mk
 
-# mutants join the CI checks once the bench passes
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(ROOT)/build/signoff/vpu.bench --only $(BENCH_CHECKS)
 
