@@ -130,7 +130,7 @@ $(BUILD)/eqcheck/passed: $(STAMPS)/eqcheck.sha
 
 eqcheck: $(BUILD)/eqcheck/passed
 
-# timing of the placed layout at SS in each mode, ideal clocks and placement parasitics
+# timing of the placed layout at SS and FF in each mode, ideal clocks and placement parasitics
 MODES       := func shift capture
 TIMING_DIR  := $(FLOW_BUILD)/timing
 TIMING_LIBS  = $(SYNTH_CELL_LIBS) $(MACRO_LIBS)
@@ -145,10 +145,10 @@ define time_mode
 	  $(ROUTER) flow/hooks/report_modes.tcl > $(TIMING_DIR)/$(2).log 2>&1 || { tail -20 $(TIMING_DIR)/$(2).log; exit 1; }
 endef
 
-$(TIMING_DIR)/%.fast.summary: $(BUILD)/placed.def constraints/vpu_%.sdc flow/hooks/report_modes.tcl
+$(TIMING_DIR)/%.fast.summary: $(BUILD)/placed.def $(wildcard constraints/*.sdc) flow/hooks/report_modes.tcl
 	$(call time_mode,$*,$*.fast,fast,$(FAST_LIBS))
 
-$(TIMING_DIR)/%.summary: $(BUILD)/placed.def constraints/vpu_%.sdc flow/hooks/report_modes.tcl
+$(TIMING_DIR)/%.summary: $(BUILD)/placed.def $(wildcard constraints/*.sdc) flow/hooks/report_modes.tcl
 	$(call time_mode,$*,$*,slow,$(TIMING_LIBS))
 
 # the flow's own checks: constraints that match nothing, unconstrained endpoints,
