@@ -306,6 +306,22 @@ def formats():
     segment.drain(1, 64, 64)
     run.play(segment)
 
+    # short rows of small values, so that row maxima take many exponents and
+    # lie in every lane
+    segment = run.segment()
+    for r in range(16):
+        pair = r % 2
+        exponents = (-8 - r % 5, -7 - r % 5)
+        tile_row(segment, rng, pair, 8 * r, 4 * r, 32, 0, 4, exponents=exponents)
+        segment.op(softmax(pair, 8 * r, 4 * r, 2 + pair, 4 * (r // 2), r % 4, n=32, group=4,
+                           fmt=r // 8, int8=0))
+        segment.op(compute(vm.OP_NORM_MAX, 32, fmt=r // 8, src=pair, src_base=8 * r, group=4,
+                           param_base=4 * r, dst=2 + pair, dst_base=100 + 4 * (r // 2)))
+    for bank in (0, 1):
+        segment.drain(bank, 0, 32)
+        segment.drain(bank, 100, 32)
+    run.play(segment)
+
 
 def eltwise_segment(run, fmt, bases):
     rng = run.rng
@@ -391,6 +407,17 @@ def eltwise():
                            dst=2 + fmt, dst_base=22, int8=1, imm=0x7FC1 if fmt == 0 else 0xFF80))
     segment.drain(0, 0, 24)
     segment.drain(1, 0, 24)
+    run.play(segment)
+
+    # exponents of inputs of 128 and more, at the edge of the exponent's range
+    segment = run.segment()
+    values = [127, -128, 100, -100, 64, -64, 90, -90, -64, 64, -90, 90, 127, -128, 100, -100]
+    segment.load_pair(1, 180, pack(values * 3, 8))
+    segment.load_params(1, 180, [bf16(1), bf16(0), bf16(7)], rng)
+    for fmt in (0, 1):
+        segment.op(compute(vm.OP_ELTWISE, 48, fmt=fmt, src=1, src_base=180, group=4,
+                           param_base=180, dst=2 + fmt, dst_base=200, func=3))
+        segment.drain(fmt, 200, 6)
     run.play(segment)
 
     # exact powers of two in every lane, where the reciprocal takes its

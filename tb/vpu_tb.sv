@@ -690,6 +690,7 @@ module vpu_tb;
     bit error;
     int rows;
     int row_words;
+    int row_cycles;
     longint unsigned span;
 
     ring_read(REG_ID, id, error);
@@ -703,13 +704,18 @@ module vpu_tb;
     row_words = int'(info_mem[9]);
     rows = n_results / row_words;
     span = result_cycle[(rows - 2) * row_words] - result_cycle[2 * row_words];
-    $display("FIGURE softmax_row_cycles %0d", (span + (rows - 4) / 2) / (rows - 4));
+    row_cycles = int'((span + longint'((rows - 4) / 2)) / longint'(rows - 4));
+    $display("FIGURE softmax_row_cycles %0d", row_cycles);
+    if (row_cycles != expected_row_cycles(0))
+      miss($sformatf("softmax rows took %0d cycles in steady state, %0d expected", row_cycles,
+                     expected_row_cycles(0)));
   endtask
 
   task automatic run_formats();
     play("formats", "s00");
     play("formats", "s01");
     play("formats", "s02");
+    play("formats", "s03");
   endtask
 
   task automatic run_eltwise();
@@ -717,6 +723,7 @@ module vpu_tb;
     play("eltwise", "s01");
     play("eltwise", "s02");
     play("eltwise", "s03");
+    play("eltwise", "s04");
   endtask
 
   task automatic run_stalls();
@@ -746,9 +753,7 @@ module vpu_tb;
     ring_write_expect(REG_CONTROL, 32'h0000_0F01, 1'b0);
     play("stalls", "s04");
 
-    // A throttle of T adds one pause after every T issue cycles, so a row of
-    // 192 issue cycles grows by 192 / T cycles, less the pauses that fall
-    // into the fill between passes.
+    // throttled and free rows with free ports
     op_gap_pct = 0;
     tile_gap_pct = 0;
     res_stall_pct = 0;
@@ -763,15 +768,50 @@ module vpu_tb;
     play("stalls", "s07");
     free_row = row_time();
     $display("row cycles at throttle 1, 3 and 0: %0d %0d %0d", throttled[0], throttled[1], free_row);
-    if (throttled[0] < free_row + 188 || throttled[0] > free_row + 193)
-      miss($sformatf("throttle 1 added %0d cycles a row, 188 to 193 expected", throttled[0] - free_row));
-    if (throttled[1] < free_row + 60 || throttled[1] > free_row + 65)
-      miss($sformatf("throttle 3 added %0d cycles a row, 60 to 65 expected", throttled[1] - free_row));
+    if (throttled[0] != expected_row_cycles(1))
+      miss($sformatf("a row took %0d cycles at throttle 1, %0d expected", throttled[0], expected_row_cycles(1)));
+    if (throttled[1] != expected_row_cycles(3))
+      miss($sformatf("a row took %0d cycles at throttle 3, %0d expected", throttled[1], expected_row_cycles(3)));
+    if (free_row != expected_row_cycles(0))
+      miss($sformatf("a row took %0d cycles with no throttle, %0d expected", free_row, expected_row_cycles(0)));
   endtask
 
   // row time of the segment just played, between its second and fourth rows
   function automatic int row_time();
     return int'((result_cycle[3 * 32] - result_cycle[32]) / 2);
+  endfunction
+
+  // Softmax rows as the Pipeline document times them: 64 groups a pass; the
+  // next pass reads 21 cycles after the last read of a maximum pass and 26
+  // after that of a sum pass; the next row's pass 1 reads in the cycle after
+  // pass 3's last read. A throttle of T holds the cycle after every T issued
+  // groups, counted across passes and restarted after each held cycle.
+  function automatic int expected_row_cycles(int throttle);
+    longint t;
+    longint last_read;
+    longint row_end [4];
+    int count;
+    t = 0;
+    last_read = 0;
+    count = 0;
+    for (int row = 0; row < 4; row++) begin
+      for (int pass = 0; pass < 3; pass++) begin
+        if (pass > 0)
+          t = last_read + (pass == 1 ? 21 : 26);
+        for (int group = 0; group < 64; group++) begin
+          last_read = t;
+          count++;
+          if (throttle != 0 && count == throttle) begin
+            count = 0;
+            t += 2;
+          end else begin
+            t += 1;
+          end
+        end
+      end
+      row_end[row] = last_read;
+    end
+    return int'((row_end[3] - row_end[1]) / 2);
   endfunction
 
   task automatic expect_reset_registers();
@@ -1135,6 +1175,10 @@ module vpu_tb;
         miss($sformatf("scan_phase %b after %0d clk edges in shift", scan_phase, k));
       @(negedge clk);
       scan_in = 16'(random_word());
+
+      // the resets are held inactive while test_mode is high
+      rst_n = !(k >= 600 && k < 640);
+      ring_rst_n = !(k >= 900 && k < 980);
     end
 
     // capture
