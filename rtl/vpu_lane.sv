@@ -76,7 +76,16 @@ module vpu_lane
   logic [21:0] product;
   logic [9:0]  product_exponent;
 
-  assign operand = b_sel ? bcast : b;
+  // local copy of the broadcast, so the long wire from the accumulator ends
+  // at a register in every lane. The broadcast is updated at least four
+  // cycles before the first element of the pass that reads it arrives here
+  logic [18:0] bcast_local;
+
+  always_ff @(posedge clk) begin
+    bcast_local <= bcast;
+  end
+
+  assign operand = b_sel ? bcast_local : b;
 
   always_comb begin
     if (x[17:10] == 8'd0) begin

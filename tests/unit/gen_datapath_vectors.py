@@ -121,6 +121,8 @@ def lane_vectors(folder, rng, count):
             continue
         if rng.randrange(200) == 0:
             bcast = random_f19(rng)
+            # the lane registers the broadcast, so a new value waits a cycle
+            writer.cycle(["0", "0", "0", "0", "0", "00000", "00000", hexs(bcast, 5)])
         func = rng.randrange(8)
         fmt = rng.randrange(2)
         b_sel = rng.randrange(2)
