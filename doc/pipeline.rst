@@ -181,9 +181,10 @@ broadcast starts only after the row accumulator has signalled the update
 that the previous pass caused (``bcast_valid``). A pass with a reduction is
 always followed by a pass of the same operation that uses its broadcast, so
 at most one update is outstanding. The broadcast changes at the earliest 18
-cycles after the last read of a reduction pass, while the lanes sample it 4
+cycles after the last read of a reduction pass. Every lane keeps a
+registered copy of the broadcast, one cycle behind it, and reads that copy 4
 cycles after each read, so the groups of an earlier pass never see the new
-value.
+value and the first group of the next pass always does.
 
 The first pass of the next compute is issued in the cycle after the last
 read of the previous one, without a bubble, when its start conditions hold.
