@@ -307,12 +307,18 @@ def formats():
     run.play(segment)
 
     # short rows of small values, so that row maxima take many exponents and
-    # lie in every lane
+    # lie in every lane; every other row is negative and within a factor of
+    # two, so that the maximum is often decided between close magnitudes
     segment = run.segment()
     for r in range(16):
         pair = r % 2
-        exponents = (-8 - r % 5, -7 - r % 5)
-        tile_row(segment, rng, pair, 8 * r, 4 * r, 32, 0, 4, exponents=exponents)
+        if r % 2:
+            values = int_row(rng, 32, 8, low=-127, high=-80)
+            values[8 * rng.randint(0, 3) + (r // 2) % 8] = -72
+            segment.load_pair(pair, 8 * r, pack(values, 8))
+            segment.load_params(pair, 4 * r, [bf16(-6 - (r // 2) % 2)] * 2, rng)
+        else:
+            tile_row(segment, rng, pair, 8 * r, 4 * r, 32, 0, 4, exponents=(-8 - r % 5, -7 - r % 5))
         segment.op(softmax(pair, 8 * r, 4 * r, 2 + pair, 4 * (r // 2), r % 4, n=32, group=4,
                            fmt=r // 8, int8=0))
         segment.op(compute(vm.OP_NORM_MAX, 32, fmt=r // 8, src=pair, src_base=8 * r, group=4,
@@ -409,11 +415,12 @@ def eltwise():
     segment.drain(1, 0, 24)
     run.play(segment)
 
-    # exponents of inputs of 128 and more, at the edge of the exponent's range
+    # exp of inputs from 128 to 256 in every lane and of both signs, where
+    # |x| log2 e fills the fixed-point field, and beyond
     segment = run.segment()
-    values = [127, -128, 100, -100, 64, -64, 90, -90, -64, 64, -90, 90, 127, -128, 100, -100]
-    segment.load_pair(1, 180, pack(values * 3, 8))
-    segment.load_params(1, 180, [bf16(1), bf16(0), bf16(7)], rng)
+    values = [(90 + (7 * e) % 38) * (-1 if (e // 3) % 2 else 1) for e in range(48)]
+    segment.load_pair(1, 180, pack(values, 8))
+    segment.load_params(1, 180, [bf16(1), bf16(0, 64), bf16(1, 32)], rng)
     for fmt in (0, 1):
         segment.op(compute(vm.OP_ELTWISE, 48, fmt=fmt, src=1, src_base=180, group=4,
                            param_base=180, dst=2 + fmt, dst_base=200, func=3))
