@@ -391,25 +391,25 @@ quarter 1 (drain read stage).
      - Quarter 2
      - Quarter 3
    * - ``g_lane[0]``, ``g_lane[4]`` (lane and requantizer)
-     - 606
+     - 644
      - 0
      - 0
      - 0
    * - ``g_lane[1]``, ``g_lane[5]``
      - 0
-     - 606
+     - 644
      - 0
      - 0
    * - ``g_lane[2]``, ``g_lane[6]``
      - 0
      - 0
-     - 606
+     - 644
      - 0
    * - ``g_lane[3]``, ``g_lane[7]``
      - 0
      - 0
      - 0
-     - 606
+     - 644
    * - ``u_dequant``
      - 580
      - 0
@@ -476,12 +476,12 @@ quarter 1 (drain read stage).
      - 0
      - 0
    * - total
-     - 1654
-     - 1644
-     - 1645
-     - 1642
+     - 1692
+     - 1682
+     - 1683
+     - 1680
 
-The four totals lie within 0.73% of their mean, against the limit of 2%.
+The four totals lie within 0.71% of their mean, against the limit of 2%.
 The 15 flops of the shift-clock generator and the two reset synchronizers
 (``u_clock_ctrl``) run on the raw clocks and stay out of the chains and out
 of this table. ``scan_phase`` also stays out of the chains but is a sink of
@@ -537,7 +537,8 @@ Clock gating
 
 Every register group of 8 bits or more with a load condition is behind a
 ``vpu_clock_gate``, whose test enable is ``scan_en``. The exceptions are the
-registers behind the ports. The same netlist has 6009 of its 6600 flops
-behind a gate, 91.0%, against the target of 85%. The ungated flops are the
-port registers (about 330), the single-bit state and the counters below 8
-bits, and the issue-stage read enables, which load on every cycle.
+registers behind the ports. The same netlist has 6009 of its 6752 flops
+behind a gate, 89.0%, against the target of 85%. The ungated flops are the
+port registers (about 330), each lane's copy of the broadcast (152 in all),
+the single-bit state and the counters below 8 bits, and the issue-stage read
+enables. The copies and the read enables load on every cycle.
