@@ -32,7 +32,11 @@ read_rtl -top $top {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# fixed period: the layout estimate puts about 1.3 ns of wire between the
+# lanes and the reduction tree, which placement does not show (FLOW-042 then
+# gives up the clock and maps ripple adders everywhere). 1150 ps keeps 100 ps
+# for the placed wires
+synthesize -period 1150 -stages $out/stages
 write_hints $out/hints
 
 if {$by_unit} {
