@@ -328,6 +328,27 @@ def formats():
         segment.drain(bank, 100, 32)
     run.play(segment)
 
+    # a pair load of 200 beats, and scales over the whole BF16 exponent range
+    # with (q - zp) of 0, 1, -1 and 2
+    segment = run.segment()
+    values = int_row(rng, 16 * 200, 8)
+    for e in range(512):
+        if e % 4 != 3:
+            values[e] = [0, 1, -1, 2][e % 4]
+    segment.load_pair(1, 0, pack(values, 8))
+    exponents = [-126, -100, -64, -32, -1, 0, 1, 32, 63, 64, 65, 95, 96, 97, 111, 112,
+                 113, 119, 120, 121, 123, 124, 125, 126, 127, -127, 0, 64, 96, 120, 126, 127]
+    params = [bf16(x, 0) if x > -127 else 0x0000 for x in exponents]
+    params = [p | (rng.choice([0, 0, 0, 1]) << 16) for p in params]
+    segment.load_params(1, 0, params, rng)
+    segment.op(compute(vm.OP_DEQUANT, 512, fmt=0, src=1, src_base=0, group=4, param_base=0,
+                       dst=2, dst_base=0))
+    segment.op(compute(vm.OP_DEQUANT, 512, fmt=0, src=1, src_base=168, group=9, param_base=10,
+                       dst=3, dst_base=0))
+    segment.drain(0, 0, 64)
+    segment.drain(1, 0, 64)
+    run.play(segment)
+
 
 def eltwise_segment(run, fmt, bases):
     rng = run.rng
@@ -425,6 +446,26 @@ def eltwise():
         segment.op(compute(vm.OP_ELTWISE, 48, fmt=fmt, src=1, src_base=180, group=4,
                            param_base=180, dst=2 + fmt, dst_base=200, func=3))
         segment.drain(fmt, 200, 6)
+    run.play(segment)
+
+    # dense FP16 rows through the exponent and reciprocal tables, and FP16
+    # values of every exponent written to scratch and read back
+    segment = run.segment()
+    tile_row(segment, rng, 0, 0, 0, 512, 0, 4, exponents=(-6, -2), zero_points=(-3, 3))
+    for func, dst in ((4, 2), (3, 3)):
+        segment.op(compute(vm.OP_ELTWISE, 512, fmt=1, src=0, src_base=0, group=4, param_base=0,
+                           dst=dst, dst_base=0, func=func))
+    values = [(1 + (37 * e) % 127) * (-1 if e % 5 == 0 else 1) for e in range(512)]
+    segment.load_pair(1, 32, pack(values, 8))
+    params = [fp16_sweep | (0 << 16) for fp16_sweep in [bf16(x - 7) for x in range(-14, 18)]]
+    segment.load_params(1, 32, params, rng)
+    segment.op(compute(vm.OP_DEQUANT, 512, fmt=1, src=1, src_base=32, group=4, param_base=32,
+                       dst=0, dst_base=0))
+    segment.op(compute(vm.OP_DEQUANT, 512, fmt=1, src=2, src_base=0, dst=2, dst_base=64))
+    segment.op(compute(vm.OP_ELTWISE, 512, fmt=1, src=2, src_base=0, dst=3, dst_base=64,
+                       func=1, imm=fp16(0)))
+    segment.drain(0, 0, 128)
+    segment.drain(1, 0, 128)
     run.play(segment)
 
     # exact powers of two in every lane, where the reciprocal takes its

@@ -716,6 +716,7 @@ module vpu_tb;
     play("formats", "s01");
     play("formats", "s02");
     play("formats", "s03");
+    play("formats", "s04");
   endtask
 
   task automatic run_eltwise();
@@ -724,6 +725,7 @@ module vpu_tb;
     play("eltwise", "s02");
     play("eltwise", "s03");
     play("eltwise", "s04");
+    play("eltwise", "s05");
   endtask
 
   task automatic run_stalls();
