@@ -328,8 +328,8 @@ def formats():
         segment.drain(bank, 100, 32)
     run.play(segment)
 
-    # a pair load of 200 beats, and scales over the whole BF16 exponent range
-    # with (q - zp) of 0, 1, -1 and 2
+    # a pair load of 200 beats, and scales over the whole BF16 exponent range,
+    # all-ones exponents too, with (q - zp) of 0, 1, -1 and 2
     segment = run.segment()
     values = int_row(rng, 16 * 200, 8)
     for e in range(512):
@@ -339,6 +339,7 @@ def formats():
     exponents = [-126, -100, -64, -32, -1, 0, 1, 32, 63, 64, 65, 95, 96, 97, 111, 112,
                  113, 119, 120, 121, 123, 124, 125, 126, 127, -127, 0, 64, 96, 120, 126, 127]
     params = [bf16(x, 0) if x > -127 else 0x0000 for x in exponents]
+    params[26:28] = [0x7F80, 0xFF81]
     params = [p | (rng.choice([0, 0, 0, 1]) << 16) for p in params]
     segment.load_params(1, 0, params, rng)
     segment.op(compute(vm.OP_DEQUANT, 512, fmt=0, src=1, src_base=0, group=4, param_base=0,
