@@ -1161,13 +1161,25 @@ module vpu_tb;
     logic phase0;
     play("shift", "s00");
 
-    // shift: clocks stopped low at every change of scan_en and test_mode
+    // capture straight from functional mode: the resets are held inactive
+    // while test_mode is high, so the ring still reaches the registers
     stop_clocks();
     test_mode = 1'b1;
-    scan_en = 1'b1;
     #1;
     if (op_ready !== 1'b0 || tile_ready !== 1'b0 || res_valid !== 1'b0)
       miss("port active after test_mode rose");
+    start_clocks();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (8) @(negedge ring_clk);
+    ring_write_expect(REG_SCRATCH, 32'h7E57_0001, 1'b0);
+    ring_expect(REG_SCRATCH, 32'h7E57_0001, "SCRATCH");
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+
+    // shift: clocks stopped low at every change of scan_en and test_mode
+    stop_clocks();
+    scan_en = 1'b1;
     start_clocks();
     for (int k = 0; k < 2000; k++) begin
       @(clk_sample);
