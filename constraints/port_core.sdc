@@ -1,5 +1,8 @@
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
+if {![info exists core_port_clock]} {
+  set core_port_clock clk
+}
+set core_clock [at_mean_arrival $core_port_clock]
 
 # operation port, from the command processor
 set op_in [get_ports {op_valid op_data[*]}]

@@ -18,6 +18,11 @@ if {![regexp {u_shift_buf_([0-3])/Y$} [get_full_name $ring_shift_driver] -> ring
 }
 set ring_port_clock shift_clk$ring_quarter
 
+# clk reaches only the clock controller's registers in shift, the functional
+# registers shift on the quarters' clocks. The functional ports are therefore
+# timed on shift_clk0, the clock that scan_phase and the tester follow
+set core_port_clock shift_clk0
+
 source $constraints/environment.sdc
 source $constraints/port_core.sdc
 source $constraints/port_ring.sdc
