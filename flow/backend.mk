@@ -1,0 +1,23 @@
+# clock tree
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/hooks/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/hooks/post_cts.tcl
+export BACKEND_SDC            = $(PROJECT_DIR)/constraints/vpu_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLOCK_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW_PS        = 40
+export CTS_MAX_SLEW_PS        = 50
+export CTS_ARGS               = -buf_list {$(CTS_CLOCK_BUFFERS)} -max_skew $(CTS_MAX_SKEW_PS) -max_slew $(CTS_MAX_SLEW_PS) -apply_ndr none
+export SMALL_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
+
+# timing repair after the tree, at both corners
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing: signals on M2 to M7, the grid alone on M8 and M9
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/hooks/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+
+# final report
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/hooks/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/hooks/post_final_report.tcl

@@ -1,0 +1,122 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_tree_cell {inst} {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+# SRAM clocks on the register tree. Each SRAM joins the leaf net of its own
+# quarter's tree whose driver stands nearest its clock pin, so that it is
+# clocked with the registers that talk to it and not ahead of them
+foreach entry $::sram_clock_pins {
+  lassign $entry name root_name
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  set frontier [list [list [$block findNet $root_name] 0]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach item $frontier {
+      lassign $item net inversions
+      set leaf 0
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set cell [$load getInst]
+        if {[is_tree_cell $cell]} {
+          set output [lindex [lmap term [$cell getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0]
+          set parity [expr {[string match *INV* [[$cell getMaster] getName]] ? 1 - $inversions : $inversions}]
+          if {[$output getNet] ne "NULL"} { lappend next [list [$output getNet] $parity] }
+        } else {
+          set leaf 1
+        }
+      }
+      if {!$leaf || $inversions} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set frontier $next
+  }
+  if {$best eq ""} {
+    error "post_cts: no leaf net of $root_name for $name"
+  }
+  $pin connect $best
+  puts "post_cts: $name clk on [$best getName], driver [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+}
+
+# the shift clocks against clk at the quarter multiplexers. The generator's
+# registers move to the root of the clk tree, where the multiplexers' clk
+# inputs are, and buffers delay those inputs until both clocks reach the
+# multiplexers together. Otherwise every shift clock lags clk by the whole
+# tree, and each functional input misses hold in shift by that much
+set root [[[$block findInst u_clock_ctrl.u_quarter_mux_0.u_mux] findITerm A1] getNet]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_clock_ctrl\.(count|armed|shift_q)} [$inst getName]]} continue
+  set pin [$inst findITerm CLK]
+  $pin disconnect
+  $pin connect $root
+}
+set mux_inputs [get_pins -hierarchical *u_quarter_mux_*.u_mux/A1]
+set shift_input [get_pins -hierarchical *u_quarter_mux_0.u_mux/B1]
+lassign [[$block findInst u_clock_ctrl.u_quarter_mux_0.u_mux] getLocation] mux_x mux_y
+
+proc late_arrival {pin clock} {
+  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  if {![regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text -> late]} {
+    error "post_cts: no arrival of $clock at [get_full_name $pin]"
+  }
+  return $late
+}
+
+set_propagated_clock [all_clocks]
+for {set step 0} {$step < 12} {incr step} {
+  estimate_parasitics -placement
+  set lag [expr {[late_arrival $shift_input shift_clk0] - [late_arrival [lindex $mux_inputs 0] clk]}]
+  puts "post_cts: shift_clk0 reaches the multiplexers [format %.1f $lag] ps after clk"
+  if {$lag < 20} break
+  insert_buffer -buffer_cell $::env(SMALL_CLOCK_BUFFER) -load_pins $mux_inputs \
+    -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+    -buffer_name clk_mux_delay -net_name clk_mux_delay
+}
+detailed_placement
+
+# clock nets that still reach registers straight from their port get one buffer,
+# because the tree builder leaves a clock of ten registers or fewer unbuffered
+foreach port {clk ring_clk} {
+  set net [$block findNet $port]
+  set registers {}
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getSigType] eq "CLOCK" || [[$load getMTerm] getName] eq "CLK"} {
+      lappend registers $load
+    }
+  }
+  if {![llength $registers]} continue
+  set pins [lmap load $registers { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
+  insert_buffer -buffer_cell $::env(SMALL_CLOCK_BUFFER) -load_pins $pins \
+    -buffer_name ${port}_register_buffer -net_name ${port}_registers
+  puts "post_cts: $port drove [llength $registers] registers unbuffered; one buffer added"
+}
+
+# port budgets from the built tree, then repair in every mode at both corners.
+# the flow's SDC leaves scan_en and test_mode free, so shift paths get hold repair too
+set ::clock_tree_built 1
+source $::env(BACKEND_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_clock_skew -digits 1
