@@ -40,3 +40,4 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # reports
 export SKIP_REPORT_METRICS = 1
+include $(PROJECT_DIR)/flow/backend.mk
