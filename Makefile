@@ -186,3 +186,4 @@ clean:
 	rm -rf $(BUILD) $(FLOW_BUILD)
 
 FORCE:
+include flow/backend.make
