@@ -327,6 +327,10 @@ error flag and code are set, when:
        scratch or to scratch; ``REQUANT`` without ``int8``; ``DRAIN`` from
        scratch
 
+Where several causes apply, code 1 is reported before code 3 and code 3
+before code 2. ``group``, ``qfmt`` and ``param_base`` are checked only for a
+tile source, and are ignored otherwise.
+
 Bank ownership and order
 ------------------------
 
@@ -433,7 +437,14 @@ Registers
      - last row sum, FP32
 
 An operation is finished when its last word has been written, read out to
-the result port's queue, or, for a dropped operation, when it is dropped.
+the result port's queue, or, for a dropped operation or a ``NOP``, when it
+leaves the decoder. ``STATUS`` bits 7:4 read 0 while the error bit is 0. An
+error in the same cycle as a write that clears the error bit leaves the bit
+set, with the new code. Register bits that the table does not name are
+reserved: software writes them as 0 and must not rely on their value.
+
+A frame that comes back with its error bit set carries its data bytes as they
+were sent.
 
 Resets
 ------
