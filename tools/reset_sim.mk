@@ -7,7 +7,7 @@ RESET_SIM_DUT   ?= vpu
 # A run passes only with exit 0 and the testbench's PASS line
 define run_reset_sim
 	mkdir -p $(4)
-	cd $(ROOT) && failed=0; \
+	@cd $(ROOT) && failed=0; \
 	$(SIM_EXE) sim $(1) $(addprefix -v ,$(2)) --top $(3) --seed 1 > $(4)/four_state.log 2>&1; \
 	status=$$?; grep -E '^(FIGURE|MISS|PASS|FAIL|ERROR)' $(4)/four_state.log | sed 's/^/four-state: /'; \
 	if [ $$status -ne 0 ] || ! grep -q '^PASS reset' $(4)/four_state.log; then \
