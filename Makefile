@@ -48,7 +48,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_OVERRIDES)
 keep_old = $(foreach file,$(1),-o $(ORFS_RESULTS)/$(file))
 
-.PHONY: all synth units floorplan place timing flowcheck eqcheck early check bench ci clean FORCE
+.PHONY: all unit synth units floorplan place timing flowcheck eqcheck early check bench ci clean FORCE
 all: place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -180,7 +180,25 @@ BENCH_CHECKS ?= lock,design,bench,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(ROOT)/build/signoff/vpu.bench --only $(BENCH_CHECKS)
 
-ci: bench synth place flowcheck eqcheck early check
+# unit tests: datapath against the model, ring and clock control, SRAM
+# models, and the flop count of each quarter clock
+UNIT_DIR := $(BUILD)/unit
+UNIT_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+  $(UNIT_DIR)/ao.lib $(UNIT_DIR)/invbuf.lib $(MACRO_LIBS:%=%)
+
+unit:
+	mkdir -p $(UNIT_DIR)
+	python3 tests/unit/run_datapath.py --build $(UNIT_DIR)/datapath --threads $(THREADS)
+	python3 tests/unit/run_ring.py --build $(UNIT_DIR)/ring
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(UNIT_DIR)/sram \
+	  --top-module sram_model_tb tests/unit/sram_model_tb.sv sim/fakeram_256x128.sv > $(UNIT_DIR)/sram_build.log 2>&1
+	$(UNIT_DIR)/sram/Vsram_model_tb > $(UNIT_DIR)/sram.log 2>&1; cat $(UNIT_DIR)/sram.log; grep -q '^PASS sram_model_tb' $(UNIT_DIR)/sram.log
+	gzip -dc $(LIB_DIR)/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz > $(UNIT_DIR)/ao.lib
+	gzip -dc $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz > $(UNIT_DIR)/invbuf.lib
+	yosys -q -p "read_liberty -lib $(UNIT_LIBS); read_slang $(RTL_FILES) --top $(TOP); proc; memory; flatten; write_json $(UNIT_DIR)/vpu.json" > $(UNIT_DIR)/elaborate.log 2>&1
+	python3 tests/unit/quarter_balance.py $(UNIT_DIR)/vpu.json --ring-quarter 2
+
+ci: bench unit synth place flowcheck eqcheck early check
 
 clean:
 	rm -rf $(BUILD) $(FLOW_BUILD)
