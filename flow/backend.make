@@ -88,9 +88,76 @@ cts-timing: $(ORFS_RESULTS)/4_cts.odb
 	$(foreach mode,$(MODES),$(call time_stage,$<,$(mode),fast,$(FAST_LIBS),placement,$(CTS_TIMING))$(newline))
 	cat $(CTS_TIMING)/*.summary
 
-.PHONY: cts grt route final gds picture cts-timing views signoff signoff-shift
+.PHONY: cts grt route final gds picture cts-timing final-timing views signoff signoff-shift
 
 define newline
 
 
 endef
+
+FINAL_TIMING := $(FLOW_BUILD)/timing_final
+final-timing: $(ORFS_RESULTS)/6_final.odb
+	$(foreach mode,$(MODES),$(call time_stage,$<,$(mode),slow,$(TIMING_LIBS),$(ORFS_RESULTS)/6_final_slow.spef,$(FINAL_TIMING))$(newline))
+	$(foreach mode,$(MODES),$(call time_stage,$<,$(mode),fast,$(FAST_LIBS),$(ORFS_RESULTS)/6_final_fast.spef,$(FINAL_TIMING))$(newline))
+	cat $(FINAL_TIMING)/*.summary
+
+# hand-off views: abstract, timing views at SS, TT and FF (one corner a session),
+# netlist, parasitics, constraints by mode and the scan chains
+VIEWS        := $(BUILD)/views
+TYPICAL_LIBS  = $(strip $(call cell_libs,TT)) $(MACRO_LIBS)
+view_libs     = $(if $(filter ss,$(1)),$(TIMING_LIBS),$(if $(filter ff,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+
+$(VIEWS)/constraints/vpu_func.sdc: $(FLOW_SDC) constraints/vpu_func.sdc constraints/vpu_shift.sdc constraints/vpu_capture.sdc
+	mkdir -p $(VIEWS)/constraints
+	for file in constraints/*.sdc; do grep -v set_driving_cell $$file > $(VIEWS)/$$file; done
+
+$(VIEWS)/vpu_tt.lib: $(ORFS_RESULTS)/6_final.odb $(VIEWS)/constraints/vpu_func.sdc flow/hooks/views.tcl flow/hooks/mode_sdc.tcl
+	$(foreach corner,ss tt ff,cd $(ROOT) && VIEW_CORNER=$(corner) VIEW_DIR=$(VIEWS) VIEW_LIBS="$(call view_libs,$(corner))" \
+	  FINAL_DB=$(ORFS_RESULTS)/6_final.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  VIEW_SDC=$(VIEWS)/constraints/vpu_func.sdc $(ROUTER) flow/hooks/views.tcl > $(VIEWS)/$(corner).log 2>&1 || \
+	  { tail -20 $(VIEWS)/$(corner).log; exit 1; }$(newline))
+	$(foreach mode,$(MODES),cd $(ROOT) && VIEW_LIBS="$(TIMING_LIBS)" FINAL_DB=$(ORFS_RESULTS)/6_final.odb \
+	  MODE_SDC=constraints/vpu_$(mode).sdc MODE_OUT=$(VIEWS)/vpu_$(mode).sdc $(ROUTER) flow/hooks/mode_sdc.tcl \
+	  > $(VIEWS)/sdc_$(mode).log 2>&1 || { tail -20 $(VIEWS)/sdc_$(mode).log; exit 1; }$(newline))
+
+$(VIEWS)/vpu.gds: $(BUILD)/final.def
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final.gds $@
+
+$(VIEWS)/vpu_scan_chains.txt: $(BUILD)/final.def
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/scan/scan_chains.txt $@
+
+views: $(VIEWS)/vpu_tt.lib $(VIEWS)/vpu.gds $(VIEWS)/vpu_scan_chains.txt
+	ls $(VIEWS)
+
+# sign-off in both configurations, then the project's own checks. Every step
+# runs, and the target fails if any of them fails
+SIGNOFF_OUT    := $(ROOT)/build/signoff
+SIGNOFF_BUILD   = $(patsubst $(ROOT)/%,%,$(BUILD))
+SIGNOFF_ARGS   ?=
+SIGNOFF_RUN     = signoff run -j $(THREADS) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS)
+
+# the feed points in the configuration against those of this floorplan
+power-sources: $(BUILD)/floorplan/floorplan.mk
+	grep '^sources' $(BUILD)/floorplan/power_sources.toml > $(BUILD)/power_sources.expected
+	grep '^sources' $(SIGNOFF_CONFIG) > $(BUILD)/power_sources.configured
+	diff -q $(BUILD)/power_sources.expected $(BUILD)/power_sources.configured || \
+	  { echo "signoff/vpu.toml: the power sources differ from the floorplan's power_sources.toml"; exit 1; }
+
+signoff: $(BUILD)/final.def views
+	status=0; \
+	$(MAKE) --no-print-directory power-sources || status=1; \
+	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu $(SIGNOFF_CONFIG) || status=1; \
+	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-shift signoff/vpu_shift.toml || status=1; \
+	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	else \
+	  echo "own-checks: no such target, so the project's own checks did not run"; status=1; \
+	fi; \
+	exit $$status
+
+signoff-shift: $(BUILD)/final.def
+	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-shift signoff/vpu_shift.toml
+
+.PHONY: power-sources

@@ -1,0 +1,8 @@
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(FINAL_DB)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $::env(MODE_OUT)
