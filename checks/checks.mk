@@ -1,0 +1,35 @@
+# the project's own checks, for what sign-off does not measure
+
+include $(ROOT)/tools/reset_sim.mk
+
+CHECKS_BUILD        := $(ROOT)/build/checks
+CHECKS_TOP_MAKEFILE ?= $(ROOT)/Makefile
+KIT_CELL_MODELS     := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+MACRO_MODELS        := sim/fakeram_256x64.sv sim/fakeram_256x128.sv sim/fakeram7_256x32.sv
+
+# The checks read what the flow has built and build nothing of it, so a
+# missing netlist fails the check. The final netlist joins them once it exists
+SHARES_NETLISTS ?= $(SYNTH_DIR)/synth.v $(BUILD)/placed.v
+SHIFT_NETLIST   ?= $(BUILD)/placed.v
+SHIFT_CHAINS    ?= $(BUILD)/scan/scan_chains.txt
+SHIFT_SEED      ?= 1
+
+.PHONY: own-checks check-latency check-shares reset-sim shift-sim
+
+check-latency:
+	python3 checks/check_latency $(SYNTH_DIR)/synth.v --build $(CHECKS_BUILD)/latency
+
+check-shares:
+	@failed=0; for netlist in $(SHARES_NETLISTS); do \
+	  echo "$$netlist"; python3 checks/check_shares.py $$netlist || failed=1; done; exit $$failed
+
+reset-sim:
+	$(call run_reset_sim,$(RTL_FILES) $(MACRO_MODELS) tests/reset/vpu_reset_tb.sv,$(KIT_CELL_MODELS),vpu_reset_tb,$(CHECKS_BUILD)/reset)
+
+shift-sim:
+	python3 checks/shift_sim $(SHIFT_NETLIST) --chains $(SHIFT_CHAINS) --build $(CHECKS_BUILD)/shift --seed $(SHIFT_SEED)
+
+# every check runs, and the target fails if any of them fails
+own-checks:
+	$(MAKE) -k --no-print-directory -f $(CHECKS_TOP_MAKEFILE) check-latency check-shares reset-sim shift-sim
