@@ -21,3 +21,15 @@ define run_reset_sim
 	done; \
 	exit $$failed
 endef
+
+# a gate-level netlist from X in four states, with the cells' timing off:
+# $(1) sources, $(2) cell and macro models, $(3) testbench top, $(4) log file
+define run_reset_sim_netlist
+	mkdir -p $(dir $(4))
+	@cd $(ROOT) && \
+	$(SIM_EXE) sim $(1) $(addprefix -v ,$(2)) --top $(3) --seed 1 -nospecify > $(4) 2>&1; \
+	status=$$?; grep -E '^(FIGURE|PASS|FAIL|ERROR)' $(4) | sed 's/^/$(notdir $(basename $(4))): /'; \
+	grep -E '^MISS' $(4) | tail -1 | sed 's/^/$(notdir $(basename $(4))) last: /'; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS reset' $(4); then \
+	  echo "FAIL four-state reset run of a netlist, exit $$status, see $(4)"; exit 1; fi
+endef
