@@ -48,7 +48,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 10,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=formats",

@@ -85,7 +85,7 @@ module vpu_tb;
   int unsigned seed = 1;
   int errors = 0;
   bit armed = 1'b0;
-  real watchdog_ns = 400000.0;
+  real watchdog_ns = 100000.0;
 
   function automatic void miss(string message);
     errors++;
@@ -198,7 +198,6 @@ module vpu_tb;
   bit res_fire = 1'b0;
   bit res_waiting = 1'b0;
   logic [127:0] res_held = '0;
-  int tile_transfers = 0;
 
   always @(clk_sample) begin
     op_fire = op_valid && op_ready;
@@ -247,7 +246,6 @@ module vpu_tb;
           miss($sformatf("%s: pair load beat %0d taken %0d cycles after the one before", segment_label,
                          beat_in_load[beat_index], cycle - last_beat_cycle));
         last_beat_cycle = cycle;
-        tile_transfers++;
       end
       if (res_fire)
         take_result(res_data);
