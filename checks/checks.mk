@@ -14,8 +14,14 @@ SHARES_NETLISTS ?= $(SYNTH_DIR)/synth.v $(BUILD)/placed.v
 SHIFT_NETLIST   ?= $(BUILD)/placed.v
 SHIFT_CHAINS    ?= $(BUILD)/scan/scan_chains.txt
 SHIFT_SEED      ?= 1
+RESET_NETLISTS  ?= $(SYNTH_DIR)/synth.v $(BUILD)/placed.v
 
-.PHONY: own-checks check-latency check-shares reset-sim shift-sim
+RESET_CELL_MODELS := $(addprefix $(CHECKS_BUILD)/reset/cells/, \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v empty.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+RESET_NETLIST_RUNS := $(addprefix reset-sim-,$(notdir $(basename $(RESET_NETLISTS))))
+
+.PHONY: own-checks check-latency check-shares reset-sim reset-sim-rtl shift-sim
 
 check-latency:
 	python3 checks/check_latency $(SYNTH_DIR)/synth.v --build $(CHECKS_BUILD)/latency
@@ -24,8 +30,15 @@ check-shares:
 	@failed=0; for netlist in $(SHARES_NETLISTS); do \
 	  echo "$$netlist"; python3 checks/check_shares.py $$netlist || failed=1; done; exit $$failed
 
-reset-sim:
+reset-sim: reset-sim-rtl $(RESET_NETLIST_RUNS)
+
+reset-sim-rtl:
 	$(call run_reset_sim,$(RTL_FILES) $(MACRO_MODELS) tests/reset/vpu_reset_tb.sv,$(KIT_CELL_MODELS),vpu_reset_tb,$(CHECKS_BUILD)/reset)
+
+# one run for each netlist, named after its file
+reset-sim-%:
+	python3 checks/cell_models.py $(CHECKS_BUILD)/reset/cells > /dev/null
+	$(call run_reset_sim_netlist,$(filter %/$*.v,$(RESET_NETLISTS)) $(MACRO_MODELS) tests/reset/vpu_reset_tb.sv,$(RESET_CELL_MODELS),vpu_reset_tb,$(CHECKS_BUILD)/reset/$*.log)
 
 shift-sim:
 	python3 checks/shift_sim $(SHIFT_NETLIST) --chains $(SHIFT_CHAINS) --build $(CHECKS_BUILD)/shift --seed $(SHIFT_SEED)
