@@ -350,6 +350,54 @@ def formats():
     segment.drain(1, 0, 64)
     run.play(segment)
 
+    # every word of a pair, its parameter bank, its scratch bank and its
+    # output bank written with distinct data and read back
+    for pair in (0, 1):
+        segment = run.segment()
+        segment.load_pair(pair, 0, pack(int_row(rng, 16 * 256, 8), 8))
+        params = [bf16(-6 - (w >> 7), w & 0x7F) | ((w % 16 - 8) & 0xFF) << 16 for w in range(256)]
+        segment.load_params(pair, 0, params, rng)
+        for k in range(8):
+            segment.op(compute(vm.OP_DEQUANT, 512, fmt=pair, src=pair, src_base=32 * k, group=4,
+                               param_base=32 * k, dst=2 + pair, dst_base=32 * k, int8=1,
+                               imm=bf16(3)))
+        segment.drain(pair, 0, 256)
+        for k in range(4):
+            segment.op(compute(vm.OP_DEQUANT, 512, fmt=pair, src=pair, src_base=32 * k + 16,
+                               group=5, param_base=16 * k + 100, dst=pair, dst_base=64 * k))
+        for k in range(4):
+            segment.op(compute(vm.OP_REQUANT, 512, fmt=pair, src=2 + pair, src_base=64 * k,
+                               dst=2 + pair, dst_base=32 * k, int8=1, imm=bf16(1)))
+        segment.drain(pair, 0, 128)
+        run.play(segment)
+
+    # rows whose maximum and runner-up differ by one unit and sit in the two
+    # lanes of one tree node, in both orders, positive and negative, at two
+    # bit patterns: every comparator bit decides one of them
+    segment = run.segment()
+    words = []
+    params = []
+    for sign in (1, -1):
+        for top in (128, 252):
+            for node in range(4):
+                for order in (0, 1):
+                    if sign > 0:
+                        steps = [rng.randint(0, 120) for _ in range(16)]
+                    else:
+                        steps = [rng.randint(top + 2, 255) for _ in range(16)]
+                    close = (top + 1, top) if sign > 0 else (top, top + 1)
+                    steps[2 * node + order] = close[0]
+                    steps[2 * node + 1 - order] = close[1]
+                    zero_point = -128 if sign > 0 else 127
+                    words += pack([zero_point + sign * d for d in steps], 8)
+                    params.append(bf16(-7) | (zero_point & 0xFF) << 16)
+    segment.load_pair(0, 0, words)
+    segment.load_params(0, 0, params, rng)
+    for r in range(32):
+        segment.op(softmax(0, r, r, 2, 2 * r, r % 4, n=16, group=4, fmt=r % 2, int8=0))
+    segment.drain(0, 0, 64)
+    run.play(segment)
+
 
 def eltwise_segment(run, fmt, bases):
     rng = run.rng
@@ -467,6 +515,32 @@ def eltwise():
                        func=1, imm=fp16(0)))
     segment.drain(0, 0, 128)
     segment.drain(1, 0, 128)
+    run.play(segment)
+
+    # second-row operands and scalars of every FP16 and BF16 exponent, and
+    # requantizer scales from 1 to 2^127 on values down to 2^-126
+    segment = run.segment()
+    values = [(1 + (37 * e) % 127) * (-1 if e % 5 == 0 else 1) for e in range(512)]
+    segment.load_pair(1, 32, pack(values, 8))
+    segment.load_params(1, 32, [bf16(x - 7) for x in range(-14, 18)], rng)
+    segment.op(compute(vm.OP_DEQUANT, 512, fmt=1, src=1, src_base=32, group=4, param_base=32,
+                       dst=0, dst_base=0))
+    segment.load_params(1, 64, [bf16(x) for x in range(-126, 127, 8)], rng)
+    segment.op(compute(vm.OP_DEQUANT, 512, fmt=0, src=1, src_base=32, group=4, param_base=64,
+                       dst=1, dst_base=0))
+    tile_row(segment, rng, 0, 0, 0, 512, 0, 4, exponents=(-6, -2))
+    segment.op(compute(vm.OP_ELTWISE, 512, fmt=1, src=0, src_base=0, group=4, param_base=0,
+                       dst=2, dst_base=0, func=0, operand=1, imm=0))
+    segment.op(compute(vm.OP_ELTWISE, 512, fmt=0, src=0, src_base=0, group=4, param_base=0,
+                       dst=2, dst_base=64, func=1, operand=1, imm=1 << 8))
+    for k, exponent in enumerate((-14, -5, 0, 5, 8, 10, 15)):
+        segment.op(compute(vm.OP_ELTWISE, 16, fmt=1, src=0, src_base=k, group=4, param_base=k,
+                           dst=3, dst_base=2 * k, func=1, imm=fp16(exponent, 0x155)))
+    for k, exponent in enumerate((0, 64, 96, 112, 120, 124, 126, 127)):
+        segment.op(compute(vm.OP_REQUANT, 256, fmt=0, src=3, src_base=0, dst=3,
+                           dst_base=16 + 16 * k, int8=1, imm=bf16(exponent, 0x15)))
+    segment.drain(0, 0, 128)
+    segment.drain(1, 0, 16 + 16 * 8)
     run.play(segment)
 
     # exact powers of two in every lane, where the reciprocal takes its

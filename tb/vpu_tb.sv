@@ -710,23 +710,17 @@ module vpu_tb;
   endtask
 
   task automatic run_formats();
-    play("formats", "s00");
-    play("formats", "s01");
-    play("formats", "s02");
-    play("formats", "s03");
-    play("formats", "s04");
+    for (int i = 0; i <= 7; i++)
+      play("formats", $sformatf("s%02d", i));
   endtask
 
   task automatic run_eltwise();
-    play("eltwise", "s00");
-    play("eltwise", "s01");
-    play("eltwise", "s02");
-    play("eltwise", "s03");
-    play("eltwise", "s04");
-    play("eltwise", "s05");
+    for (int i = 0; i <= 6; i++)
+      play("eltwise", $sformatf("s%02d", i));
   endtask
 
   task automatic run_stalls();
+    logic [31:0] done_before;
     int throttled [2];
     int free_row;
     op_gap_pct = 30;
@@ -736,10 +730,22 @@ module vpu_tb;
 
     // softmax r0 to O0, r1 to O1, drain O0, softmax r2 to O0, with
     // res_ready low for 600 cycles after the drain's first word
+    // In the held drain, the two softmaxes before it and the four loads of
+    // their rows have finished, and so have the reload of pair A and P0.
+    // The drain and everything behind the softmax that waits for it have not.
     op_gap_pct = 0;
     tile_gap_pct = 0;
     res_stall_pct = 0;
-    play("stalls", "s01");
+    done_before = info_mem[5];
+    load_segment("stalls", "s01");
+    start_segment();
+    wait_results(1);
+    repeat (350) @(negedge clk);
+    ring_expect(REG_OPS_DONE, done_before + 32'd8, "OPS_DONE while the drain waits");
+    if (res_count != 1)
+      miss("the held drain went on before the OPS_DONE read");
+    wait_segment_done();
+    check_registers();
 
     // throttled issue, with random stalls around it
     op_gap_pct = 20;
