@@ -1,6 +1,7 @@
 # the project's own checks, for what sign-off does not measure
 
 include $(ROOT)/tools/reset_sim.mk
+include $(ROOT)/tools/shift_sim.mk
 
 CHECKS_BUILD        := $(ROOT)/build/checks
 CHECKS_TOP_MAKEFILE ?= $(ROOT)/Makefile
@@ -40,8 +41,14 @@ reset-sim-%:
 	python3 checks/cell_models.py $(CHECKS_BUILD)/reset/cells > /dev/null
 	$(call run_reset_sim_netlist,$(filter %/$*.v,$(RESET_NETLISTS)) $(MACRO_MODELS) tests/reset/vpu_reset_tb.sv,$(RESET_CELL_MODELS),vpu_reset_tb,$(CHECKS_BUILD)/reset/$*.log)
 
+# Verilator, with flop models that update at the end of the time step, then
+# the simulator with the kit's own models on the same stimulus
+SHIFT_STIMULUS := $(CHECKS_BUILD)/shift/stimulus
+
 shift-sim:
 	python3 checks/shift_sim $(SHIFT_NETLIST) --chains $(SHIFT_CHAINS) --build $(CHECKS_BUILD)/shift --seed $(SHIFT_SEED)
+	python3 checks/cell_models.py $(CHECKS_BUILD)/shift/kit_cells > /dev/null
+	$(call run_shift_sim_four_state,$(SHIFT_NETLIST) $(MACRO_MODELS) tests/checks/shift_tb.sv,$(addprefix $(CHECKS_BUILD)/shift/kit_cells/,$(notdir $(RESET_CELL_MODELS))),+stimulus=$(SHIFT_STIMULUS) +shifts=$$(wc -l < $(SHIFT_STIMULUS)/in1.hex),$(CHECKS_BUILD)/shift/four_state.log)
 
 # every check runs, and the target fails if any of them fails
 own-checks:

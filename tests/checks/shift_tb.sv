@@ -180,8 +180,10 @@ module shift_tb;
       $display("FIGURE shift_activity_ns %0.3f", $realtime);
       if (misses == 0 && bits_checked[0] > 0)
         $display("PASS shift activity");
-      else
+      else begin
         $display("FAIL shift activity");
+        $error("%0d misses in the first shift", misses);
+      end
       $finish;
     end
     shift_phase(0);
@@ -209,8 +211,10 @@ module shift_tb;
     $display("FIGURE shift_misses %0d", misses);
     if (misses == 0 && bits_checked[0] > 0 && bits_checked[1] > 0)
       $display("PASS shift");
-    else
+    else begin
       $display("FAIL shift");
+      $error("%0d misses", misses);
+    end
     $finish;
   end
 
