@@ -584,19 +584,22 @@ def stalls():
     run.play(mixed_segment(run, 4))
 
     # a compute that writes an output bank waits for the drain of that bank
-    segment = run.segment()
-    tile_row(segment, rng, 0, 0, 0, 512, 0, 6, exponents=(-8, -6))
-    tile_row(segment, rng, 1, 0, 0, 512, 0, 6, exponents=(-8, -6))
-    segment.op(softmax(0, 0, 0, 2, 0, 0))
-    segment.op(softmax(1, 0, 0, 3, 0, 1))
-    segment.drain(0, 0, 32)
-    tile_row(segment, rng, 0, 0, 0, 512, 0, 6, exponents=(-8, -6))
-    segment.op(softmax(0, 0, 0, 2, 0, 2, scale=0x4600))
-    segment.drain(1, 0, 32)
-    segment.drain(0, 0, 32)
-    segment.stall_at = 0
-    segment.stall_length = 600
-    run.play(segment)
+    def overwrite_case(first):
+        segment = run.segment()
+        tile_row(segment, rng, 0, 0, 0, 512, 0, 6, exponents=(-8, -6))
+        tile_row(segment, rng, 1, 0, 0, 512, 0, 6, exponents=(-8, -6))
+        segment.op(softmax(0, 0, 0, 2 + first, 0, 0))
+        segment.op(softmax(1, 0, 0, 3 - first, 0, 1))
+        segment.drain(first, 0, 32)
+        tile_row(segment, rng, 0, 0, 0, 512, 0, 6, exponents=(-8, -6))
+        segment.op(softmax(0, 0, 0, 2 + first, 0, 2, scale=0x4600))
+        segment.drain(1 - first, 0, 32)
+        segment.drain(first, 0, 32)
+        segment.stall_at = 0
+        segment.stall_length = 600
+        return segment
+
+    run.play(overwrite_case(0))
 
     # the same traffic under three throttle settings
     for _ in range(3):
@@ -608,6 +611,9 @@ def stalls():
         softmax_rows(segment, rng, 4)
         segment.row_words = 32
         run.play(segment)
+
+    # the overwrite case on O1
+    run.play(overwrite_case(1))
 
 
 def core_reset():

@@ -780,6 +780,9 @@ module vpu_tb;
       miss($sformatf("a row took %0d cycles at throttle 3, %0d expected", throttled[1], expected_row_cycles(3)));
     if (free_row != expected_row_cycles(0))
       miss($sformatf("a row took %0d cycles with no throttle, %0d expected", free_row, expected_row_cycles(0)));
+
+    // the overwrite case again with the banks swapped
+    play("stalls", "s08");
   endtask
 
   // row time of the segment just played, between its second and fourth rows
