@@ -45,7 +45,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
   SYNTH_NETLIST_FILES=$(SYNTH_DIR)/synth.v $(FLOW_TOOL_VARS) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_OVERRIDES)
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_REPORTS=$(BUILD)/scan $(FLOW_OVERRIDES)
 keep_old = $(foreach file,$(1),-o $(ORFS_RESULTS)/$(file))
 
 .PHONY: all unit synth units floorplan place timing flowcheck eqcheck early check bench ci clean FORCE
@@ -205,3 +205,4 @@ clean:
 
 FORCE:
 include flow/backend.make
+include checks/checks.mk

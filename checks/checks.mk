@@ -31,6 +31,9 @@ check-shares:
 	@failed=0; for netlist in $(SHARES_NETLISTS); do \
 	  echo "$$netlist"; python3 checks/check_shares.py $$netlist || failed=1; done; exit $$failed
 
+# The RTL's assertions hold once the reset has reached the logic, and from a
+# random two-state start they fire in the first two cycles, before it has. So
+# the random starts run on the netlists, which carry no assertions
 reset-sim: reset-sim-rtl $(RESET_NETLIST_RUNS)
 
 reset-sim-rtl:

@@ -288,11 +288,13 @@ proc remove_if_unused {inst} {
 
 # stitch: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [port_net scan_en]
 set definition [open $::env(SCAN_REPORTS)/scan_chains.txt w]
 puts $definition "# chain scan_in scan_out shift_clock length"
 puts $definition "# then one line a flop: chain position instance inverted, instance names as the DEF writes them"
 puts $definition "# inverted 1: the register holds the complement of the bit that entered at scan_in."
-puts $definition "# scan_out is the complement of the last register."
+puts $definition "# scan_out is the complement of the last register while scan_en is high, and low otherwise."
 set index 0
 foreach chain $chains {
   lassign $chain quarter members
@@ -309,7 +311,15 @@ foreach chain $chains {
     }
   }
 
-  # the RTL ties scan_out low: the tie comes off and the last flop drives the port through a buffer
+  # scan_out stays low outside shift, as the RTL's tie keeps it, so the last
+  # register (a data register without reset) never shows at the port
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set previous [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $previous
+
+  # the tie comes off and the gate drives the port through a buffer
   set driver [driver_of $scan_out]
   if {$driver ne "NULL"} {
     set tie_or_buffer [$driver getInst]
