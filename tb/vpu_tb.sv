@@ -730,9 +730,6 @@ module vpu_tb;
 
     // softmax r0 to O0, r1 to O1, drain O0, softmax r2 to O0, with
     // res_ready low for 600 cycles after the drain's first word
-    // In the held drain, the two softmaxes before it and the four loads of
-    // their rows have finished, and so have the reload of pair A and P0.
-    // The drain and everything behind the softmax that waits for it have not.
     op_gap_pct = 0;
     tile_gap_pct = 0;
     res_stall_pct = 0;
@@ -740,6 +737,10 @@ module vpu_tb;
     load_segment("stalls", "s01");
     start_segment();
     wait_results(1);
+
+    // While the drain is held, the two softmaxes before it, the four loads
+    // of their rows and the reload of pair A and P0 have finished. The drain
+    // and everything behind the softmax that waits for it have not.
     repeat (350) @(negedge clk);
     ring_expect(REG_OPS_DONE, done_before + 32'd8, "OPS_DONE while the drain waits");
     if (res_count != 1)
