@@ -615,6 +615,14 @@ def stalls():
     # the overwrite case on O1
     run.play(overwrite_case(1))
 
+    # rows at two more throttles, whose row time does not depend on where
+    # the throttle count stood when they began
+    for _ in range(2):
+        segment = run.segment()
+        softmax_rows(segment, rng, 4)
+        segment.row_words = 32
+        run.play(segment)
+
 
 def core_reset():
     run = Run("core_reset", 15)
@@ -723,7 +731,8 @@ def illegal():
         base = dict(fmt=0, src=0, src_base=0, group=4, param_base=0, dst=2, dst_base=0,
                     func=0)
         base.update(fields)
-        return compute(vm.OP_ELTWISE, 128, **base)
+        n = base.pop("n", 128)
+        return compute(vm.OP_ELTWISE, n, **base)
 
     # known contents in pair A, P0, S0, S1 and O0
     segment = run.segment()
@@ -768,6 +777,35 @@ def illegal():
     single(compute(vm.OP_REQUANT, 128, fmt=0, src=2, src_base=0, dst=3, dst_base=0))
     single(encode(vm.OP_DRAIN, dst=0, dst_base=0, count=3))
     single(encode(vm.OP_DRAIN, dst=1, dst_base=0, count=3))
+
+    # rows, loads and drains that end exactly on word 255 run, and one word
+    # further they are dropped, for every kind of source and destination
+    segment = run.segment()
+    segment.op(encode(vm.OP_LOAD, target=0, base=250, count=5))
+    segment.beats += [rng.getrandbits(128) for _ in range(6)]
+    segment.op(encode(vm.OP_LOAD, target=2, base=248, count=1))
+    segment.beats += [rng.getrandbits(128) for _ in range(2)]
+    segment.op(dequant(n=32, src_base=254, param_base=254, dst=2, dst_base=252))
+    segment.op(dequant(n=64, src_base=254, qfmt=1, group=5, param_base=254, dst=0, dst_base=248))
+    segment.op(dequant(n=32, src_base=254, param_base=254, dst=1, dst_base=252))
+    segment.op(eltwise(src=2, src_base=252, dst=3, dst_base=252, operand=1, imm=(1 << 8) | 252,
+                       n=32))
+    segment.op(compute(vm.OP_REQUANT, 64, fmt=0, src=2, src_base=248, dst=3, dst_base=248,
+                       int8=1, imm=bf16(2)))
+    segment.op(encode(vm.OP_DRAIN, dst=2, dst_base=252, count=3))
+    segment.op(encode(vm.OP_DRAIN, dst=3, dst_base=248, count=7))
+    segment.mask = checks
+    run.play(segment)
+    single(encode(vm.OP_LOAD, target=0, base=250, count=6))
+    single(encode(vm.OP_LOAD, target=2, base=249, count=1))
+    single(encode(vm.OP_DRAIN, dst=2, dst_base=250, count=6))
+    single(dequant(n=32, src_base=255, param_base=200, dst=2, dst_base=0))
+    single(dequant(n=64, src_base=255, qfmt=1, group=5, param_base=200, dst=2, dst_base=0))
+    single(dequant(n=32, src=2, src_base=253, dst=3, dst_base=0))
+    single(dequant(n=32, param_base=255, dst=2, dst_base=0))
+    single(dequant(n=32, dst=2, dst_base=253))
+    single(dequant(n=32, dst=2, dst_base=255, int8=1, imm=BF16_ONE))
+    single(eltwise(n=32, operand=1, imm=253))
 
     # a dropped operation writes nothing, and the first error's code is kept
     single(eltwise(func=5, dst=2, dst_base=0), encode(vm.OP_DRAIN, dst=2, dst_base=0, count=15))

@@ -721,8 +721,6 @@ module vpu_tb;
 
   task automatic run_stalls();
     logic [31:0] done_before;
-    int throttled [2];
-    int free_row;
     op_gap_pct = 30;
     tile_gap_pct = 30;
     res_stall_pct = 40;
@@ -760,36 +758,44 @@ module vpu_tb;
     ring_write_expect(REG_CONTROL, 32'h0000_0F01, 1'b0);
     play("stalls", "s04");
 
-    // throttled and free rows with free ports
+    // throttled and free rows with free ports; these throttles give the
+    // same row time whatever the throttle count when the rows begin, and
+    // together they set every bit of the count
     op_gap_pct = 0;
     tile_gap_pct = 0;
     res_stall_pct = 0;
     ring_write_expect(REG_CONTROL, 32'h0000_0101, 1'b0);
     play("stalls", "s05");
-    throttled[0] = row_time();
-    ring_write_expect(REG_CONTROL, 32'h0000_0301, 1'b0);
+    check_row_time(1);
+    ring_write_expect(REG_CONTROL, 32'h0000_0701, 1'b0);
     play("stalls", "s06");
-    throttled[1] = row_time();
+    check_row_time(7);
     ring_write_expect(REG_CONTROL, 32'h0000_0001, 1'b0);
     ring_expect(REG_CONTROL, 32'h0000_0001, "CONTROL");
     play("stalls", "s07");
-    free_row = row_time();
-    $display("row cycles at throttle 1, 3 and 0: %0d %0d %0d", throttled[0], throttled[1], free_row);
-    if (throttled[0] != expected_row_cycles(1))
-      miss($sformatf("a row took %0d cycles at throttle 1, %0d expected", throttled[0], expected_row_cycles(1)));
-    if (throttled[1] != expected_row_cycles(3))
-      miss($sformatf("a row took %0d cycles at throttle 3, %0d expected", throttled[1], expected_row_cycles(3)));
-    if (free_row != expected_row_cycles(0))
-      miss($sformatf("a row took %0d cycles with no throttle, %0d expected", free_row, expected_row_cycles(0)));
+    check_row_time(0);
 
     // the overwrite case again with the banks swapped
     play("stalls", "s08");
+
+    ring_write_expect(REG_CONTROL, 32'h0000_0901, 1'b0);
+    play("stalls", "s09");
+    check_row_time(9);
+    ring_write_expect(REG_CONTROL, 32'h0000_0B01, 1'b0);
+    play("stalls", "s10");
+    check_row_time(11);
+    ring_write_expect(REG_CONTROL, 32'h0000_0001, 1'b0);
   endtask
 
   // row time of the segment just played, between its second and fourth rows
-  function automatic int row_time();
-    return int'((result_cycle[3 * 32] - result_cycle[32]) / 2);
-  endfunction
+  task automatic check_row_time(int throttle);
+    int row_cycles;
+    row_cycles = int'((result_cycle[3 * 32] - result_cycle[32]) / 2);
+    $display("rows at throttle %0d: %0d cycles", throttle, row_cycles);
+    if (row_cycles != expected_row_cycles(throttle))
+      miss($sformatf("a row took %0d cycles at throttle %0d, %0d expected", row_cycles, throttle,
+                     expected_row_cycles(throttle)));
+  endtask
 
   // Softmax rows as the Pipeline document times them: 64 groups a pass; the
   // next pass reads 21 cycles after the last read of a maximum pass and 26
@@ -1158,7 +1164,7 @@ module vpu_tb;
   endtask
 
   task automatic run_illegal();
-    for (int i = 0; i <= 26; i++)
+    for (int i = 0; i <= 37; i++)
       play("illegal", $sformatf("s%02d", i));
   endtask
 
