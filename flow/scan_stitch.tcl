@@ -354,6 +354,9 @@ foreach chain $chains {
 }
 close $definition
 
+# the new gates and buffers onto the supply nets
+global_connect
+
 # every SE on scan_en, every SI stitched
 set loose {}
 dict for {inst source} $flops {
