@@ -557,6 +557,40 @@ def eltwise():
                            param_base=100, dst=2 + fmt, dst_base=40))
         segment.drain(fmt, 32, 16)
     run.play(segment)
+    run.play(cancelling_segment(run))
+
+
+def cancelling_segment(run):
+    """Rows whose group sums cancel to many depths in the row accumulator."""
+    rng = run.rng
+    segment = run.segment()
+    steps = [1, 2, 4, 8, 16, 32, 64, 3, 5, 7, 11, 13, 17, 19, 23, 29]
+    for r, (top, exponent) in enumerate(((127, -7), (100, -3), (77, 2), (121, -12))):
+        values = []
+        params = []
+        for m in range(32):
+            if m % 2 == 0:
+                values += [top] * 16
+            else:
+                values += [-top + steps[(m // 2 + r) % 16]] + [-top] * 15
+            params.append(bf16(exponent - (m // 2) % 3))
+        segment.load_pair(r % 2, 64 * r, pack(values, 8))
+        segment.load_params(r % 2, 32 * r, params, rng)
+        segment.op(compute(vm.OP_NORM_SUM, 512, fmt=r // 2, src=r % 2, src_base=64 * r, group=4,
+                           param_base=32 * r, dst=2 + r % 2, dst_base=64 * (r // 2)))
+    # scalars that read as the largest value, then a row of zeros, whose
+    # sum must stay +0
+    for k, (fmt, scalar) in enumerate(((0, 0x7F80), (1, 0x7C00), (1, 0xFE00))):
+        segment.op(compute(vm.OP_ELTWISE, 16, fmt=fmt, src=0, src_base=0, group=4, param_base=0,
+                           dst=2, dst_base=128 + 2 * k, func=2 if k < 2 else 0, imm=scalar))
+    segment.load_pair(1, 250, pack([0] * 64, 8))
+    segment.op(compute(vm.OP_NORM_SUM, 64, fmt=0, src=1, src_base=250, group=4, param_base=32,
+                       dst=3, dst_base=128))
+    segment.drain(0, 0, 128)
+    segment.drain(1, 0, 128)
+    segment.drain(0, 128, 6)
+    segment.drain(1, 128, 8)
+    return segment
 
 
 def mixed_segment(run, rows):

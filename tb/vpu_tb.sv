@@ -715,7 +715,7 @@ module vpu_tb;
   endtask
 
   task automatic run_eltwise();
-    for (int i = 0; i <= 6; i++)
+    for (int i = 0; i <= 7; i++)
       play("eltwise", $sformatf("s%02d", i));
   endtask
 
@@ -835,6 +835,8 @@ module vpu_tb;
     ring_expect(REG_SCRATCH, 32'h0000_0000, "SCRATCH");
     ring_expect(REG_STATUS, 32'h0000_0000, "STATUS");
     ring_expect(REG_OPS_DONE, 32'h0000_0000, "OPS_DONE");
+    ring_expect(REG_ROW_MAX, 32'h0000_0000, "ROW_MAX");
+    ring_expect(REG_ROW_SUM, 32'h0000_0000, "ROW_SUM");
   endtask
 
   task automatic run_core_reset();
@@ -898,11 +900,19 @@ module vpu_tb;
     wait_ops(5);
     ring_write_expect(REG_SCRATCH, 32'h3333_4444, 1'b0);
     ring_write_expect(REG_CONTROL, 32'h0000_0201, 1'b0);
-    core_reset_assert();
-    repeat (12) @(posedge clk);
-    cut_segment();
+
+    // this time a pin pulse of one cycle in mid-compute, which the
+    // synchronizer stretches to two: the lane pipeline must not carry a
+    // group of the cut softmax past it into the row registers
+    abort_drivers = 1'b1;
     @(negedge clk);
+    op_valid = 1'b0;
+    tile_valid = 1'b0;
+    core_reset_assert();
+    #(period_ns);
     rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    cut_segment();
     expect_reset_registers();
     play("core_reset", "s07");
 
@@ -1061,8 +1071,6 @@ module vpu_tb;
     // reset values
     ring_expect(REG_ID, ID_VALUE, "ID");
     expect_reset_registers();
-    ring_expect(REG_ROW_MAX, 32'h0, "ROW_MAX");
-    ring_expect(REG_ROW_SUM, 32'h0, "ROW_SUM");
 
     // SCRATCH holds every bit
     patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h1234_5678, 32'h8000_0001};
