@@ -8,6 +8,7 @@ export CTS_MAX_SKEW_PS        = 40
 export CTS_MAX_SLEW_PS        = 50
 export CTS_ARGS               = -buf_list {$(CTS_CLOCK_BUFFERS)} -max_skew $(CTS_MAX_SKEW_PS) -max_slew $(CTS_MAX_SLEW_PS) -apply_ndr none
 export SMALL_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
 
 # timing repair after the tree, at both corners
 export HOLD_SLACK_MARGIN  = 10

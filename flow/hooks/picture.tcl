@@ -11,4 +11,4 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/V8 Layers/V7} {
   lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.5 {*}$hidden $::env(PICTURE_PNG)
+save_image -resolution 0.8 {*}$hidden $::env(PICTURE_PNG)

@@ -5,9 +5,13 @@ proc is_tree_cell {inst} {
   regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
-# SRAM clocks on the register tree. Each SRAM joins the leaf net of its own
-# quarter's tree whose driver stands nearest its clock pin, so that it is
-# clocked with the registers that talk to it and not ahead of them
+# SRAM clocks on the register tree. Each SRAM gets a buffer of its own beside
+# the leaf buffer of its quarter's tree that stands nearest its clock pin, fed
+# from that leaf buffer's input, so that it is clocked with the registers that
+# talk to it. Joining the leaf net itself would hang the SRAM's long wire on
+# the leaf's registers and slow their clock edges
+set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set sram_buffers {}
 foreach entry $::sram_clock_pins {
   lassign $entry name root_name
   set inst [$block findInst $name]
@@ -34,36 +38,54 @@ foreach entry $::sram_clock_pins {
       }
       if {!$leaf || $inversions} continue
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
+      if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} continue
+      if {[$driver getInst] in $sram_buffers} continue
       lassign [$driver getAvgXY] found driver_x driver_y
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
       if {$distance < $best_distance} {
-        set best $net
+        set best $driver
         set best_distance $distance
       }
     }
     set frontier $next
   }
   if {$best eq ""} {
-    error "post_cts: no leaf net of $root_name for $name"
+    error "post_cts: no leaf buffer of $root_name for $name"
   }
-  $pin connect $best
-  puts "post_cts: $name clk on [$best getName], driver [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+  set leaf_buffer [$best getInst]
+  set feed [[lindex [lmap term [$leaf_buffer getITerms] { if {[$term isInputSignal]} { set term } else continue }] 0] getNet]
+  regsub -all {[^A-Za-z0-9_]} $name _ label
+  set buffer [odb::dbInst_create $block $sram_buffer ${label}_clock_buffer]
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers $buffer
+  set clock_net [odb::dbNet_create $block ${label}_clock]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  puts "post_cts: $name clk from its own buffer beside [$leaf_buffer getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
+global_connect
 
 # the shift clocks against clk at the quarter multiplexers. The generator's
-# registers move to the root of the clk tree, where the multiplexers' clk
-# inputs are, and buffers delay those inputs until both clocks reach the
-# multiplexers together. Otherwise every shift clock lags clk by the whole
-# tree, and each functional input misses hold in shift by that much
+# registers move to the root of the clk tree, and buffers delay the rest of
+# the tree behind them until both clocks reach the multiplexers together.
+# Otherwise every shift clock lags clk by the whole tree
 set root [[[$block findInst u_clock_ctrl.u_quarter_mux_0.u_mux] findITerm A1] getNet]
+set delayed {}
+foreach load [$root getITerms] {
+  if {[$load isOutputSignal]} continue
+  lappend delayed [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+}
 foreach inst [$block getInsts] {
   if {![regexp {^u_clock_ctrl\.(count|armed|shift_q)} [$inst getName]]} continue
   set pin [$inst findITerm CLK]
   $pin disconnect
   $pin connect $root
 }
-set mux_inputs [get_pins -hierarchical *u_quarter_mux_*.u_mux/A1]
+set mux_input [get_pins -hierarchical *u_quarter_mux_0.u_mux/A1]
 set shift_input [get_pins -hierarchical *u_quarter_mux_0.u_mux/B1]
 lassign [[$block findInst u_clock_ctrl.u_quarter_mux_0.u_mux] getLocation] mux_x mux_y
 
@@ -78,10 +100,10 @@ proc late_arrival {pin clock} {
 set_propagated_clock [all_clocks]
 for {set step 0} {$step < 12} {incr step} {
   estimate_parasitics -placement
-  set lag [expr {[late_arrival $shift_input shift_clk0] - [late_arrival [lindex $mux_inputs 0] clk]}]
+  set lag [expr {[late_arrival $shift_input shift_clk0] - [late_arrival $mux_input clk]}]
   puts "post_cts: shift_clk0 reaches the multiplexers [format %.1f $lag] ps after clk"
   if {$lag < 20} break
-  insert_buffer -buffer_cell $::env(SMALL_CLOCK_BUFFER) -load_pins $mux_inputs \
+  insert_buffer -buffer_cell $::env(SMALL_CLOCK_BUFFER) -load_pins $delayed \
     -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
     -buffer_name clk_mux_delay -net_name clk_mux_delay
 }
