@@ -583,19 +583,24 @@ def cancelling_segment(run):
     for k, (fmt, scalar) in enumerate(((0, 0x7F80), (1, 0x7C00), (1, 0xFE00))):
         segment.op(compute(vm.OP_ELTWISE, 16, fmt=fmt, src=0, src_base=0, group=4, param_base=0,
                            dst=2, dst_base=128 + 2 * k, func=2 if k < 2 else 0, imm=scalar))
-    # one tiny BF16 value a group, beside zeros, in a different lane each time
-    tiny = [(1 + 37 * (e // 8) % 127 if e % 8 == (e // 8) % 8 else 0) for e in range(128)]
-    segment.load_pair(0, 248, pack(tiny, 8))
-    segment.load_params(0, 128, [bf16(-120 + k) for k in range(8)], rng)
-    segment.op(compute(vm.OP_NORM_SUM, 128, fmt=0, src=0, src_base=248, group=4, param_base=128,
-                       dst=3, dst_base=136))
     segment.load_pair(1, 250, pack([0] * 64, 8))
     segment.op(compute(vm.OP_NORM_SUM, 64, fmt=0, src=1, src_base=250, group=4, param_base=32,
                        dst=3, dst_base=128))
     segment.drain(0, 0, 128)
     segment.drain(1, 0, 128)
     segment.drain(0, 128, 6)
-    segment.drain(1, 128, 24)
+    segment.drain(1, 128, 8)
+    run.play(segment)
+
+    # one value near 2^-126 a group, beside zeros, in a different lane each
+    # time, so that a zero operand read as anything but zero shows in the sum
+    segment = run.segment()
+    tiny = [(1 + (e // 8) % 5 if e % 8 == (e // 8) % 8 else 0) for e in range(128)]
+    segment.load_pair(0, 248, pack(tiny, 8))
+    segment.load_params(0, 128, [bf16(-126)] * 8, rng)
+    segment.op(compute(vm.OP_NORM_SUM, 128, fmt=0, src=0, src_base=248, group=4, param_base=128,
+                       dst=3, dst_base=136))
+    segment.drain(1, 136, 16)
     return segment
 
 
