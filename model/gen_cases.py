@@ -601,6 +601,31 @@ def cancelling_segment(run):
     segment.op(compute(vm.OP_NORM_SUM, 128, fmt=0, src=0, src_base=248, group=4, param_base=128,
                        dst=3, dst_base=136))
     segment.drain(1, 136, 16)
+    run.play(segment)
+
+    # a small value, then a large group sum and its negation, ten times a
+    # row: each negation cancels the partial sum down to the small values,
+    # 10 to 24 bits below the large one
+    segment = run.segment()
+    for r, big in enumerate((10, 0)):
+        values = []
+        params = []
+        for m in range(32):
+            if m % 3 == 0 and m < 30:
+                values += ([0] * (m // 3 % 8) + [1 + m % 7] + [0] * 7)[:8] * 2
+                params.append(bf16(big - 24 + m // 3 + r))
+            elif m % 3 == 1 and m < 30:
+                values += [127] * 16
+                params.append(bf16(big))
+            else:
+                values += [-127] * 16 if m < 30 else [0] * 16
+                params.append(bf16(big))
+        segment.load_pair(r, 0, pack(values, 8))
+        segment.load_params(r, 0, params, rng)
+        segment.op(compute(vm.OP_NORM_SUM, 512, fmt=0, src=r, src_base=0, group=4, param_base=0,
+                           dst=2 + r, dst_base=0))
+    segment.drain(0, 0, 64)
+    segment.drain(1, 0, 64)
     return segment
 
 

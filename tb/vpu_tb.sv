@@ -715,7 +715,7 @@ module vpu_tb;
   endtask
 
   task automatic run_eltwise();
-    for (int i = 0; i <= 8; i++)
+    for (int i = 0; i <= 9; i++)
       play("eltwise", $sformatf("s%02d", i));
   endtask
 
