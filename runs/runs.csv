@@ -2,3 +2,5 @@ run,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,area um2
 r01-first-place,ea88cdf,placement (scan stitched; legalized; no clock tree),-0.572,-220.719,0.035,0.0986,not routed,16660,58812,"func at SS with ideal clocks, placement parasitics, 5% derates and 35 ps uncertainty; shift -0.557, capture -0.572; hold is the flow SDC's worst"
 r02-chain-order,a95a121,placement (scan stitched; legalized; no clock tree),-0.577,-220.977,-0.003,0.0990,not routed,16713,58855,"synchronizer stages kept together in the chains; hold is func at FF with ideal clocks (into SRAM pins); SS hold +0.038 in the flow SDC"
 r03-fixed-period,21eecb9,placement (scan stitched; legalized; no clock tree),0.035,0.000,-0.004,0.0995,not routed,16699,59483,"synthesis at a fixed 1150 ps period; setup met at SS in all modes (shift +0.050); hold is func at FF with ideal clocks, into SRAM pins"
+r04-first-route,c598cce,sign-off (routed; GDS),0.046,0.000,0.008,7,358,17098,59634,"sign-off figures (area with the SRAMs, cells without fill and taps): func at SS; shift +0.050 capture +0.046; hold at FF; overflow in tracks (all edges with free tracks); DRC is sign-off's M7.W.2 markers in 85 of 425 windows, router 1 marker; SIGNOFF FAIL: ir, drc, clocks, record"
+r05-clock-fix,61a3063,sign-off clocks slack electrical (routed; GDS),0.041,0.000,0.007,22,not run,17027,,"SRAM clocks on own buffers, whole clk tree delayed behind the shift-clock generator; clock slew at TT 127 to 35 ps, port skew met; only clocks, slack and electrical run"
