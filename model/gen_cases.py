@@ -877,6 +877,17 @@ def illegal():
     single(dequant(n=32, dst=2, dst_base=255, int8=1, imm=BF16_ONE))
     single(eltwise(n=32, operand=1, imm=253))
 
+    # code 3 is reported before code 2, and group, qfmt and param_base are
+    # ignored for a scratch source
+    single(dequant(n=512, src_base=250, group=3))
+    single(encode(vm.OP_DRAIN, dst=1, dst_base=250, count=10))
+    segment = run.segment()
+    segment.op(dequant(n=64, src=2, src_base=0, group=2, qfmt=1, param_base=255, dst=3,
+                       dst_base=100))
+    segment.drain(1, 100, 8)
+    segment.mask = checks
+    run.play(segment)
+
     # a dropped operation writes nothing, and the first error's code is kept
     single(eltwise(func=5, dst=2, dst_base=0), encode(vm.OP_DRAIN, dst=2, dst_base=0, count=15))
     single(dequant(group=2), 0xA000_0000_0000_0000, dequant(dst=3, dst_base=16),

@@ -566,10 +566,12 @@ module vpu_tb;
     end
     if (reply[7:0] !== 8'hFF || reply[15] !== write || reply[13:8] !== 6'b0 || reply[23:16] !== address)
       miss($sformatf("ring %s of register %h: reply header %h", write ? "write" : "read", address, reply[23:0]));
+    // a write, and any frame with the error bit, keeps its data bytes
     error = reply[14];
     value = reply[55:24];
-    if (write && value !== data)
-      miss($sformatf("ring write of register %h: data bytes came back as %h, sent %h", address, value, data));
+    if ((write || error) && value !== data)
+      miss($sformatf("ring %s of register %h: data bytes came back as %h, sent %h", write ? "write" : "read",
+                     address, value, data));
   endtask
 
   task automatic ring_read(input logic [7:0] address, output logic [31:0] value, output bit error);
@@ -1172,7 +1174,7 @@ module vpu_tb;
   endtask
 
   task automatic run_illegal();
-    for (int i = 0; i <= 37; i++)
+    for (int i = 0; i <= 40; i++)
       play("illegal", $sformatf("s%02d", i));
   endtask
 
