@@ -176,7 +176,7 @@ check: $(BUILD)/placed.def
 	python3 checks/check_floorplan.py $(BUILD)/placed.def --floorplan $(BUILD)/floorplan/floorplan.json \
 	  --chains $(BUILD)/scan/scan_chains.txt --config flow/config.mk
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(ROOT)/build/signoff/vpu.bench --only $(BENCH_CHECKS)
 
