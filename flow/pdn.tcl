@@ -31,8 +31,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 \
   -split_cuts {M3 0.6 M4 0.6 M5 0.6 M6 0.6 M7 0.6 M8 0.6}
 
-# SRAMs: their M4 supply stripes straight up to the M9 straps, in full via
-# arrays, since an SRAM draws up to 5 mA through the few stacks above it
+# SRAMs: their M4 supply stripes straight up to the M9 straps, since an SRAM
+# draws up to 5 mA through the few stacks above it. Each array is at most six
+# cuts across, so its landings on M7 stay 0.602 um wide, under M7's 0.64 um
+# maximum; a full array under a 0.96 um strap lands eight cuts (0.83 um)
 set sram_masters {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -42,7 +44,7 @@ foreach inst [$block getInsts] {
 }
 define_pdn_grid -macro -cells $sram_masters -name sram -voltage_domains CORE \
   -halo [list [dict get $floorplan_macro_halo x] [dict get $floorplan_macro_halo y]] -grid_over_boundary
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 6
 pdngen
 
 # M8 straps over every M2 rail of the same net, for current across the M9
