@@ -12,8 +12,8 @@ The outline, the macro sites, the pin stretches and the bump plan are
 computed by ``flow/floorplan.py`` from the synthesized netlist. It writes
 ``floorplan.mk`` (the flow's outline, hooks and routing layers), the
 floorplan data (``floorplan.json``, and ``floorplan_data.tcl`` with the same
-content for the layout scripts) and the pads' feed points, all into
-``build/vpu/floorplan``. The figures below are those of the first
+content for the layout scripts) and the pads' footprints, all into
+``build/vpu/floorplan``. The grid script adds the pads' feed points there. The figures below are those of the first
 synthesized netlist (51,419 cells).
 
 Outline
@@ -247,35 +247,53 @@ M7), and supply straps use M1, M2, M8 and M9 only.
      - rails along the rows, 0.018 um
    * - M9
      - straps 0.96 um wide, each net every 3.125 um (sixteen to the bump
-       pitch), VDD at x 3.960 and VSS at x 5.522 plus multiples of 3.125
+       pitch), centred on x 4.316 (VDD) and 2.754 (VSS) plus multiples of
+       3.125
    * - M8
      - straps 0.2 um wide over every M2 rail of the same net, and 0.3 um
        wide over every M4 supply stripe of the SRAMs, run on 1.96 um into the
        keep-outs to join abutting SRAMs
    * - Vias
      - stacks from the rails to M9 under every M9 strap, with single cuts on
-       V2 to V5; full arrays from the SRAMs' M4 stripes to M9; V6 and V8
-       cuts on a 0.114 um pitch
+       V2 to V5; arrays from the SRAMs' M4 stripes to M9, at most six cuts
+       across; V6 and V8 cuts on a 0.114 um pitch
 
 The grid is built in two passes. A grid that holds M8 straps makes no via
 stacks through M8, so the first pass builds the rails, the M9 straps and the
 stacks, and the M8 straps are then drawn over the rails and SRAM stripes
 (narrow enough to clear the other net's stacks) and joined to M9 in a second
 pass. The M8 straps over the SRAMs carry current across the 84 um of the
-south band that has no rows. Note that each stack lands on M6, M7 and M8 in
-a bar as wide as its M9 strap, so the M9 straps close 61% of the M7
-tracks at every rail that they cross.
+south band that has no rows. Where an M9 strap overhangs the end of a rail,
+the stack's M8 patch can reach past that end, so the M8 strap over the rail
+is drawn out to cover it. A shorter strap would leave a 19 nm jog, under
+M8's 40 nm minimum edge.
+
+An SRAM's via arrays are limited to six cuts across. Under a 0.96 um M9
+strap a full array has eight cuts on the 0.114 um pitch, and its landings
+on M6 and M7 are 0.83 um wide. M7 is at most 0.64 um wide (rule M7.W.2), and
+six cuts land 0.602 um. The single V5 cut of each SRAM stack carries as much
+current as before, so the estimate below changed little.
 
 Bumps stand on a 50 um grid, VDD and VSS alternating, so each rail has a
 bump every 71 um diagonally. The grid is centred on the die's bounding box
-(first column at x 20.366, first row at y 31.000), and a bump is kept if its
-16 um pad lies wholly on the L. The NPU must place the block so that its own
+(first column at x 21.203, first row at y 31.540 on the 242.406 x 163.080 um
+die of the 53,453-cell netlist), and a bump is kept if its 16 um pad lies
+wholly on the L. The NPU must place the block so that its own
 bump grid falls on these points, since the straps are aligned to them. That leaves 13 bumps, 7 VDD and 6 VSS, in
-five columns and three rows, the notch taking two. Every bump column has
-five straps of each net wholly under each pad. The grid is fed only over the
-pads: ``power_sources.toml`` gives the sign-off configuration four feed
-points on each of those straps (140 for VDD, 120 for VSS), and ``VDD.vsrc``
-and ``VSS.vsrc`` give the pads' footprints to the estimate below.
+five columns and three rows, the notch taking two. VDD straps stand a
+quarter pitch and half a strap west of every bump column and VSS straps half
+a pitch east of them, so every pad has five straps of each net wholly under
+it. The plan rounds each centre down to an even nanometre, as the grid builder
+places it. With the straps half a strap further east (VDD a plain quarter
+pitch west), the VDD estimate below rose from 0.83% to 1.36%, at T3 and P1.
+
+The grid is fed only over the pads. After the grid is built, ``flow/pdn.tcl``
+reads the M9 straps of each net from the database and writes
+``power_sources.toml``, with a feed point every 4 um along each strap that
+lies wholly under a pad of its net (140 for VDD, 120 for VSS), and it stops
+if a pad has no such strap. Those points go into the sign-off configuration
+unchanged. ``VDD.vsrc`` and ``VSS.vsrc`` give the pads' footprints to the
+estimate below.
 
 IR-drop budget
 --------------
@@ -338,6 +356,41 @@ grid built by the floorplan steps (27 s) and estimated at each scale (about
      - 1.25
      - 1.79% (12.5 mV)
      - 1.99% (13.9 mV)
+     - 3.0%
+
+Run: the floorplan of the 53,453-cell synthesized netlist in the grid
+change's own build, each grid estimated at each scale. The first row is the
+grid above before its SRAM arrays were limited, the second has its straps
+half a strap further east than built, and the last two are the grid as
+built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Scale
+     - VDD drop
+     - VSS drop
+     - Limit
+   * - SRAM arrays eight cuts across
+     - 1.0
+     - 0.83% (5.8 mV)
+     - 1.67% (11.7 mV)
+     - 2.4%
+   * - SRAM arrays six cuts across, straps half a strap east
+     - 1.0
+     - 1.36% (9.5 mV)
+     - 1.70% (11.9 mV)
+     - 2.4%
+   * - SRAM arrays six cuts across (built)
+     - 1.0
+     - 0.83% (5.8 mV)
+     - 1.70% (11.9 mV)
+     - 2.4%
+   * - SRAM arrays six cuts across (built)
+     - 1.25
+     - 1.04% (7.3 mV)
+     - 2.13% (14.9 mV)
      - 3.0%
 
 With M8 over the rails only, the south band had no M8 across the 84 um
@@ -406,5 +459,17 @@ Open items
   Detailed routing has not been run on it.
 - The sign-off command's placement figures and its IR drop with the feed
   points have not been run, since they need the routed database.
-- The macro placement and the grid have not been checked against the kit's
-  DRC deck.
+- The grid alone (its supply wires and vias streamed without cells or the
+  SRAMs' pin shapes) was checked with the rules for M3 to M9 and V2 to V8 of
+  the kit's KLayout deck that sign-off runs. On the floorplan of the
+  53,453-cell netlist it breaks only rules that stock blocks break too, and
+  M4.W.3 (330 markers on the partial via arrays at O0's east edge, the same
+  before and after the change). Whether the SRAM's own M4 pin shapes, which
+  this stream leaves out, clear them was not checked. The same
+  check of the grid before the SRAM arrays were limited found 6,855
+  M7.W.2 markers. M1, M2 and V1 were not checked this way.
+- Where an M9 strap only partly covers an SRAM stripe, the array can be five
+  cuts across, and its M5 landing is then 0.480 um wide, which breaks M5.W.3
+  (an even multiple of the minimum width). A trial grid with the straps half
+  a strap further east had 55 such arrays. The built grid has none, but a
+  new outline can bring them back.
