@@ -458,10 +458,11 @@ Open items
   one gcell edge over its capacity by one track, at the north edge above T1.
   Detailed routing has not been run on it.
 - The sign-off command's placement figures have not been run on this grid.
-  Its ir, grid and routing checks passed on the routed layout of the
+  Its drc, ir, grid and routing checks passed on the routed layout of the
   53,453-cell netlist in the grid change's own build, with the feed points
-  that ``flow/pdn.tcl`` wrote. Its voltage tables there show a worst drop
-  of 10.3 mV (1.47%) on each rail.
+  that ``flow/pdn.tcl`` wrote: a worst drop of 10.3 mV (1.47%), and no
+  M7.W.2 marker in the 85 of 425 windows that drc ran on (the routed block
+  before the change had 358 there).
 - The grid alone (its supply wires and vias streamed without cells or the
   SRAMs' pin shapes) was checked with the rules for M3 to M9 and V2 to V8 of
   the kit's KLayout deck that sign-off runs. On the floorplan of the
