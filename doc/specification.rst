@@ -231,6 +231,6 @@ RTL freeze
 The RTL is frozen at commit ``5622fc2``, the last change to ``rtl/`` and
 ``sim/``. The first whole sign-off runs of the routed block asked for no
 change of the RTL, and the testbench covers 98.0% of its lines and 98.2% of
-its branches. From the freeze on, a change of the RTL needs a reason from a
+its branches (sign-off run r06-clean-signoff). From the freeze on, a change of the RTL needs a reason from a
 report, a review finding or a failing test, written in its commit, and CI
 runs sign-off's coverage check with the bench and the mutants.
