@@ -38,7 +38,8 @@ First review
      - Element select in the flight stage, the combine counted, every
        operation at the same depth. The path is exactly 20 cycles (Pipeline
        document).
-     - own latency check on RTL (open: not written yet)
+     - own latency check ``make check-latency`` (20 cycles on RTL) and loop
+       check on the synthesized netlist (one and two register stages)
    * - R3
      - With 9 or 10 lanes, pass 2 needs more than 128 bits a cycle from one
        single-port scratch bank, so throughput does not scale, and a fourth
@@ -114,15 +115,17 @@ First review
      - An M9 strap under every bump column, dense M8 and M9, each bump fed
        over its 16 um pad, and an estimate on the floorplan's grid before
        placement.
-     - early IR estimate on the floorplan grid; sign-off ir check (open: not
-       run yet)
+     - early IR estimate on the floorplan grid; sign-off ir check (runs
+       r05-clock-fix and r06-clean-signoff, and the grid change's run)
    * - R11
      - Sign-off judges IR at the power of one run per configuration, so the
        shift workload's drop was checked nowhere.
      - medium
      - A second sign-off configuration of the level, with the same locked
        limits, takes the shift run and the ``shift`` mode for its power.
-     - sign-off ir check of the second configuration (open: not run yet)
+     - sign-off ir check of the second configuration ``vpu-shift`` (a run
+       with the feed points on the straps in r05-clock-fix; the runs table
+       says which later runs reached it)
    * - R12
      - Summing even and odd partials by cycle parity makes the FP32 sum depend
        on where a stall falls, and gated registers on a port path can fall
@@ -132,7 +135,7 @@ First review
        clock gated.
      - bench ``test=stalls`` (issue throttle set through the ring, results bit
        for bit); datapath unit test of the accumulator with bubbles; sign-off
-       clocks check (open: not run yet)
+       clocks check (passed in r05-clock-fix and r06-clean-signoff)
 
 Second review
 -------------
