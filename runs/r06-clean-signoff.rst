@@ -50,8 +50,18 @@ The func workload draws 35.7 mW.
    SIGNOFF FAIL vpu (not signed off): 25 passed; failed: ir, drc
 
 Both misses are those of r04 and stand in the pending list; the clone
-predates that list, which turns the verdict into SIGNOFF OPEN. The figures
-went into ``runs/signoff.csv`` with ``--record``.
+predates that list, which turns the verdict into SIGNOFF OPEN (seen with
+``--only ir`` on the same layout). The figures went into
+``runs/signoff.csv`` with ``--record``.
+
+The shift workload's configuration (``vpu-shift``) then ran whole on the
+same layout in 47 minutes and ended alike: 25 checks passed, ``ir`` stopped
+at the same VDD feed point, and ``drc`` found the same 300 markers. Its
+workload draws 24.1 mW and drops 1.27% on VSS. The project's own checks
+passed last (latency, loops, shares, reset runs on the synthesized and the
+placed netlist, the shift simulation through all 16 chains and its
+four-state run), but ``own-checks`` still simulates the placed netlist, not
+the final one, and ``make signoff`` exited 1 on the two FAIL verdicts.
 
 Not checked
 -----------
