@@ -6,3 +6,6 @@ name = "vpu-shift"
 [power]
 mode = "shift"
 workload = "test=shift"
+# the shift window alone, which the run marks with two figures
+from_ns = "shift_start_ns"
+to_ns = "shift_end_ns"

@@ -1205,6 +1205,9 @@ module vpu_tb;
     stop_clocks();
     scan_en = 1'b1;
     start_clocks();
+
+    // window of the shift workload's power
+    $display("FIGURE shift_start_ns %0d", $rtoi($realtime));
     for (int k = 0; k < 2000; k++) begin
       @(clk_sample);
       if (k == 0)
@@ -1218,6 +1221,8 @@ module vpu_tb;
       rst_n = !(k >= 600 && k < 640);
       ring_rst_n = !(k >= 900 && k < 980);
     end
+
+    $display("FIGURE shift_end_ns %0d", $rtoi($realtime));
 
     // capture
     stop_clocks();
