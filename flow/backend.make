@@ -131,8 +131,9 @@ $(VIEWS)/vpu_scan_chains.txt: $(BUILD)/final.def
 views: $(VIEWS)/vpu_tt.lib $(VIEWS)/vpu.gds $(VIEWS)/vpu_scan_chains.txt
 	ls $(VIEWS)
 
-# sign-off in both configurations, then the project's own checks. Every step
-# runs, and the target fails if any of them fails
+# sign-off in both configurations, then the project's own checks, with the
+# shift simulation on the final netlist. Every step runs, and the target fails
+# if any of them fails
 SIGNOFF_OUT    := $(ROOT)/build/signoff
 SIGNOFF_BUILD   = $(patsubst $(ROOT)/%,%,$(BUILD))
 SIGNOFF_ARGS   ?=
@@ -151,7 +152,7 @@ signoff: $(BUILD)/final.def views
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu $(SIGNOFF_CONFIG) || status=1; \
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-shift signoff/vpu_shift.toml || status=1; \
 	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory own-checks SHIFT_NETLIST=$(BUILD)/final.v || status=1; \
 	else \
 	  echo "own-checks: no such target, so the project's own checks did not run"; status=1; \
 	fi; \
