@@ -60,8 +60,11 @@ at the same VDD feed point, and ``drc`` found the same 300 markers. Its
 workload draws 24.1 mW and drops 1.27% on VSS. The project's own checks
 passed last (latency, loops, shares, reset runs on the synthesized and the
 placed netlist, the shift simulation through all 16 chains and its
-four-state run), but ``own-checks`` still simulates the placed netlist, not
-the final one, and ``make signoff`` exited 1 on the two FAIL verdicts.
+four-state run), but that run still simulated the placed netlist, and
+``make signoff`` exited 1 on the two FAIL verdicts. Since ``2ec2ac1`` the
+target hands the final netlist to the shift simulation, which passed on the
+routed netlist of r05: all 16 chains of 418 to 422 flops, and no miss in the
+four-state run.
 
 Not checked
 -----------
