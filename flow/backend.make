@@ -140,7 +140,7 @@ SIGNOFF_ARGS   ?=
 SIGNOFF_RUN     = signoff run -j $(THREADS) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS)
 
 # the feed points in the configuration against those of this floorplan
-power-sources: $(BUILD)/floorplan/floorplan.mk
+power-sources: $(ORFS_RESULTS)/2_floorplan.odb
 	grep '^sources' $(BUILD)/floorplan/power_sources.toml > $(BUILD)/power_sources.expected
 	grep '^sources' $(SIGNOFF_CONFIG) > $(BUILD)/power_sources.configured
 	diff -q $(BUILD)/power_sources.expected $(BUILD)/power_sources.configured || \
