@@ -76,4 +76,5 @@ Each copy is delivered with its GDS, the final netlist, the constraints of
 each mode (``func``, ``shift``, ``capture``), the scan chain definition, a LEF
 abstract, Liberty timing views at the slow, typical and fast corners (each
 written in a session with one corner loaded, from constraints without the
-port driving cell), and SPEF.
+port driving cell), and SPEF. The make target ``views`` writes them from the
+routed database into the build folder.
