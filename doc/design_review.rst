@@ -115,17 +115,16 @@ First review
      - An M9 strap under every bump column, dense M8 and M9, each bump fed
        over its 16 um pad, and an estimate on the floorplan's grid before
        placement.
-     - early IR estimate on the floorplan grid; sign-off ir check (runs
-       r05-clock-fix and r06-clean-signoff, and the grid change's run)
+     - early IR estimate on the floorplan grid; sign-off ir check
+       (r07-grid-fix: 1.48% on each rail)
    * - R11
      - Sign-off judges IR at the power of one run per configuration, so the
        shift workload's drop was checked nowhere.
      - medium
      - A second sign-off configuration of the level, with the same locked
        limits, takes the shift run and the ``shift`` mode for its power.
-     - sign-off ir check of the second configuration ``vpu-shift`` (a run
-       with the feed points on the straps in r05-clock-fix; the runs table
-       says which later runs reached it)
+     - sign-off ir check of the second configuration ``vpu-shift`` on the
+       shift window of the shift run (r07-grid-fix: 0.60% VDD, 0.77% VSS)
    * - R12
      - Summing even and odd partials by cycle parity makes the FP32 sum depend
        on where a stall falls, and gated registers on a port path can fall

@@ -5,3 +5,4 @@ r03-fixed-period,21eecb9,placement (scan stitched; legalized; no clock tree),0.0
 r04-first-route,c598cce,sign-off (routed; GDS),0.046,0.000,0.008,7,358,17098,59634,"sign-off figures (area with the SRAMs, cells without fill and taps): func at SS; shift +0.050 capture +0.046; hold at FF; overflow in tracks (all edges with free tracks); DRC is sign-off's M7.W.2 markers in 85 of 425 windows, router 1 marker; SIGNOFF FAIL: ir, drc, clocks, record"
 r05-clock-fix,61a3063,sign-off clocks slack electrical (routed; GDS),0.041,0.000,0.007,22,not run,17027,,"SRAM clocks on own buffers, whole clk tree delayed behind the shift-clock generator; clock slew at TT 127 to 35 ps, port skew met; only clocks, slack and electrical run"
 r06-clean-signoff,adc741a,sign-off (make signoff from a clean clone),0.041,0.000,0.007,22,300,17027,58687,"sign-off figures: shift at SS is the worst setup (func +0.043), hold at FF; DRC is M7.W.2 in 85 of 425 windows; SIGNOFF FAIL in the clone (ir, drc), both pending"
+r07-grid-fix,2555b53,sign-off timing layout decks and shift ir (routed; GDS),0.034,0.000,0.008,16,0,17013,,"sign-off figures with --only: func at SS (shift +0.058); hold at FF (func); DRC is sign-off's judged markers in 85 of 425 windows; IR 1.48% func and 0.77% shift; function and logic groups not rerun (same RTL and netlist as r06)"
