@@ -130,6 +130,9 @@ r07-grid-fix.
   a single-clock unit breaks it; `make unit` fails when it does.
 - The hand-off views are built by `make views` but not checked beyond their
   generation.
+- The final-timing step reports the skew of every clock in every mode at SS
+  and FF; the insertion delay is read only from sign-off's clock latency
+  figure (445 ps in r06), not by a script of the project.
 
 ## Tools
 
