@@ -48,7 +48,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_REPORTS=$(BUILD)/scan $(FLOW_OVERRIDES)
 keep_old = $(foreach file,$(1),-o $(ORFS_RESULTS)/$(file))
 
-.PHONY: all unit synth units floorplan place timing flowcheck eqcheck early check bench ci clean FORCE
+.PHONY: all unit synth units floorplan place timing flowcheck equivalence early check bench ci clean FORCE
 all: place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -120,15 +120,15 @@ $(BUILD)/placed.def: $(STAMPS)/place.sha
 place: $(BUILD)/placed.def
 
 # equivalence of the placed netlist, chains stitched, with the RTL
-$(STAMPS)/eqcheck.sha: $(BUILD)/placed.def FORCE
+$(STAMPS)/equivalence.sha: $(BUILD)/placed.def FORCE
 	$(call stamp,$(BUILD)/placed.v $(RTL_FILES) tools/tools.mk,$(TOOL_VERSIONS))
 
-$(BUILD)/eqcheck/passed: $(STAMPS)/eqcheck.sha
+$(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sha
 	rm -f $@
-	$(call run_equivalence,$(BUILD)/placed.v,$(realpath $(BUILD))/eqcheck)
+	$(call run_equivalence,$(BUILD)/placed.v,$(realpath $(BUILD))/equivalence)
 	touch $@
 
-eqcheck: $(BUILD)/eqcheck/passed
+equivalence: $(BUILD)/equivalence/passed
 
 # timing of the placed layout at SS and FF in each mode, ideal clocks and placement parasitics
 MODES       := func shift capture
@@ -198,7 +198,7 @@ unit:
 	yosys -q -p "read_liberty -lib $(UNIT_LIBS); read_slang $(RTL_FILES) --top $(TOP); proc; memory; flatten; write_json $(UNIT_DIR)/vpu.json" > $(UNIT_DIR)/elaborate.log 2>&1
 	python3 tests/unit/quarter_balance.py $(UNIT_DIR)/vpu.json --ring-quarter 2
 
-ci: bench unit synth place flowcheck eqcheck early check
+ci: bench unit synth place flowcheck equivalence early check
 
 clean:
 	rm -rf $(BUILD) $(FLOW_BUILD)
