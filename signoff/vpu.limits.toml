@@ -95,3 +95,12 @@ load_ff = 5.0
 figure = "softmax_fill_cycles"
 value = "bench_softmax_row_cycles - 1536 / bench_lanes"
 max = 64
+
+# outline at 54% utilization of the L-shaped core: the frozen netlist's cells,
+# taps and SRAMs, about 17,100 um2 after routing, fill 54% +- 0.5 of a core of
+# about 31,700 um2, which with the 1.5:1 box, the notch and the die margin is
+# a die bounding box of about 38,300 um2
+[[goal]]
+figure = "die_area_um2"
+min = 37950
+max = 38650
