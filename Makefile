@@ -48,7 +48,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_REPORTS=$(BUILD)/scan $(FLOW_OVERRIDES)
 keep_old = $(foreach file,$(1),-o $(ORFS_RESULTS)/$(file))
 
-.PHONY: all unit synth units floorplan place timing flowcheck equivalence early check bench ci clean FORCE
+.PHONY: all unit synth units floorplan place timing flowcheck equivalence early check check-final bench ci clean FORCE
 all: place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -176,6 +176,11 @@ check: $(BUILD)/placed.def
 	python3 checks/check_floorplan.py $(BUILD)/placed.def --floorplan $(BUILD)/floorplan/floorplan.json \
 	  --chains $(BUILD)/scan/scan_chains.txt --config flow/config.mk
 
+# the same check on the routed layout, with the measured utilization
+check-final: $(BUILD)/final.def
+	python3 checks/check_floorplan.py $(BUILD)/final.def --stage final --floorplan $(BUILD)/floorplan/floorplan.json \
+	  --chains $(BUILD)/scan/scan_chains.txt --config flow/config.mk
+
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(ROOT)/build/signoff/vpu.bench --only $(BENCH_CHECKS)
@@ -205,4 +210,5 @@ clean:
 
 FORCE:
 include flow/backend.make
+include flow/views.make
 include checks/checks.mk

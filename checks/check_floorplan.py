@@ -19,11 +19,11 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
 from floorplan import read_lef_sizes  # noqa: E402
 
-# utilization of the L-shaped core after tree and repair, projected from the
-# placed cells with the floorplan's own growth allowance; the allowance is
-# known to 8 points either way (8 to 24% seen on this kit), which moves the
-# projected figure by about 2 points on this core
-UTILIZATION_TOLERANCE = 0.02
+# utilization of the L-shaped core. After placement it is projected with the
+# floorplan's growth allowance, which moves by a point or two with the repair
+# that closing needs. After the final stage it is measured, and held tightly
+UTILIZATION_TOLERANCE = {"placed": 0.02, "final": 0.005}
+MACRO_GAP = 0.072
 
 CHAINS = 16
 CHAINS_PER_CLOCK = 4
@@ -202,6 +202,8 @@ def edge_of(x, y, die, notch):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", nargs="?", default="build/vpu/placed.def")
+    parser.add_argument("--stage", choices=sorted(UTILIZATION_TOLERANCE), default="placed",
+                        help="placed: a DEF after global placement; final: the routed DEF")
     parser.add_argument("--floorplan", default="build/vpu/floorplan/floorplan.json")
     parser.add_argument("--chains", default="build/vpu/scan/scan_chains.txt")
     parser.add_argument("--config", default=str(ROOT / "flow" / "config.mk"))
@@ -260,14 +262,16 @@ def main():
     l_area = polygon_area([(plan["core_polygon"][i], plan["core_polygon"][i + 1])
                            for i in range(0, len(plan["core_polygon"]), 2)])
     macro_area = sum(m[5] * m[6] for m in macros.values())
-    growth = plan["area"]["tree_and_repair_growth"]
+    growth = plan["area"]["tree_and_repair_growth"] if args.stage == "placed" else 0.0
     placed_util = (cell_area + tap_area + macro_area) / l_area
     projected = (cell_area * (1 + growth) + tap_area + macro_area) / l_area
     target = plan["area"]["utilization_target"]
+    tolerance = UTILIZATION_TOLERANCE[args.stage]
     bbox_area = (core["x1"] - core["x0"]) * (core["y1"] - core["y0"])
-    report.check("utilization", abs(projected - target) <= UTILIZATION_TOLERANCE,
-                 f"{projected:.1%} projected after +{growth:.0%} tree and repair, target {target:.0%} "
-                 f"+-{UTILIZATION_TOLERANCE:.0%}; {placed_util:.1%} placed on the {l_area:.0f} um2 L core "
+    how = f"projected after +{growth:.1%} tree and repair" if args.stage == "placed" else "after the final stage"
+    report.check("utilization", abs(projected - target) <= tolerance,
+                 f"{projected:.2%} {how}, target {target:.0%} +-{tolerance:.1%}; cells {cell_area:.0f}, "
+                 f"taps {tap_area:.0f}, macros {macro_area:.0f} um2 on the {l_area:.0f} um2 L core "
                  f"({(cell_area + tap_area + macro_area) / bbox_area:.1%} over its bounding box)")
 
     # macros: found by master and bank name, R0 or MY, where the plan has them
@@ -314,6 +318,18 @@ def main():
             channel = x0 - limit
         report.check(f"macro {bank} channel", channel >= plan["min_channel"],
                      f"{channel:.2f} um free in front of the {'east' if pins_east else 'west'} pin side")
+
+    # macros side by side abut or keep the wide-metal spacing of M4
+    close = []
+    for bank, (x0, y0, x1, y1) in boxes.items():
+        for other, (ox0, oy0, ox1, oy1) in boxes.items():
+            if other <= bank or not (oy0 < y1 - 1e-6 and y0 < oy1 - 1e-6):
+                continue
+            gap = max(ox0 - x1, x0 - ox1)
+            if 1e-4 < gap < MACRO_GAP - 1e-4:
+                close.append(f"{bank}-{other} {gap * 1000:.0f} nm")
+    report.check("macro spacing", not close,
+                 f"{len(close)} macro pairs closer than {MACRO_GAP * 1000:.0f} nm without abutting {close[:3]}")
 
     intruders = []
     keepout = {bank: (x0 - halo["x"] + 1e-3, y0 - halo["y"] + 1e-3, x1 + halo["x"] - 1e-3, y1 + halo["y"] - 1e-3)

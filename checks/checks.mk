@@ -55,4 +55,4 @@ shift-sim:
 
 # every check runs, and the target fails if any of them fails
 own-checks:
-	$(MAKE) -k --no-print-directory -f $(CHECKS_TOP_MAKEFILE) check-latency check-shares reset-sim shift-sim
+	$(MAKE) -k --no-print-directory -f $(CHECKS_TOP_MAKEFILE) check-latency check-shares check-final reset-sim shift-sim

@@ -22,10 +22,10 @@ ASPECT = 1.5
 NOTCH_WIDTH_SHARE = 1 / 3
 NOTCH_HEIGHT_SHARE = 0.40
 
-# growth from the synthesized netlist to the routed one; clock tree and
-# timing repair added 8 to 24% of cell area on this kit, the more the
-# further timing was missed, and 800 MHz is expected to close narrowly
-TREE_AND_REPAIR_GROWTH = 0.16
+# growth from the scanned netlist to the routed one, as measured on
+# r07-grid-fix: 7,783 um2 of routed cells (taps and fill not counted) from
+# 7,281 um2 of scanned cells
+TREE_AND_REPAIR_GROWTH = 0.069
 
 # placement grid: rows of 0.27 um, sites of 0.054 um, M4 and M5 tracks on a
 # 0.048 um pitch; 2.16 um is the smallest step common to all three
@@ -35,8 +35,10 @@ TRACK = 0.048
 TRACK_OFFSET = 0.012
 DIE_MARGIN = 2.160
 
-# macros and their channels
+# macros and their channels; macros side by side stand at least the wide-metal
+# spacing of M4 apart, since their M1 to M4 obstructions are wide shapes
 MIN_CHANNEL = 10.0
+MACRO_GAP = 0.072
 ROWS_HALO_X = 2.160
 ROWS_HALO_Y = 1.080
 TAP_DISTANCE = 25.0
@@ -250,7 +252,7 @@ def place_macros(core, sizes):
     # south band: S0 | lane array | S1 O0 | result channel | O1
     o1_x = x_r0(core["x1"] - tall)
     o0_x = x_my(core["notch_x"], tall, down=False)
-    s1_x = x_r0(o0_x - tall)
+    s1_x = x_r0(o0_x - tall - MACRO_GAP)
     s0_x = x_my(core["x0"], tall, down=False)
     macros.append(box("s0", s0_x, y_south, "MY"))
     macros.append(box("s1", s1_x, y_south, "R0"))
