@@ -211,4 +211,5 @@ clean:
 FORCE:
 include flow/backend.make
 include flow/views.make
+include flow/reports.make
 include checks/checks.mk
