@@ -103,7 +103,9 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
 # global placement, with the scan chains stitched after the first pass
-PLACE_SOURCES = flow/hooks/post_global_place.tcl flow/scan_stitch.tcl flow/hooks/export_placed.tcl
+# and the partial blockages of the floorplan dropped before detailed placement
+PLACE_SOURCES = flow/hooks/post_global_place.tcl flow/scan_stitch.tcl flow/hooks/export_placed.tcl \
+  flow/hooks/drop_density_blockages.tcl
 PLACED_STEP   = 3_place
 $(STAMPS)/place.sha: $(ORFS_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SOURCES),$(PLACED_STEP))
@@ -112,6 +114,12 @@ $(BUILD)/placed.def: $(STAMPS)/place.sha
 	rm -f $(ORFS_RESULTS)/3_*
 	$(ORFS) FLOORPLAN_MK=$(FLOORPLAN_MK) \
 	  $(call keep_old,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc) \
+	  $(ORFS_RESULTS)/3_4_place_resized.odb
+	cd $(ROOT) && STAGE_DB=$(ORFS_RESULTS)/3_4_place_resized.odb $(ROUTER) flow/hooks/drop_density_blockages.tcl \
+	  > $(BUILD)/drop_blockages.log 2>&1 || { tail -20 $(BUILD)/drop_blockages.log; exit 1; }
+	$(ORFS) FLOORPLAN_MK=$(FLOORPLAN_MK) \
+	  $(call keep_old,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc \
+	    3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb) \
 	  $(ORFS_RESULTS)/$(PLACED_STEP).odb
 	cd $(ROOT) && PLACED_DB=$(ORFS_RESULTS)/$(PLACED_STEP).odb PLACED_DIR=$(BUILD) \
 	  $(ROUTER) flow/hooks/export_placed.tcl > $(BUILD)/export_placed.log 2>&1 || \

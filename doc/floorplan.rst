@@ -13,14 +13,15 @@ computed by ``flow/floorplan.py`` from the synthesized netlist. It writes
 ``floorplan.mk`` (the flow's outline, hooks and routing layers), the
 floorplan data (``floorplan.json``, and ``floorplan_data.tcl`` with the same
 content for the layout scripts) and the pads' footprints, all into
-``build/vpu/floorplan``. The grid script adds the pads' feed points there. The figures below are those of the first
-synthesized netlist (51,419 cells).
+``build/vpu/floorplan``. The grid script adds the pads' feed points there.
+The figures below are those of the frozen synthesized netlist (53,453
+cells) unless a run is named.
 
 Outline
 -------
 
 The core is sized so that the cells and macros fill 54% of the L-shaped
-core after clock tree synthesis and timing repair.
+core after the final stage.
 
 .. list-table::
    :header-rows: 1
@@ -29,29 +30,31 @@ core after clock tree synthesis and timing repair.
      - Area (um2)
      - Source
    * - Standard cells, synthesized
-     - 6,592
+     - 6,790
      - netlist, LEF sizes
-   * - Scan flops (6,532 flops, each swapped for its SDFH twin)
-     - +476
+   * - Scan flops (6,729 flops, each swapped for its SDFH twin)
+     - +491
      - LEF sizes
-   * - Clock tree and timing repair, 16% of the scanned cells
-     - +1,131
-     - allowance
-   * - Tap and end cells (3,750 estimated from the rows)
-     - 109
+   * - Clock tree and timing repair, 6.9% of the scanned cells
+     - +502
+     - measured on r07-grid-fix
+   * - Tap and end cells (3,711 estimated from the rows)
+     - 108
      - row plan
    * - SRAMs (LEF outlines)
      - 9,129
      - LEFs
    * - L-shaped core at 54%
-     - 32,300
+     - 31,528
      -
 
-The tree and repair allowance is 16%. On this kit cell area grew 8 to 24%
-from the scan netlist to the routed one, the more the further timing was
-missed, and 800 MHz is expected to close narrowly. The tap count is taken
-from the row segments that the macro plan leaves (two end cells a segment
-and a tap every 50 um), and the tap step of the flow placed 3,939.
+The growth from the scanned netlist to the routed one is taken from the last
+routed run before this outline, r07-grid-fix, in which 7,281 um2 of scanned
+cells became 7,783 um2 of routed cells (taps and fill not counted). The first
+outline took 16%, the middle of the 8 to 24% seen on this kit, and left the
+routed core 52% utilized. Timing closed with margin at 800 MHz, so little
+repair was needed. The tap count is taken from the row segments that the
+macro plan leaves (two end cells a segment and a tap every 50 um).
 
 The bounding box is 1.5:1 and the notch takes a third of its width and 40%
 of its height, so the L's area is 13/15 of the box. The box is solved from
@@ -66,28 +69,26 @@ track.
    * - Item
      - Value
    * - Die, bounding box
-     - 240.732 x 162.000 um
+     - 237.870 x 160.110 um (38,085 um2)
    * - Core, bounding box
-     - 236.412 x 157.680 um (aspect 1.499)
+     - 233.550 x 155.790 um (aspect 1.499)
    * - Notch
-     - 78.786 x 63.180 um, from (161.946, 98.820) in die coordinates
+     - 77.868 x 62.370 um, from (160.002, 97.740) in die coordinates
    * - South band (core height below the notch)
-     - 94.50 um
+     - 93.42 um
    * - North-west block (core above the south band, west of the notch)
-     - 157.63 x 63.18 um
+     - 155.682 x 62.37 um
    * - L-shaped core
-     - 32,300 um2; its bounding box is 37,277 um2
+     - 31,528 um2; its bounding box is 36,385 um2
 
 The die is a polygon. The router's placement rows are cut to the L, so no
 row and no cell enters the notch, and the detailed router treats the notch
 as an obstruction. A pin that touches the notch edge is marked as a short
 against it, so the pins on the notch faces stop 0.096 um short of the edge.
 Note that the core area that the placement tools report for a polygon die is
-its bounding box (37,277 um2), and a utilization read against it comes out
-about 13% low (the placed design reads 44.9% against it and 51.8% against the
-L). The project's floorplan check uses the L. Whether the sign-off
-command's ``utilisation_pct`` reads the box or the L was not seen, because
-it needs the routed database.
+its bounding box (36,385 um2), and a utilization read against it comes out
+about 13% low (the routed design of r08-outline reads 46.8% against it and
+54.0% against the L). The project's floorplan check uses the L.
 
 Macros
 ------
@@ -95,7 +96,9 @@ Macros
 Every macro has all its signal pins on M4 along one 42 um or 84 um side (the
 west side in R0). Macros stand in R0 or MY only, so that side stays vertical
 and its M4 pins face logic across a channel. The 84 um banks fit only in the
-94.5 um south band, and the 42 um banks in the 63.2 um north-west block.
+93.4 um south band (84 um and the 1.08 um keep-out), and the 42 um banks
+in the 62.4 um north-west block (42 um, the 10 um channel south of them and
+the keep-out).
 Macros are flush with the core edges where they meet one, to leave no short
 rows without taps, and their positions put the pin column on an M4 track.
 
@@ -113,78 +116,85 @@ rows without taps, and their positions put the pin column on an M4 track.
      - 2.168, 2.160
      - MY
      - east, the lane array
-     - 124.2
+     - 122.2
    * - S1
      - ``fakeram_256x128``
-     - 143.040, 2.160
+     - 141.072, 2.160
      - R0
      - west, the lane array
-     - 124.2
+     - 122.2
    * - O0
      - ``fakeram_256x128``
-     - 159.800, 2.160
+     - 157.880, 2.160
      - MY
      - east, the result channel
-     - 45.3
+     - 44.4
    * - O1
      - ``fakeram_256x128``
-     - 221.808, 2.160
+     - 218.976, 2.160
      - R0
      - west, the result channel
-     - 45.3
+     - 44.4
    * - T2
      - ``fakeram_256x64``
-     - 2.168, 117.840
+     - 2.168, 115.920
      - MY
      - east, pair B channel
-     - 18.6
+     - 18.0
    * - T3
      - ``fakeram_256x64``
-     - 37.440, 117.840
+     - 36.912, 115.920
      - R0
      - west, pair B channel
-     - 18.6
+     - 18.0
    * - P1
      - ``fakeram7_256x32``
-     - 54.160, 117.840
+     - 53.632, 115.920
      - MY
      - east, its own channel
-     - 18.5
+     - 18.0
    * - T0
      - ``fakeram_256x64``
-     - 81.032, 117.840
+     - 80.024, 115.920
      - MY
      - east, pair A channel
-     - 18.6
+     - 18.0
    * - T1
      - ``fakeram_256x64``
-     - 116.304, 117.840
+     - 114.768, 115.920
      - R0
      - west, pair A channel
-     - 18.6
+     - 18.0
    * - P0
      - ``fakeram7_256x32``
-     - 133.024, 117.840
+     - 131.488, 115.920
      - MY
      - east, the tile ingress
-     - 18.4
+     - 18.0
 
 The placement follows the data flow. S0 and S1 stand on either side of the
-lane array, which fills the 124 um between them in the west of the south
+lane array, which fills the 122 um between them in the west of the south
 band, so each lane's slice of a scratch word lies beside its lane. The
 reduction tree and row accumulator sit in the middle of the array, so the
 gather from every lane and the broadcast back span the array's 84 um height
 and never cross the inside corner. O0 and O1 stand under the notch, facing
 each other across the result channel, which holds the result egress and
 the requantizers and opens onto the result pins on the south edge. S1 and O0
-stand back to back.
+stand back to back, 88 nm apart. Their M1 to M4 obstructions are wide
+shapes, and M4 asks 72 nm between a wide shape and any other, so two macros
+side by side either abut or keep at least 72 nm. S1's pin column must stay on
+an M4 track and the macro is 16.72 um wide, so abutting would put it off the
+track; S1 stands at the first track position 72 nm or more west of O0. No
+wire fits in the gap (a wire needs 72 nm to each side), and the rows keep
+2.16 um from both. At 40 nm, r07 and earlier runs left one M4 spacing marker
+there.
 
 The tile banks stand flush with the north edge in two clusters: pair A
 (T0, T1) and P0 beside the notch's west face, and pair B (T2, T3) and P1
 west of them. In each cluster the two tile banks face each other across one
 channel that opens south towards the lanes, and the parameter bank faces its
 own channel. The clusters' four channels share the width that the banks
-leave, 18.5 um each, which keeps rows of more than 14 um between the
+leave, 18.0 um each, which keeps rows of more than 14 um between the
 keep-outs so that they get taps. P0's channel ends at the notch's west face,
 where the tile pins arrive and the tile ingress sits at the inside corner.
 The dequantizer fills the strip between the clusters and the lane array
@@ -214,20 +224,20 @@ are on M4, those on the south and north edges on M5.
    * - Operation
      - ``op_valid``, ``op_ready``, ``op_data``
      - west, between S0 and T2
-     - y 89.24 to 114.76
+     - y 89.24 to 112.84
    * - Tile
      - ``tile_valid``, ``tile_ready``, ``tile_data``
      - the notch's west face
-     - y 98.66 to 160.00
+     - y 97.58 to 158.11
    * - Result
      - ``res_valid``, ``res_ready``, ``res_data``
      - south, between O0 and O1
-     - x 180.68 to 217.65
+     - x 178.76 to 214.82
    * - Ring, scan, test control, clocks and resets
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_*``,
        ``scan_en``, ``test_mode``, ``scan_phase``, ``scan_in``, ``scan_out``
      - north, west of the notch, over the four tile-cluster channels
-     - x 23.05 to 33.28, 66.68 to 76.87, 101.91 to 112.14, 145.54 to 157.79
+     - x 23.05 to 32.75, 66.15 to 75.86, 100.90 to 110.61, 144.01 to 155.84
 
 The tile port uses the west face only, since every tile and parameter bank
 lies west of the notch. The floorplan check accepts both inner faces for it.
@@ -247,7 +257,7 @@ M7), and supply straps use M1, M2, M8 and M9 only.
      - rails along the rows, 0.018 um
    * - M9
      - straps 0.96 um wide, each net every 3.125 um (sixteen to the bump
-       pitch), centred on x 4.316 (VDD) and 2.754 (VSS) plus multiples of
+       pitch), centred on x 5.174 (VDD) and 3.610 (VSS) plus multiples of
        3.125
    * - M8
      - straps 0.2 um wide over every M2 rail of the same net, and 0.3 um
@@ -255,8 +265,8 @@ M7), and supply straps use M1, M2, M8 and M9 only.
        keep-outs to join abutting SRAMs
    * - Vias
      - stacks from the rails to M9 under every M9 strap, with single cuts on
-       V2 to V5; arrays from the SRAMs' M4 stripes to M9, at most six cuts
-       across; V6 and V8 cuts on a 0.114 um pitch
+       V2 to V5; arrays from every other M4 supply stripe of each SRAM net to
+       M9, at most six cuts across; V6 and V8 cuts on a 0.114 um pitch
 
 The grid is built in two passes. A grid that holds M8 straps makes no via
 stacks through M8, so the first pass builds the rails, the M9 straps and the
@@ -274,10 +284,21 @@ on M6 and M7 are 0.83 um wide. M7 is at most 0.64 um wide (rule M7.W.2), and
 six cuts land 0.602 um. The single V5 cut of each SRAM stack carries as much
 current as before, so the estimate below changed little.
 
+Only every other M4 supply stripe of each net in an SRAM has its stacks. An
+SRAM's stripes of one net are joined inside it, and the stripes lie 0.384 um
+apart, alternating nets. M6 is the only horizontal signal layer over a bank,
+because M2 and M4 are obstructed there, and each stack's M6 landing takes
+about three of the six M6 tracks over its stripe. With a stack on every
+stripe, half of M6 over the banks was lost, and global routing of
+r08-outline left 15 tracks of overflow over T0 and at S1's corner, where
+the tile banks' read data and the lane results cross the banks. The grid
+script builds the full arrays and then removes the vias and landing patches
+of every other stripe. The early estimate rose by 0.06 points (below).
+
 Bumps stand on a 50 um grid, VDD and VSS alternating, so each rail has a
 bump every 71 um diagonally. The grid is centred on the die's bounding box
-(first column at x 21.203, first row at y 31.540 on the 242.406 x 163.080 um
-die of the 53,453-cell netlist), and a bump is kept if its 16 um pad lies
+(first column at x 18.935, first row at y 30.055 on the 237.870 x 160.110 um
+die), and a bump is kept if its 16 um pad lies
 wholly on the L. The NPU must place the block so that its own
 bump grid falls on these points, since the straps are aligned to them. That leaves 13 bumps, 7 VDD and 6 VSS, in
 five columns and three rows, the notch taking two. VDD straps stand a
@@ -358,8 +379,8 @@ grid built by the floorplan steps (27 s) and estimated at each scale (about
      - 1.99% (13.9 mV)
      - 3.0%
 
-Run: the floorplan of the 53,453-cell synthesized netlist in the grid
-change's own build, each grid estimated at each scale. The first row is the
+Run: the floorplan of the 53,453-cell synthesized netlist on the first
+outline (242.406 x 163.080 um) in the grid change's own build, each grid estimated at each scale. The first row is the
 grid above before its SRAM arrays were limited, the second has its straps
 half a strap further east than built, and the last two are the grid as
 built.
@@ -391,6 +412,33 @@ built.
      - 1.25
      - 1.04% (7.3 mV)
      - 2.13% (14.9 mV)
+     - 3.0%
+
+Run: the floorplans of r08-outline and r10-sram-stacks (the outline of
+237.870 x 160.110 um), estimated with ``flow/ir_estimate.tcl`` at each scale.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Scale
+     - VDD drop
+     - VSS drop
+     - Limit
+   * - SRAM stacks on every stripe (r08)
+     - 1.0
+     - 1.69% (11.9 mV)
+     - 1.55% (10.9 mV)
+     - 2.4%
+   * - SRAM stacks on every other stripe (r10, built)
+     - 1.0
+     - 1.75% (12.3 mV)
+     - 1.61% (11.3 mV)
+     - 2.4%
+   * - SRAM stacks on every other stripe (r10, built)
+     - 1.25
+     - 2.19% (15.3 mV)
+     - 2.01% (14.1 mV)
      - 3.0%
 
 With M8 over the rails only, the south band had no M8 across the 84 um

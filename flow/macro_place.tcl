@@ -37,3 +37,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macro_place: placed $placed banks"
+
+# the strip between the tops of S1 and O0 and the notch is the only way from
+# the lane array to the result channel below the notch, 8.3 um high. Filled
+# to the placer's density, its through-routes overflowed, so it takes cells
+# at a lower density
+set strip_density 30
+foreach macro $floorplan_macros {
+  set box([dict get $macro bank]) [list [dict get $macro x] [dict get $macro y] \
+    [expr {[dict get $macro x] + [dict get $macro w]}] [expr {[dict get $macro y] + [dict get $macro h]}]]
+}
+set strip [list [expr {[lindex $box(s1) 0] - [dict get $floorplan_macro_halo x]}] \
+  [expr {max([lindex $box(s1) 3], [lindex $box(o0) 3]) + [dict get $floorplan_macro_halo y]}] \
+  [expr {[lindex $box(o0) 2] + [dict get $floorplan_macro_halo x]}] [dict get $floorplan_core notch_y]]
+create_blockage -region $strip -max_density $strip_density
+puts "macro_place: cells at most $strip_density% dense over S1 and O0 in {$strip}"

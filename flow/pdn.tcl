@@ -48,6 +48,65 @@ define_pdn_grid -macro -cells $sram_masters -name sram -voltage_domains CORE \
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 6
 pdngen
 
+# an SRAM's stripes of one net are joined inside it, so only every other
+# stripe keeps its stacks. Each stack's M6 landing takes about three of the
+# six M6 tracks over a stripe, and M6 is the only horizontal layer that
+# crosses a bank, where the read data of the tile banks and the lane
+# results pass over; with a stack on every stripe, global routing left
+# overflow over T0 and at S1's corner
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set stripes {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getName] ne $net_name} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] eq "M4"} {
+            lappend stripes [list [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}] \
+              [expr {([$shape yMax] - [$shape yMin]) / 2}]]
+          }
+        }
+      }
+    }
+    set dropped {}
+    foreach stripe [lsort -integer -index 0 $stripes] {
+      if {[incr index($net_name,[$inst getName])] % 2 == 0} {
+        lappend dropped $stripe
+      }
+    }
+    # the stacks' vias and their landing patches on M5 to M7
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && ([lsearch -exact {M5 M6 M7} [[$shape getTechLayer] getName]] < 0
+                                || [$shape getDY] > $dbu || [$shape getDX] > $dbu)} {
+          continue
+        }
+        set x_mid [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y_mid [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {$x_mid < [$box xMin] || $x_mid > [$box xMax] || $y_mid < [$box yMin] || $y_mid > [$box yMax]} {
+          continue
+        }
+        foreach stripe $dropped {
+          lassign $stripe stripe_y stripe_half
+          if {abs($y_mid - $stripe_y) <= $stripe_half} {
+            odb::dbSBox_destroy $shape
+            incr removed
+            break
+          }
+        }
+      }
+    }
+  }
+}
+puts "pdn: $removed shapes of SRAM stacks removed from every other stripe"
+
 # M8 straps over every M2 rail of the same net, for current across the M9
 # straps, narrow enough to clear the other net's via stacks; they are drawn
 # here and joined to M9 in a second pass, because a grid that holds M8
