@@ -196,9 +196,20 @@ module vpu_bank_xbar
   end
 
 `ifndef SYNTHESIS
+  // a random start can leave a pulse of up to three cycles in the reset
+  // synchronizer, so the checks start after four cycles of reset in a row
+  int unsigned reset_cycles = 0;
+
+  always @(posedge clk_q[0]) begin
+    if (rst)
+      reset_cycles <= (reset_cycles < 4) ? reset_cycles + 1 : 4;
+    else if (reset_cycles < 4)
+      reset_cycles <= 0;
+  end
+
   // one user a bank a cycle
   always_ff @(posedge clk_q[0]) begin
-    if (!rst) begin
+    if (!rst && reset_cycles == 4) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!(bank_write[b] & bank_read[b]))
           else $error("bank %0d read and written in one cycle", b);
