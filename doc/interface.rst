@@ -172,6 +172,16 @@ A ``LOAD`` of a tile pair takes ``count`` + 1 beats and writes beat i to pair
 word ``base`` + i. A pair word is 128 bits: bits 63:0 are held in the pair's
 even bank (T0 or T2) and bits 127:64 in its odd bank (T1 or T3).
 
+``tile_ready`` is high in every cycle in which a running ``LOAD`` of a tile
+pair has room for its next beat, so a DMA engine that holds ``tile_valid``
+high transfers one beat on every rising edge until the load's last beat. A
+pair load has room from the cycle after it starts. While an earlier compute
+still reads the pair, the port takes up to two beats and then waits for that
+read to end (Bank ownership and order). A ``LOAD`` that reaches an
+idle unit starts in the cycle after the second rising edge that follows its
+transfer, so its beats are transferred on every edge from the fourth after
+that transfer, apart from a first beat that the port may have taken before.
+
 A ``LOAD`` of a parameter bank takes ``count`` + 1 beats and writes bits
 32j+31:32j of beat i to parameter word ``base`` + 4i + j, for j from 0 to 3.
 The bank is written one word a cycle, so such a load of n beats takes at

@@ -398,6 +398,74 @@ def formats():
     segment.drain(0, 0, 64)
     run.play(segment)
 
+    # row sums at the edges of the FP32 adder. Each row is a NORM_SUM of 64
+    # int8 elements with a scale and zero point for each group of 16, and the
+    # elements whose difference from the zero point is not 0 are listed. Even
+    # lane groups join one partial sum and odd ones the other. Only the last
+    # row of a segment has its ROW_SUM read back, so a row whose sum the
+    # results cannot show ends a segment of its own
+    def sum_row(segment, row, groups, elements):
+        pair = row % 2
+        values = [zero_point for _, zero_point in groups for _ in range(16)]
+        for element, difference in elements.items():
+            values[element] += difference
+        segment.load_pair(pair, 4 * row, pack(values, 8))
+        segment.load_params(pair, 4 * row, [scale | (zero_point & 0xFF) << 16 for scale, zero_point in groups],
+                            rng)
+        segment.op(compute(vm.OP_NORM_SUM, 64, fmt=0, src=pair, src_base=4 * row, group=4, param_base=4 * row,
+                           dst=2 + pair, dst_base=8 * row))
+
+    ones = [(bf16(16), -128), (bf16(8), -128), (bf16(0), -128), (bf16(-1), 0)]
+    largest = (0x7F7F, 0)
+    edge_rows = [
+        # 2^24 - 1 plus one half rounds up to 2^24 with a carry out of the
+        # significand, in the accumulator, then in the combine
+        [(ones, {0: 255, 16: 255, 32: 255, 48: 1}),
+         (ones, {0: 255, 16: 255, 32: 255, 56: 1}),
+         # 2^24 - 1, exact in FP32, carries when rounded to the internal format
+         (ones, {0: 255, 16: 255, 32: 255})],
+        # cancellation in the combine to the smallest normal value, kept
+        [([(bf16(-126), 0), (bf16(-125), 0), (0, 0), (0, 0)], {0: 3, 24: -1})],
+        # cancellation in the combine below it, flushed to zero
+        [([(bf16(-126, 64), 0), (bf16(-126), 0), (0, 0), (0, 0)], {0: 1, 24: -1})],
+        # overflow saturates, in the accumulator and in the combine
+        [([largest, largest, (0, 0), (0, 0)], {0: 1, 16: 1})],
+        [([largest, (0, 0), (0, 0), (0, 0)], {0: 1, 8: 1})],
+        # 2^127 exactly, the largest exponent, is not saturated
+        [([(bf16(126), 0), (0, 0), (0, 0), (0, 0)], {0: 1, 8: 1})],
+        # 2^24 against 2^24 - 1, a cancellation of all but two bits of the
+        # adder's sum, in the accumulator, then in the combine
+        [(ones[:3] + [(bf16(24), 0)], {0: 255, 16: 255, 32: 255, 48: -1}),
+         ([(bf16(16), 127), (bf16(8), 127), (bf16(0), 127), (bf16(24), 0)],
+          {8: -255, 24: -255, 40: -255, 48: 1})],
+    ]
+    for rows in edge_rows:
+        segment = run.segment()
+        for row, (groups, elements) in enumerate(rows):
+            sum_row(segment, row, groups, elements)
+        for row in range(len(rows)):
+            segment.drain(row % 2, 8 * row, 8)
+        run.play(segment)
+
+    # int8 results from 126 to 255 and from -127 to -255 in every lane, which
+    # the requantizer saturates in range, at requantizer scales of 1 and 1/2
+    segment = run.segment()
+    differences = [[126, 127, 128, 129, 160, 200, 254, 255], [-127, -128, -129, -130, -160, -200, -254, -255]]
+    zero_points = [-128, 127]
+    values = []
+    for group in range(8):
+        for element in range(16):
+            step = (element % 8 + element // 8 + group) % 8
+            values.append(zero_points[group % 2] + differences[group % 2][step])
+    params = [bf16(0) | (zero_points[group % 2] & 0xFF) << 16 for group in range(8)]
+    segment.load_pair(0, 100, pack(values, 8))
+    segment.load_params(0, 100, params, rng)
+    for dst_base, scale in ((0, bf16(0)), (8, bf16(-1))):
+        segment.op(compute(vm.OP_DEQUANT, 128, fmt=0, src=0, src_base=100, group=4, param_base=100, dst=2,
+                           dst_base=dst_base, int8=1, imm=scale))
+    segment.drain(0, 0, 16)
+    run.play(segment)
+
 
 def eltwise_segment(run, fmt, bases):
     rng = run.rng
@@ -693,6 +761,36 @@ def stalls():
         segment.row_words = 32
         run.play(segment)
 
+    # a pair load into an idle unit, each segment's first operation, whose
+    # first beat the testbench has the port take before it sends the LOAD
+    for pair, qfmt in ((0, 0), (1, 1)):
+        segment = run.segment()
+        tile_row(segment, rng, pair, 16, 8, 512, qfmt, 5)
+        segment.op(compute(vm.OP_DEQUANT, 512, fmt=pair, src=pair, src_base=16, qfmt=qfmt, group=5,
+                           param_base=8, dst=2 + pair, dst_base=0))
+        segment.drain(pair, 0, 64)
+        run.play(segment)
+
+    # twelve single-pass rows written to S0 back to back keep as many write
+    # passes of one bank in flight as its counter holds. They overwrite FP16
+    # words, and the rows after them read the last ones at once
+    segment = run.segment()
+    tile_row(segment, rng, 0, 0, 0, 192, 0, 4)
+    segment.op(compute(vm.OP_DEQUANT, 192, fmt=1, src=0, src_base=0, group=4, param_base=0, dst=0, dst_base=0))
+    for row in range(12):
+        segment.op(compute(vm.OP_DEQUANT, 16, fmt=0, src=0, src_base=row, group=4, param_base=row, dst=0,
+                           dst_base=2 * row))
+    for row in (11, 10, 9):
+        segment.op(compute(vm.OP_DEQUANT, 16, fmt=0, src=2, src_base=2 * row, dst=2, dst_base=2 * row))
+    segment.drain(0, 18, 6)
+
+    # the same into O0 over FP16 words, with a drain of them at once
+    segment.op(compute(vm.OP_DEQUANT, 192, fmt=1, src=0, src_base=0, group=4, param_base=0, dst=2, dst_base=0))
+    for row in range(12):
+        segment.op(compute(vm.OP_DEQUANT, 16, fmt=0, src=2, src_base=2 * row, dst=2, dst_base=2 * row))
+    segment.drain(0, 0, 24)
+    run.play(segment)
+
 
 def core_reset():
     run = Run("core_reset", 15)
@@ -899,6 +997,15 @@ def shift():
     run.play(mixed_segment(run, 1))
     run.model.reset()
     run.play(mixed_segment(run, 1))
+
+    # a drain whose first word waits at the port when test mode begins. The
+    # resets after test mode cut it before any word is taken
+    segment = run.segment()
+    tile_row(segment, run.rng, 0, 0, 0, 128, 0, 4)
+    segment.op(compute(vm.OP_DEQUANT, 128, fmt=0, src=0, src_base=0, group=4, param_base=0, dst=2,
+                       dst_base=0))
+    segment.drain(0, 0, 16)
+    run.abort(segment)
 
 
 def main():

@@ -179,6 +179,14 @@ module vpu_tb;
   longint unsigned last_beat_cycle = 0;
   bit abort_drivers = 1'b0;
   bit hold_tiles = 1'b0;
+  bit hold_ops = 1'b0;
+
+  // a pair load into an idle unit: the port must take a beat on every edge
+  // from the fourth after the LOAD's transfer until the load's last beat
+  bit room_watch = 1'b0;
+  int room_last_beat = 0;
+  longint unsigned room_from = 0;
+  longint unsigned room_end = 0;
 
   // bench traffic shaping
   int unsigned op_gap_pct = 0;
@@ -233,6 +241,19 @@ module vpu_tb;
 
       if (op_fire)
         note_op(op_data);
+
+      // ready while the load has room for the next beat
+      if (room_watch) begin
+        if (op_fire && op_index == 0)
+          room_from = cycle + 4;
+        if (room_from != 0 && cycle >= room_from && beat_index >= 1 && beat_index <= room_last_beat
+            && tile_valid === 1'b1 && tile_ready !== 1'b1)
+          miss($sformatf("%s: tile_ready low %0d cycles after the LOAD with beat %0d of %0d waiting",
+                         segment_label, cycle - room_from + 4, beat_index, room_last_beat + 1));
+        if (tile_fire && beat_index == room_last_beat)
+          room_end = cycle;
+      end
+
       // A parameter load takes two beats at once, then one in four cycles.
       // A running pair load takes a beat every cycle. Up to two beats wait in
       // the skid buffer before their LOAD starts, so with no gaps from the
@@ -294,7 +315,7 @@ module vpu_tb;
         op_index++;
         op_valid = 1'b0;
       end
-      if (!abort_drivers && op_index < n_ops && !op_valid && !chance(op_gap_pct)) begin
+      if (!abort_drivers && !hold_ops && op_index < n_ops && !op_valid && !chance(op_gap_pct)) begin
         op_valid = 1'b1;
         op_data = op_mem[op_index];
       end
@@ -712,7 +733,7 @@ module vpu_tb;
   endtask
 
   task automatic run_formats();
-    for (int i = 0; i <= 7; i++)
+    for (int i = 0; i <= 15; i++)
       play("formats", $sformatf("s%02d", i));
   endtask
 
@@ -787,6 +808,32 @@ module vpu_tb;
     play("stalls", "s10");
     check_row_time(11);
     ring_write_expect(REG_CONTROL, 32'h0000_0001, 1'b0);
+
+    play_load_ahead("s11");
+    play_load_ahead("s12");
+    play("stalls", "s13");
+  endtask
+
+  // The segment's first operation loads a tile pair of an idle unit. The
+  // port takes the first beat before the LOAD is sent, and the DMA engine
+  // holds tile_valid high from then on.
+  task automatic play_load_ahead(string name);
+    load_segment("stalls", name);
+    room_last_beat = int'(op_mem[0][43:36]);
+    room_from = 0;
+    room_end = 0;
+    room_watch = 1'b1;
+    hold_ops = 1'b1;
+    start_segment();
+    wait_beats(1);
+    repeat (6) @(negedge clk);
+    hold_ops = 1'b0;
+    wait_segment_done();
+    room_watch = 1'b0;
+    if (room_from == 0 || room_end != room_from + longint'(room_last_beat) - 1)
+      miss($sformatf("%s: the last of %0d beats came %0d cycles after the LOAD, %0d expected", segment_label,
+                     room_last_beat + 1, room_end - room_from + 4, room_last_beat + 3));
+    check_registers();
   endtask
 
   // row time of the segment just played, between its second and fourth rows
@@ -1239,6 +1286,44 @@ module vpu_tb;
     ring_expect(REG_ID, ID_VALUE, "ID");
     expect_reset_registers();
     play("shift", "s01");
+
+    // test mode with a result word waiting and both ready outputs high
+    res_stall_pct = 100;
+    load_segment("shift", "s02");
+    start_segment();
+    wait_ops(n_ops);
+    wait_beats(n_beats);
+    begin
+      int waited;
+      waited = 0;
+      do begin
+        @(clk_sample);
+        waited++;
+      end while (!(res_valid === 1'b1 && op_ready === 1'b1 && tile_ready === 1'b1) && waited < 2000);
+    end
+    if (!(res_valid === 1'b1 && op_ready === 1'b1 && tile_ready === 1'b1))
+      miss("no cycle with a result word waiting and op_ready and tile_ready high");
+    cut_segment();
+    stop_clocks();
+    test_mode = 1'b1;
+    #1;
+    if (op_ready !== 1'b0 || tile_ready !== 1'b0 || res_valid !== 1'b0)
+      miss($sformatf("port active after test_mode rose with a word waiting: op_ready %b tile_ready %b res_valid %b",
+                     op_ready, tile_ready, res_valid));
+
+    // capture, then shift, with the outputs watched on every cycle
+    start_clocks();
+    repeat (40) @(negedge clk);
+    stop_clocks();
+    scan_en = 1'b1;
+    start_clocks();
+    repeat (40) @(negedge clk);
+    stop_clocks();
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    start_clocks();
+    reset_both();
+    res_stall_pct = 0;
   endtask
 
   // watchdog
