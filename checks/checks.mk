@@ -31,9 +31,9 @@ check-shares:
 	@failed=0; for netlist in $(SHARES_NETLISTS); do \
 	  echo "$$netlist"; python3 checks/check_shares.py $$netlist || failed=1; done; exit $$failed
 
-# The RTL's assertions hold once the reset has reached the logic, and from a
-# random two-state start they fire in the first two cycles, before it has. So
-# the random starts run on the netlists, which carry no assertions
+# the RTL and every netlist, each from X and from random two-state starts. The
+# RTL's assertions wait for four cycles of reset in a row, because a random
+# start can leave a shorter pulse in the reset synchronizer
 reset-sim: reset-sim-rtl $(RESET_NETLIST_RUNS)
 
 reset-sim-rtl:
@@ -53,6 +53,33 @@ shift-sim:
 	python3 checks/cell_models.py $(CHECKS_BUILD)/shift/kit_cells > /dev/null
 	$(call run_shift_sim_four_state,$(SHIFT_NETLIST) $(MACRO_MODELS) tests/checks/shift_tb.sv,$(addprefix $(CHECKS_BUILD)/shift/kit_cells/,$(notdir $(RESET_CELL_MODELS))),+stimulus=$(SHIFT_STIMULUS) +shifts=$$(wc -l < $(SHIFT_STIMULUS)/in1.hex),$(CHECKS_BUILD)/shift/four_state.log)
 
+# switching per core cycle in the shift window, on the staggered shift clocks
+# and on shift_clk0 alone, from the stimulus that shift-sim writes
+SHIFT_DEF       ?= $(basename $(SHIFT_NETLIST)).def
+SHIFT_RUN       ?= unnamed
+SHIFT_POWER_MW  ?= 20.6
+SHIFT_POWER_RUN ?= r07-grid-fix
+SHIFT_CURRENT   := $(CHECKS_BUILD)/shift_current
+
+# one dumped run: $(1) case, $(2) plusargs of the case
+shift_dump_case = $(call run_shift_dump,$(SHIFT_NETLIST) $(MACRO_MODELS) tests/checks/shift_tb.sv,$\
+  $(addprefix $(SHIFT_CURRENT)/kit_cells/,$(notdir $(RESET_CELL_MODELS))),$\
+  +stimulus=$(SHIFT_STIMULUS) +shifts=$$(wc -l < $(SHIFT_STIMULUS)/in1.hex) +dump=$(SHIFT_CURRENT)/$(1).vcd $(2),$\
+  $(SHIFT_CURRENT)/$(1).log)
+
+.PHONY: shift-current
+
+shift-current:
+	@test -s $(SHIFT_STIMULUS)/in1.hex || { echo "FAIL no stimulus in $(SHIFT_STIMULUS), run shift-sim first"; exit 1; }
+	rm -f $(SHIFT_CURRENT)/*.vcd $(SHIFT_CURRENT)/*.log
+	python3 checks/cell_models.py $(SHIFT_CURRENT)/kit_cells > /dev/null
+	$(call shift_dump_case,staggered,)
+	$(call shift_dump_case,one_clock,+one_shift_clock)
+	python3 checks/shift_current.py --netlist $(SHIFT_NETLIST) --def $(SHIFT_DEF) --wire-rc $(PLATFORM_DIR)/setRC.tcl \
+	  --staggered-log $(SHIFT_CURRENT)/staggered.log --staggered-dump $(SHIFT_CURRENT)/staggered.vcd \
+	  --one-clock-log $(SHIFT_CURRENT)/one_clock.log --one-clock-dump $(SHIFT_CURRENT)/one_clock.vcd \
+	  --power-mw $(SHIFT_POWER_MW) --power-run $(SHIFT_POWER_RUN) --run $(SHIFT_RUN) --out $(SHIFT_CURRENT)
+
 # every check runs, and the target fails if any of them fails
 own-checks:
-	$(MAKE) -k --no-print-directory -f $(CHECKS_TOP_MAKEFILE) check-latency check-shares check-final reset-sim shift-sim
+	$(MAKE) -k --no-print-directory -f $(CHECKS_TOP_MAKEFILE) check-latency check-shares check-final reset-sim shift-sim shift-current

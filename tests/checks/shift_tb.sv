@@ -62,6 +62,13 @@ module shift_tb;
   int shifts = 0;
   string stimulus;
   string activity;
+  string dump_file = "";
+  bit one_shift_clock = 1'b0;
+  real window_start;
+  logic [3:0] quarter_clocks;
+
+  assign quarter_clocks = {dut.\u_clock_ctrl.u_quarter_mux_3.u_mux .Y, dut.\u_clock_ctrl.u_quarter_mux_2.u_mux .Y,
+                           dut.\u_clock_ctrl.u_quarter_mux_1.u_mux .Y, dut.\u_clock_ctrl.u_quarter_mux_0.u_mux .Y};
 
   int misses = 0;
   longint bits_checked [2];
@@ -117,6 +124,19 @@ module shift_tb;
       if (scan_phase !== phase_expected)
         miss($sformatf("phase %0d edge %0d: scan_phase %b, expected %b", phase + 1, edge_index, scan_phase,
                        phase_expected));
+
+      // the dump opens half a cycle ahead of the window, which starts at the first shift edge
+      if (dump_file != "" && edge_index == 3) begin
+        if (phase == 0) begin
+          $dumpfile(dump_file);
+          $dumpvars(1, dut);
+        end
+        window_start = $realtime + HALF_NS;
+      end
+
+      if (one_shift_clock && quarter_clocks !== 4'b0000 && quarter_clocks !== 4'b1111)
+        miss($sformatf("phase %0d edge %0d: quarter clocks %b with one shift clock", phase + 1, edge_index,
+                       quarter_clocks));
       if (edge_index >= 4) begin
         int quarter;
         int shift;
@@ -127,6 +147,9 @@ module shift_tb;
           scan_in = (scan_in & ~group_mask(quarter)) | (shift_in[phase * STRIDE + shift + 1] & group_mask(quarter));
       end
     end
+
+    if (dump_file != "")
+      $display("FIGURE shift_window_ns %0d %0.3f %0.3f", phase + 1, window_start, $realtime + HALF_NS);
   endtask
 
   initial begin
@@ -157,6 +180,18 @@ module shift_tb;
     if ($isunknown(capture_inputs[2])) begin
       $display("FAIL capture inputs cannot be read from %s", stimulus);
       $fatal(1);
+    end
+
+    // No stagger: the quarters of shift_clk1 to shift_clk3 take shift_clk0 at
+    // the generator's buffers, so the design itself is unchanged. The force
+    // must follow its source; a simulator that holds the first value fails
+    // the quarter clock check in shift_phase.
+    void'($value$plusargs("dump=%s", dump_file));
+    if ($test$plusargs("one_shift_clock")) begin
+      one_shift_clock = 1'b1;
+      force dut.\u_clock_ctrl.u_shift_buf_1 .Y = dut.\u_clock_ctrl.u_shift_buf_0 .Y;
+      force dut.\u_clock_ctrl.u_shift_buf_2 .Y = dut.\u_clock_ctrl.u_shift_buf_0 .Y;
+      force dut.\u_clock_ctrl.u_shift_buf_3 .Y = dut.\u_clock_ctrl.u_shift_buf_0 .Y;
     end
 
     // functional cycles clear the shift-clock generator
@@ -215,6 +250,10 @@ module shift_tb;
       $display("FAIL shift");
       $error("%0d misses", misses);
     end
+
+    // let the last falling edge of clk reach the dump before it closes
+    if (dump_file != "")
+      #(2 * HALF_NS);
     $finish;
   end
 
