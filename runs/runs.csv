@@ -6,7 +6,7 @@ r04-first-route,c598cce,sign-off (routed; GDS),0.046,0.000,0.008,7,358,17098,596
 r05-clock-fix,61a3063,sign-off clocks slack electrical (routed; GDS),0.041,0.000,0.007,22,not run,17027,,"SRAM clocks on own buffers, whole clk tree delayed behind the shift-clock generator; clock slew at TT 127 to 35 ps, port skew met; only clocks, slack and electrical run"
 r06-clean-signoff,adc741a,sign-off (make signoff from a clean clone),0.041,0.000,0.007,22,300,17027,58687,"sign-off figures: shift at SS is the worst setup (func +0.043), hold at FF; DRC is M7.W.2 in 85 of 425 windows; SIGNOFF FAIL in the clone (ir, drc), both pending"
 r07-grid-fix,2555b53,sign-off timing layout decks and shift ir (routed; GDS),0.034,0.000,0.008,16,0,17013,,sign-off figures with --only: func at SS (shift +0.058); hold at FF (func); DRC is sign-off's judged markers in 85 of 425 windows; IR 1.48% func and 0.77% shift; function and logic groups not rerun (same RTL and netlist as r06)
-r08-outline,95b68db,final (routed; GDS; flow timing and floorplan check),0.019,0.000,0.010,15,0,16907,,"new outline 237.870 x 160.110 um, 54.0% of the L; flow timing (no sign-off): func at SS, hold at FF (shift +0.007); overflow over T0 and at S1's corner"
+r08-outline,95b68db,final (routed; GDS; flow timing and floorplan check),0.019,0.000,0.007,15,0,16907,,"new outline 237.870 x 160.110 um, 54.0% of the L; flow timing (no sign-off): func at SS, hold at FF in shift (func +0.010); overflow over T0 and at S1's corner"
 r09-sram-stacks,a6cd333,detailed route (final report failed),,,,0,0,,,"SRAM stacks on every other stripe; final report stopped on VDD shapes cut off from the grid (the stacks' landing patches left behind); no timing"
 r10-sram-stacks,350f592,global route (stopped by the overflow guard),,,,1,not routed,,,"stacks and patches removed on every other stripe; one track left in the strip between S1 and O0 and the notch"
 r11-strip-density,0e580c6,sign-off timing layout decks goals (routed; ECO; GDS),0.027,0.000,0.012,0,0,16914,59029,"sign-off figures with --only: func at SS (shift +0.042), hold at FF in every mode; strip over S1 and O0 held to 30% in global placement; ECO added 293 cells; drc on 82 of 408 windows; IR 1.84%; goals erred only for want of the bench figure"
