@@ -18,7 +18,7 @@ $(STAMPS)/cts.sha: $(BUILD)/placed.def FORCE
 	$(call stamp,$(ORFS_RESULTS)/3_place.odb $(CTS_SOURCES) $(FLOW_SDC),$(FLOW_DONT_USE))
 
 $(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
-	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(STAGE_DEFS)/*
+	rm -f $(ORFS_RESULTS)/4_* $(STAGE_DEFS)/4_*
 	cp $(ORFS_RESULTS)/2_floorplan.sdc $(ORFS_RESULTS)/3_place.sdc
 	$(ORFS_STAGE) do-4_1_cts
 	cd $(ROOT) && STAGE_DB=$(ORFS_RESULTS)/4_1_cts.odb STAGE_OUT=$@ SHIFT_SDC=constraints/vpu_shift.sdc \
@@ -35,19 +35,60 @@ ROUTE_SOURCES = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
 $(STAMPS)/grt.sha: $(ORFS_RESULTS)/4_cts.odb FORCE
 	$(call stamp,$(ORFS_RESULTS)/4_cts.odb $(ROUTE_SOURCES),)
 
+# the global router writes a congestion report only where tracks overflow, and
+# detailed routing starts only without one
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 $(ORFS_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
-	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(ORFS_REPORTS)/congestion*.rpt
 	$(ORFS_STAGE) do-5_1_grt
+	@if ls $(ORFS_REPORTS)/congestion*.rpt > /dev/null 2>&1; then \
+	  echo "global route: overflow left, see $(ORFS_REPORTS)/congestion*.rpt"; \
+	  grep -h -A3 "violation type" $(ORFS_REPORTS)/congestion*.rpt | head -40; \
+	  mv $@ $(ORFS_RESULTS)/5_1_grt_overflow.odb; exit 1; fi
 	$(call export_def,$@,$(STAGE_DEFS)/5_1_grt.def)
 
 grt: $(ORFS_RESULTS)/5_1_grt.odb
 
-$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb
-	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
-	$(ORFS_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# the routed and filled database before the ECO is the fill step's own 5_3_fillcell.odb
+$(ORFS_RESULTS)/5_3_fillcell.odb: $(ORFS_RESULTS)/5_1_grt.odb
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_4_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
+	$(ORFS_STAGE) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(call export_def,$@,$(STAGE_DEFS)/5_3_fillcell.def)
+
+route: $(ORFS_RESULTS)/5_3_fillcell.odb
+
+# post-route ECO: hold and electrical repair in every mode at SS and FF on
+# extracted parasitics, then the changed nets routed again and the rows
+# filled. Its database becomes the 5_route.odb that the final stage reads,
+# and only once the report is complete and the router left no marker
+ECO_DIR     := $(BUILD)/eco
+ECO_SOURCES  = $(BACKEND_SETTINGS) flow/hooks/eco.tcl flow/hooks/time_stage.tcl flow/hooks/pre_global_route.tcl
+ECO_REPORT_SECTIONS := cells "router markers" "worst slack"
+$(STAMPS)/eco.sha: $(ORFS_RESULTS)/5_3_fillcell.odb FORCE
+	$(call stamp,$(ORFS_RESULTS)/5_3_fillcell.odb $(ECO_SOURCES) $(wildcard constraints/*.sdc),$(MODES) $(TIMING_LIBS) $(FAST_LIBS))
+
+$(ORFS_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
+	rm -rf $(ORFS_RESULTS)/5_4_* $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/6_* $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	$(ORFS_STAGE) run RUN_SCRIPT=$(ROOT)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=$(ORFS_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(ORFS_RESULTS)/5_4_eco.odb ECO_DIR=$(ECO_DIR) \
+	  ECO_MODES="$(MODES)" ECO_SLOW_LIBS="$(TIMING_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" \
+	  > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	for section in $(ECO_REPORT_SECTIONS); do \
+	  grep -q "^$$section$$" $(ECO_DIR)/eco_report.txt || { echo "eco: no section '$$section' in the report"; exit 1; }; \
+	done
+	for mode in $(MODES); do for corner in slow fast; do \
+	  grep -Eq "^  $$mode +$$corner( +-?[0-9]+\.[0-9]){4}$$" $(ECO_DIR)/eco_report.txt || \
+	    { echo "eco: no slacks of $$mode at $$corner in the report"; exit 1; }; \
+	done; done
+	cat $(ECO_DIR)/eco_report.txt
+	mv $(ORFS_RESULTS)/5_4_eco.odb $@
+	touch $@
 	$(call export_def,$@,$(STAGE_DEFS)/5_route.def)
 
-route: $(ORFS_RESULTS)/5_route.odb
+eco: $(ORFS_RESULTS)/5_route.odb
+
+.PHONY: eco
 
 # final netlist, SPEF per corner and the merged GDS
 FINAL_SOURCES = flow/hooks/pre_final_report.tcl flow/hooks/post_final_report.tcl
@@ -66,13 +107,22 @@ $(BUILD)/final.def: $(ORFS_RESULTS)/6_final.gds
 final: $(ORFS_RESULTS)/6_final.odb
 gds: $(BUILD)/final.def
 
-# picture of the routed block
-$(BUILD)/final.png: $(BUILD)/final.def
-	cd $(ROOT) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -exit -no_init -no_splash flow/hooks/picture.tcl > $(BUILD)/picture.log 2>&1 || \
-	  { tail -20 $(BUILD)/picture.log; exit 1; }
+# pictures of the routed block: the outline, SRAMs and cell area, and the cells by unit
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_LEFS    = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+PICTURE         = cd $(ROOT) && $(PICTURE_PYTHON) flow/hooks/picture.py $(addprefix --lef ,$(PICTURE_LEFS))
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/hooks/picture.py
+	$(PICTURE) --def $< --png $@ > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+$(BUILD)/units.png: $(BUILD)/final.def flow/hooks/picture.py
+	$(PICTURE) --units $(addprefix --liberty ,$(TIMING_LIBS)) --width 1600 --def $< --png $@ \
+	  > $(BUILD)/unit_picture.log 2>&1 || { tail -20 $(BUILD)/unit_picture.log; exit 1; }
 
 picture: $(BUILD)/final.png
+unit-picture: $(BUILD)/units.png
+
+.PHONY: unit-picture
 
 # timing of a stage in one mode at one corner: $(1) database, $(2) mode, $(3) corner, $(4) libraries, $(5) parasitics, $(6) out
 define time_stage
@@ -107,6 +157,7 @@ final-timing: $(ORFS_RESULTS)/6_final.odb
 SIGNOFF_OUT    := $(ROOT)/build/signoff
 SIGNOFF_BUILD   = $(patsubst $(ROOT)/%,%,$(BUILD))
 SIGNOFF_ARGS   ?=
+RUN_NAME       ?= unnamed
 SIGNOFF_RUN     = signoff run -j $(THREADS) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS)
 
 # the feed points in the configuration against those of this floorplan
@@ -122,10 +173,12 @@ signoff: $(BUILD)/final.def views
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu $(SIGNOFF_CONFIG) || status=1; \
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-shift signoff/vpu_shift.toml || status=1; \
 	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
-	  $(MAKE) --no-print-directory own-checks SHIFT_NETLIST=$(BUILD)/final.v || status=1; \
+	  $(MAKE) --no-print-directory own-checks SHIFT_NETLIST=$(BUILD)/final.v SHIFT_CHAINS=$(VIEWS)/vpu_scan_chains.txt \
+	    SHIFT_RUN=$(RUN_NAME) || status=1; \
 	else \
 	  echo "own-checks: no such target, so the project's own checks did not run"; status=1; \
 	fi; \
+	$(MAKE) --no-print-directory view-checks || status=1; \
 	exit $$status
 
 signoff-shift: $(BUILD)/final.def

@@ -19,6 +19,14 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/hooks/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 
+# post-route ECO, in ps: the hold slack to reach in every mode at SS and FF,
+# and the setup slack at SS that a repair may cost before the stage fails.
+# Sign-off read the hold of a ring input (ring_in_data) 3.8 ps below the
+# flow's own timing of one corner a session, and a block's hold reads 4 to
+# 6 ps worse in the NPU top's flat timing than alone, so the margin is 10 ps
+export ECO_HOLD_MARGIN = 10
+export ECO_SETUP_LOSS  = 2
+
 # final report
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/hooks/pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/hooks/post_final_report.tcl

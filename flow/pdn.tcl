@@ -198,6 +198,13 @@ define_pdn_grid -existing
 add_pdn_connect -grid existing_grid -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
+# every shape of each net must join the grid, since the stacks were thinned
+foreach net_name {VDD VSS} {
+  if {![check_power_grid -net $net_name]} {
+    error "pdn: $net_name has shapes cut off from the grid"
+  }
+}
+
 # feed points for sign-off, from the straps just built: one every feed step
 # along each M9 strap of the pad's net that lies wholly under the pad
 set m9_layer [[ord::get_db_tech] findLayer M9]
