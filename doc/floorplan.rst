@@ -172,14 +172,14 @@ rows without taps, and their positions put the pin column on an M4 track.
      - east, the tile ingress
      - 18.0
 
-The placement follows the data flow. S0 and S1 stand on either side of the
+The macro plan follows the data flow. S0 and S1 stand on either side of the
 lane array, which fills the 122 um between them in the west of the south
-band, so each lane's slice of a scratch word lies beside its lane. The
-reduction tree and row accumulator sit in the middle of the array, so the
-gather from every lane and the broadcast back span the array's 84 um height
-and never cross the inside corner. O0 and O1 stand under the notch, facing
-each other across the result channel, which holds the result egress and
-the requantizers and opens onto the result pins on the south edge. S1 and O0
+band, so each lane's slice of a scratch word lies beside its lane. The plan
+puts the reduction tree and row accumulator in the middle of the array, so
+that the gather from every lane and the broadcast back span the array's
+84 um height and never cross the inside corner. O0 and O1 stand under the
+notch, facing each other across the result channel, which holds the result
+egress and opens onto the result pins on the south edge. S1 and O0
 stand back to back, 88 nm apart. Their M1 to M4 obstructions are wide
 shapes, and M4 asks 72 nm between a wide shape and any other, so two macros
 side by side either abut or keep at least 72 nm. S1's pin column must stay on
@@ -201,6 +201,27 @@ The dequantizer fills the strip between the clusters and the lane array
 (the north-west block is 21 um deeper than the tile banks). The sequencer
 and operation ingress sit at the west edge between S0 and T2, beside the
 operation pins, and the ring node and test control under the north pins.
+
+The standard cells are placed by the timing-driven placer with no region or
+guide for any unit, so the units stand where the placer puts them, which is
+not everywhere where the plan has them. The picture of the cells by unit in
+each run record shows it. In r11-strip-density the lanes lie between S0
+and S1, each in a few clusters rather than in horizontal slices, the
+dequantizer beside S0 and under T2 and T3, and the requantizers west of S1.
+The reduction tree lies north-east of S1 and O0, in front of the notch's
+inside corner, and most of the row accumulator beside P0, so the gather and
+the broadcast cross the inside corner. The result egress holds the south of
+the result channel. A guide region for the tree's and the accumulator's
+registers in the array's middle emptied the box of every other cell and
+pushed two lanes into the result channel (r12-tree-region), so it was not
+adopted.
+
+The strip between the tops of S1 and O0 and the notch, 8.3 um high, is the
+only way from the lane array to the result channel below the notch. Filled
+to the placer's 60% target, its through-routes overflowed (r10), so a
+partial placement blockage holds it to 30% during global placement. The
+detailed placer treats a partial blockage as hard, so the blockage is
+dropped after global placement and its repair, before detailed placement.
 
 The banks are found by query: the instance of the bank's master that has
 ``u_<bank>`` (``u_t0`` to ``u_o1``) as one level of its name. Rows keep
@@ -453,10 +474,11 @@ at the measured power of each workload, with the feed points above.
 Checks
 ------
 
-``checks/check_floorplan.py`` holds a DEF written after global placement to
-this plan, and fails on any miss or on an input that it cannot read. Its
-checks, with the figures of the placed design of the first synthesized
-netlist:
+``checks/check_floorplan.py`` holds a DEF written after global placement
+(``make check``) or the final DEF (``make check-final``, with ``--stage
+final``) to this plan, and fails on any miss or on an input that it cannot
+read. Its checks, with the figures of the placed design of the first
+synthesized netlist unless a run is named:
 
 .. list-table::
    :header-rows: 1
@@ -467,11 +489,17 @@ netlist:
    * - Outline
      - die polygon equals the plan's L; no row reaches into the notch
      - met
-   * - Utilization
-     - placed cells with the 16% allowance, taps and macros over the L core,
-       54% within 2 points (the 8 to 24% spread of the allowance moves it
-       by about that much)
+   * - Utilization, after placement
+     - placed cells with the growth allowance, taps and macros over the L
+       core, 54% within 2 points (the repair that closing needs moves it by a
+       point or two)
      - 55.5% projected, 51.8% placed
+   * - Utilization, final stage
+     - routed cells, taps and macros over the L core, 54% within 0.5 points
+     - 54.01% (r11-strip-density)
+   * - Macro spacing
+     - macros side by side abut or stand at least 72 nm apart
+     - S1 to O0 88 nm (r11-strip-density)
    * - Macros
      - ten banks found by master and name, R0 or MY, fixed at their planned
        sites
@@ -495,31 +523,26 @@ netlist:
 
 The check was seen failing on copies of that DEF in which T0 was turned to
 R90 (orientation and site fail) and ``res_data[0]`` was moved to the north
-edge (result pins fail), and with a missing chain file (read fails).
+edge (result pins fail), and with a missing chain file (read fails). Its
+final stage failed on the routed DEF of r11-strip-density checked against
+the first outline's plan (51.97% of that L core, with the outline and the
+macro sites), and the macro spacing check failed on a copy of that DEF with
+S1 moved 48 nm east (S1 to O0 40 nm).
 
 Open items
 ----------
 
-- The M9 straps close 61% of the M7 tracks at the rails that they cross.
-  Global routing of the first netlist's global placement on this grid (no
-  scan stitching, clock tree or repair; a 0.25 adjustment on M2 to M7) left
-  one gcell edge over its capacity by one track, at the north edge above T1.
-  Detailed routing has not been run on it.
-- The sign-off command's placement figures have not been run on this grid.
-  Its drc, ir, grid and routing checks passed on the routed layout of the
-  53,453-cell netlist in the grid change's own build, with the feed points
-  that ``flow/pdn.tcl`` wrote: a worst drop of 10.3 mV (1.47%), and no
-  M7.W.2 marker in the 85 of 425 windows that drc ran on (the routed block
-  before the change had 358 there).
+- The plan's unit positions are not enforced (see Macros). The tree and the
+  row accumulator do not sit in the middle of the array, and the placement
+  of the units is the placer's.
 - The grid alone (its supply wires and vias streamed without cells or the
   SRAMs' pin shapes) was checked with the rules for M3 to M9 and V2 to V8 of
-  the kit's KLayout deck that sign-off runs. On the floorplan of the
-  53,453-cell netlist it breaks only rules that stock blocks break too, and
-  M4.W.3 (330 markers on the partial via arrays at O0's east edge, the same
-  before and after the change). Whether the SRAM's own M4 pin shapes, which
-  this stream leaves out, clear them was not checked. The same
-  check of the grid before the SRAM arrays were limited found 6,855
-  M7.W.2 markers. M1, M2 and V1 were not checked this way.
+  the kit's KLayout deck on the first outline, before the SRAM stacks were
+  thinned. It broke only rules that stock blocks break too, and M4.W.3 (330
+  markers on the partial via arrays at O0's east edge). Whether the SRAM's
+  own M4 pin shapes clear them was not checked, and the check was not
+  repeated on this outline. Sign-off's drc, which reads the whole GDS on a
+  sample of windows, passes.
 - Where an M9 strap only partly covers an SRAM stripe, the array can be five
   cuts across, and its M5 landing is then 0.480 um wide, which breaks M5.W.3
   (an even multiple of the minimum width). A trial grid with the straps half
