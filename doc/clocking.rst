@@ -162,6 +162,50 @@ specification. The multiplexers have no glitch protection, because the
 select changes only while both of its clocks are stopped low (see the test
 protocol below).
 
+Insertion delay and skew
+------------------------
+
+The insertion delay and skew of every clock are measured on the routed
+layout with ``make clock-report``, in every mode at SS and FF. Each mode and
+corner is timed in a session of its own, because a generated clock takes
+part of its latency from the other corner when both are loaded. A session
+reads the corner's Liberty (the SRAMs by their typical views), the final
+database, the mode's constraints with the tree marked as built, and the
+SPEF of that corner, and propagates every clock. The kit has one set of
+extraction rules, so both SPEF files hold the same parasitics.
+
+The sinks of a clock are the clock pins of the registers and SRAMs that its
+rising edge reaches. Clock gates and the multiplexers pass the clock on and
+are not sinks. The arrival at a sink is the mean of its early and late
+arrival from the clock's source, so a shift clock's insertion runs from the
+``clk`` port through its generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - insertion delay
+     - minimum, mean and maximum arrival over every sink of the clock
+   * - skew
+     - maximum less minimum arrival over every sink, and over the registers
+       alone
+   * - setup and hold skew
+     - ``report_clock_skew``: the largest skew between two registers that a
+       path joins, with uncertainty and the common-path credit
+
+The same sessions give ``make paths``: the five worst setup paths at SS and
+hold paths at FF of each mode, and in ``shift`` the five worst hold paths of
+each shift clock beside the spread of that clock's own tree. Each path is
+split into cell and wire delay from its launching clock pin, with its
+number of cells and the clock latency at both ends as the check times them,
+and is put down to the SRAM access (launched by an SRAM), to skew (the skew
+against the check, less the common-path credit, reaches half of its cell
+and wire delay), to wire delay (30% or more of it) or else to logic depth.
+Both targets fail on a missing database, SPEF, session, clock or report
+section and on a line that they cannot read. The figures of the final run
+are in the integration notes (Clocks and resets) and in the run records.
+
 Test protocol
 -------------
 
