@@ -233,4 +233,8 @@ The RTL is frozen at commit ``5622fc2``, the last change to ``rtl/`` and
 change of the RTL, and the testbench covers 98.0% of its lines and 98.2% of
 its branches (sign-off run r06-clean-signoff). From the freeze on, a change of the RTL needs a reason from a
 report, a review finding or a failing test, written in its commit, and CI
-runs sign-off's coverage check with the bench and the mutants.
+runs sign-off's coverage check with the bench and the mutants. The one change
+since the freeze, commit ``9dd3141``, touched the assertions alone: they now
+start after four cycles of reset in a row, because the RTL's reset
+simulation from random two-state starts failed at the first clock edge.
+Synthesis gives the same netlist.
