@@ -205,13 +205,14 @@ operation pins, and the ring node and test control under the north pins.
 The standard cells are placed by the timing-driven placer with no region or
 guide for any unit, so the units stand where the placer puts them, which is
 not everywhere where the plan has them. The picture of the cells by unit in
-each run record shows it. In r11-strip-density the lanes lie between S0
-and S1, each in a few clusters rather than in horizontal slices, the
-dequantizer beside S0 and under T2 and T3, and the requantizers west of S1.
-The reduction tree lies north-east of S1 and O0, in front of the notch's
-inside corner, and most of the row accumulator beside P0, so the gather and
-the broadcast cross the inside corner. The result egress holds the south of
-the result channel. A guide region for the tree's and the accumulator's
+each run record shows it. In r13-closure the lanes lie between S0 and S1,
+each in a few clusters rather than in horizontal slices, the dequantizer
+beside S0 and the requantizers west of S1. The reduction tree lies
+north-east of S1 and O0, in front of the notch's inside corner and up the
+notch's west face beside P0, and the row accumulator under and between the
+tile banks, so the gather and the broadcast cross the inside corner. The
+result egress holds the south of the result channel, and the north of the
+channel is left to routing. A guide region for the tree's and the accumulator's
 registers in the array's middle emptied the box of every other cell and
 pushed two lanes into the result channel (r12-tree-region), so it was not
 adopted.
