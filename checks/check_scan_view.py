@@ -13,6 +13,10 @@ SHIFT_LEVELS = {"scan_en": "1", "test_mode": "1"}
 MUX = re.compile(r"u_quarter_mux_(\d)\.u_mux$|u_ring_mux\.u_mux$")
 SHIFT_BUFFER = re.compile(r"u_shift_buf_(\d)$")
 
+# hold repair strings buffers on a scan path between two trees; r13 had nine
+# between the ring node and the tile ingress
+MAX_BUFFERS = 64
+
 
 class ViewError(Exception):
     pass
@@ -69,7 +73,7 @@ class Tracer:
     def scan_sinks(self, net, inverted=0, depth=0, ports=False):
         """(instance, pin, inversion) of every scan sink, or port, behind buffers and inverters"""
         found = []
-        if depth > 8:
+        if depth > MAX_BUFFERS:
             return found
         for name, pin in self.design.sinks.get(net, []):
             instance = self.design.instances[name]
