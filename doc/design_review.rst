@@ -116,7 +116,7 @@ First review
        over its 16 um pad, and an estimate on the floorplan's grid before
        placement.
      - early IR estimate on the floorplan grid; sign-off ir check
-       (r07-grid-fix: 1.48% on each rail)
+       (r13-closure: 1.53% VDD, 1.84% VSS)
    * - R11
      - Sign-off judges IR at the power of one run per configuration, so the
        shift workload's drop was checked nowhere.
@@ -124,7 +124,7 @@ First review
      - A second sign-off configuration of the level, with the same locked
        limits, takes the shift run and the ``shift`` mode for its power.
      - sign-off ir check of the second configuration ``vpu-shift`` on the
-       shift window of the shift run (r07-grid-fix: 0.60% VDD, 0.77% VSS)
+       shift window of the shift run (r13-closure: 0.86% VDD, 0.78% VSS)
    * - R12
      - Summing even and odd partials by cycle parity makes the FP32 sum depend
        on where a stall falls, and gated registers on a port path can fall
@@ -134,7 +134,8 @@ First review
        clock gated.
      - bench ``test=stalls`` (issue throttle set through the ring, results bit
        for bit); datapath unit test of the accumulator with bubbles; sign-off
-       clocks check (passed in r05-clock-fix and r06-clean-signoff)
+       clocks check (passed in r05-clock-fix, r06-clean-signoff and
+       r13-closure)
 
 Second review
 -------------

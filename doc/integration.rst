@@ -27,6 +27,87 @@ The port registers are plain registers close to the pins, so the top's tree
 can balance each copy against its neighbours with the insertion delay that
 the block's timing views give.
 
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the clock arrival at the sinks of each clock, from the
+clock's source to every register and SRAM clock pin that its rising edge
+reaches, in run r13-closure (``make clock-report``: the final database, each
+mode and corner in a session of its own with that corner's SPEF). A shift
+clock counts from the ``clk`` port, through its generator. ``capture``
+equals ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Corner
+     - Sinks (SRAMs)
+     - Insertion min / mean / max (ps)
+     - Skew (ps)
+   * - ``func``
+     - ``clk``
+     - SS
+     - 6,647 (10)
+     - 90.7 / 426.7 / 448.9
+     - 358.2
+   * - ``func``
+     - ``clk``
+     - FF
+     - 6,647 (10)
+     - 43.3 / 240.8 / 265.7
+     - 222.5
+   * - ``func``
+     - ``ring_clk``
+     - SS
+     - 96
+     - 182.1 / 183.7 / 186.2
+     - 4.2
+   * - ``func``
+     - ``ring_clk``
+     - FF
+     - 96
+     - 94.8 / 97.0 / 99.8
+     - 5.0
+   * - ``shift``
+     - ``shift_clk0``
+     - SS / FF
+     - 1,687
+     - 430.7 / 447.3 / 455.3 and 230.5 / 237.9 / 246.5
+     - 24.6 / 16.0
+   * - ``shift``
+     - ``shift_clk1``
+     - SS / FF
+     - 1,679 (2)
+     - 368.1 / 441.9 / 451.6 and 197.0 / 235.2 / 244.5
+     - 83.4 / 47.5
+   * - ``shift``
+     - ``shift_clk2``
+     - SS / FF
+     - 1,685 (6)
+     - 335.7 / 438.2 / 465.6 and 168.6 / 234.7 / 261.6
+     - 129.9 / 93.0
+   * - ``shift``
+     - ``shift_clk3``
+     - SS / FF
+     - 1,677 (2)
+     - 397.2 / 448.6 / 462.6 and 208.6 / 239.0 / 252.0
+     - 65.4 / 43.5
+
+The skew of ``clk`` over all its sinks is set by the clock controller's
+twelve registers, which sit ahead of the quarter multiplexers and are
+clocked from 91 ps at SS. The 6,625 registers on the quarter trees arrive
+between 410.9 and 442.2 ps at SS (31.3 ps of skew, mean 427.1 ps) and
+between 228.7 and 254.8 ps at FF (26.1 ps), and the ten SRAM clock pins,
+which have buffers of their own, between 351.5 and 448.9 ps at SS. Each
+shift clock's spread comes from its SRAMs and, for ``shift_clk2``, from the
+ring node's 92 registers, whose tree is ``ring_clk``'s and arrives about
+50 ps before the rest. In ``shift``, ``clk`` reaches only the clock
+controller's 11 registers and ``ring_clk`` only the ring's reset
+synchronizer. The timing views' ``vpu_clocks.txt`` gives the insertion of
+the register that each port budget counts from.
+
 Neighbours
 ----------
 
@@ -46,8 +127,14 @@ Configuration ring
 The four copies are chained in one ring, ``ring_out_*`` of each to
 ``ring_in_*`` of the next, with the ring master at both ends. A copy is
 addressed by position: the master sets the hop count of a frame to the number
-of nodes that lie before the target, and every node lowers it by one. The
-master keeps one frame on the ring at a time.
+of nodes that lie before the target, and every node lowers it by one. So
+the first copy after the master takes hop count 0, the second 1, the third
+2 and the fourth 3, and a frame with hop count 4 or more passes all four
+unchanged but for its count. Every copy takes in a whole frame of seven
+bytes before it sends it on, so a frame comes back to the master after at
+least 4 x 7 ``ring_clk`` cycles. The master keeps one frame on the ring at a
+time, and a frame that returns with its error bit set changed nothing. The
+copies need no identity of their own, so all four are the same layout.
 
 Test
 ----
@@ -60,14 +147,319 @@ Each copy has 16 chains, four on each shift clock. The chain definition
 (ports, shift clock, order and the inversion of each element) is a hand-off
 view.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Shift
+     - Capture
+   * - ``clk``
+     - driven by the tester, 800 MHz at most, started after ``scan_en`` and
+       ``test_mode`` rise with the clocks stopped low
+     - one or more pulses with ``scan_en`` low
+   * - ``ring_clk``
+     - may stay stopped low
+     - pulsed with ``clk``
+   * - ``scan_en``, ``test_mode``
+     - high
+     - ``scan_en`` low, ``test_mode`` high
+   * - ``scan_in[15:0]``
+     - driven by the tester, chains 4k to 4k+3 on ``shift_clk`` k
+     - don't care
+   * - ``rst_n``, ``ring_rst_n``
+     - don't care, held inactive inside while ``test_mode`` is high
+     - don't care
+   * - ``shift_clk0`` to ``shift_clk3``
+     - made inside from ``clk``, a quarter of its frequency, one ``clk``
+       cycle apart
+     - not used, the quarters take ``clk``
+   * - ``scan_phase``
+     - toggles on each rising edge of ``shift_clk0``; the tester aligns its
+       data to it
+     - low
+   * - ``scan_out[15:0]``
+     - the complement of each chain's last register (the definition gives
+       the inversion of every element)
+     - low
+
+The functional outputs (``op_ready``, ``tile_ready``, ``res_valid``) are held
+low while ``test_mode`` is high, so the neighbours see no transfer in test.
+After test mode, both resets must be asserted with the clocks running,
+because the shifted contents are not a legal state.
+
+Shift current
+-------------
+
+In shift, each quarter of the registers takes its own shift clock, and the
+four shift clocks rise one ``clk`` cycle apart (Clocking, section Shift
+clocks). In every ``clk`` cycle only one quarter's registers, its clock tree
+and the logic they drive switch, so the peak switching of a cycle is about
+that of one quarter. The figures below measure that peak, and the peak of the
+same run with all four quarters on ``shift_clk0``.
+
+The figures come from the final netlist of run r13-closure (``final.v``,
+with its DEF). The shift testbench runs in the simulator with the kit's cell models,
+without cell delays and from a random register state, on the stimulus of the
+shift simulation (844 shifts in each of its two shift phases), and every net
+of the netlist is dumped. Toggles are counted in bins of one ``clk`` cycle
+(1250 ps), each starting at a rising edge of ``clk``. The shift window of each
+phase starts at the first rising edge of ``shift_clk0`` and ends one cycle
+after the last rising edge of ``shift_clk3``, so the capture cycle and the
+cycles before each phase's first shift edge are left out. The two windows hold
+6752 cycles.
+
+Each net is counted in one group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Group
+   * - the clock tree from the output of ``u_clock_ctrl/u_shift_buf_k`` through
+       the quarter multiplexer, the tree buffers and the clock gates to the
+       register and SRAM clock pins, and the ring node's tree on quarter 2
+     - quarter k
+   * - outputs of registers and SRAMs
+     - the quarter of their clock
+   * - logic between registers
+     - the quarter with the most registers and SRAMs in the net's fan-in cone,
+       ties to the lower quarter
+   * - trees of ``clk`` and ``ring_clk``, the shift-clock generator, the reset
+       synchronizers, input ports
+     - other
+
+Power is given in two ways. The scaled figure gives every toggle the same
+share of sign-off's shift workload power, 20.7 mW over the shift window of
+r13-closure, so the staggered mean is 20.7 mW by construction. That power
+includes leakage and the 4.9 mW added on the SRAMs, which do not follow the
+toggles, so the scaled peak is an upper estimate. The net figure is the
+switching power of the nets alone, 0.5 C V\ :sup:`2` a toggle at 0.7 V, with C
+the typical input capacitance of the loads from the Liberty views plus the
+net's half perimeter times 0.173 fF/um (0.145 fF/um on clock nets). It leaves
+out the cells' internal power and leakage.
+
+.. list-table:: Toggles per ``clk`` cycle, run r13-closure
+   :header-rows: 1
+
+   * - Quarter
+     - Staggered, mean
+     - Staggered, peak
+     - One shift clock, mean
+     - One shift clock, peak
+   * - ``shift_clk0``
+     - 2334
+     - 8659
+     - 1930
+     - 8738
+   * - ``shift_clk1``
+     - 1709
+     - 6934
+     - 1603
+     - 6964
+   * - ``shift_clk2``
+     - 1383
+     - 5969
+     - 1310
+     - 6032
+   * - ``shift_clk3``
+     - 1492
+     - 6167
+     - 1338
+     - 6291
+   * - other
+     - 55
+     - 64
+     - 55
+     - 64
+   * - total
+     - 6972
+     - 9248
+     - 6236
+     - 26119
+
+.. list-table:: Power per ``clk`` cycle in mW, scaled / net, run r13-closure
+   :header-rows: 1
+
+   * - Quarter
+     - Staggered, mean
+     - Staggered, peak
+     - One shift clock, mean
+     - One shift clock, peak
+   * - ``shift_clk0``
+     - 6.93 / 1.20
+     - 25.73 / 4.52
+     - 5.74 / 1.05
+     - 25.96 / 4.57
+   * - ``shift_clk1``
+     - 5.08 / 1.26
+     - 20.60 / 4.58
+     - 4.76 / 1.12
+     - 20.69 / 4.79
+   * - ``shift_clk2``
+     - 4.11 / 0.89
+     - 17.73 / 3.51
+     - 3.89 / 0.84
+     - 17.92 / 3.54
+   * - ``shift_clk3``
+     - 4.43 / 0.86
+     - 18.32 / 3.54
+     - 3.98 / 0.80
+     - 18.69 / 3.56
+   * - other
+     - 0.16 / 0.02
+     - 0.19 / 0.04
+     - 0.16 / 0.02
+     - 0.19 / 0.04
+   * - total
+     - 20.72 / 4.24
+     - 27.48 / 5.51
+     - 18.53 / 3.83
+     - 77.60 / 15.01
+
+A quarter's peak and the total's peak are each taken over their own cycles.
+With the stagger, the busiest cycle switches 9248 nets, and with one shift
+clock 26119, 2.82 times as many. The ratio stays below four because the
+quarters are not equally busy: quarter 0 peaks at 8659 toggles, quarters 2
+and 3 at about 6000. The stagger raises the mean by 12% (6972 against 6236
+toggles a cycle), which is expected of logic with inputs from several
+quarters, since it can switch once for each quarter's edge instead of once.
+For the package's test-mode budget, the staggered peak is 27.5 mW by the
+scaled figure and 5.5 mW of net switching alone, against 77.6 mW and
+15.0 mW with one shift clock.
+
+The run with one shift clock is the same testbench with the plusarg
+``+one_shift_clock``. It forces the outputs of ``u_clock_ctrl/u_shift_buf_1``
+to ``u_shift_buf_3`` to follow the output of ``u_shift_buf_0``, so all four
+quarter multiplexers pass ``shift_clk0`` and the design is unchanged. The
+testbench checks at every edge of ``clk`` that the four quarter clocks are
+equal. In the dumps, every cycle of this run with a toggle on one quarter's
+tree must have toggles on all four trees, and no cycle of the staggered run
+may have them. The shift data are still checked in that run, and pass, because
+each quarter's ``scan_in`` and ``scan_out`` stay valid for the four cycles
+between its shift edges.
+
+The make target ``shift-current`` runs both cases on the stimulus that
+``shift-sim`` writes and prints the table. It fails when either run misses,
+when a dump or log is missing or cannot be read, or when the clock checks
+above fail.
+
+The following are not measured:
+
+* Glitches. The simulation has no cell delays, so the figures count the
+  settled changes of each net only.
+* The current within a cycle. A bin gives the switching of one cycle, not
+  its waveform, which depends on the skew of the tree and the depth of the
+  logic.
+* Changes to or from an unknown value, which are not counted. In the staggered
+  run there are 1.08 million in the first shift phase and 0.80 million in the
+  second. Some registers already hold an unknown
+  value at the first shift edge, which then shifts out through the chain. The
+  SRAM models start unknown, and the two functional cycles before the shift
+  are the likely path into the registers. The logic behind the SRAM outputs
+  stays partly unknown in both phases.
+* The load of the output ports, and the routed length of the nets, for which
+  the half perimeter stands in.
+* Sign-off's 20.7 mW is the shift run of the unit's main testbench, not of
+  this testbench, whose random data switch at a different rate.
+
 Power
 -----
 
-Supply bumps lie on a 50 um grid over the block, VDD and VSS alternating. The
-block's grid is fed only over the pads' footprints on M9, and holds its own
-static drop within 2.4% of the supply at 1.0 times the power of each
-workload. The drops of the top's grid and package add to this, so the NPU's
-budget for the whole path must allow for the block's share.
+Supply bumps lie on a 50 um grid over the block, VDD and VSS alternating,
+each with a 16 um pad on M9. The block's grid is fed only over the pads'
+footprints, at the feed points that the sign-off configuration lists (140
+for VDD and 120 for VSS, every 4 um along each M9 strap that lies wholly
+under a pad). The top must put its bumps on these points, because the
+straps are aligned to them.
+
+.. list-table:: Bumps, centres in die coordinates (um), lower left at the die's corner
+   :header-rows: 1
+
+   * - Row (y)
+     - x 18.935
+     - x 68.935
+     - x 118.935
+     - x 168.935
+     - x 218.935
+   * - 130.055
+     - VDD
+     - VSS
+     - VDD
+     - (notch)
+     - (notch)
+   * - 80.055
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 30.055
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The block's power and drop in run r13-closure (sign-off, SS timing, power
+at TT from the gate-level activity of each workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - Drop VDD
+     - Drop VSS
+     - Limit at 1.0 times
+   * - sustained softmax (``test=workload``, mode ``func``)
+     - 40.6 mW (27.8 mW of it in the SRAMs)
+     - 1.53% (10.7 mV)
+     - 1.84% (12.9 mV)
+     - 2.4%
+   * - shift window of the shift run (``test=shift``, mode ``shift``)
+     - 20.7 mW
+     - 0.86% (6.0 mV)
+     - 0.78% (5.5 mV)
+     - 2.4%
+
+The SRAMs' power is that of their Liberty plus 1.22 mW on each 256x128 bank,
+which brings every SRAM at least to its accessed-every-cycle figure, so the
+SRAM share is an estimate from above.
+
+The limit on static drop is 3% of the supply per rail at 1.25 times the
+power of each workload, at the block's bumps, which sign-off holds as 2.4% at
+1.0 times. That budget covers the block's own grid from its bumps down. The
+top's grid, the bumps and the package add their own drop ahead of the
+bumps, so the NPU's budget for the whole supply path must hold the block's
+3% and a share of its own on top. The four copies draw their current
+through their own bumps, and the block's figures do not depend on where
+the copies stand.
+
+Pins
+~~~~
+
+The signal pins stand on the edges that face their neighbours, spread over
+the tracks of each stretch in port order, buses by bit. The LEF abstract
+gives every pin's shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge and layer
+     - Stretch (um, die coordinates)
+   * - Operation (``op_*``)
+     - west, M4
+     - y 89.24 to 112.84
+   * - Tile (``tile_*``)
+     - the notch's west face, M4, 0.096 um inside the edge
+     - y 97.58 to 158.11
+   * - Result (``res_*``)
+     - south, M5
+     - x 178.76 to 214.82
+   * - Clocks, resets, ring, scan and test control
+     - north, west of the notch, M5
+     - x 23.05 to 32.75, 66.15 to 75.86, 100.90 to 110.61, 144.01 to 155.84
 
 Hand-off views
 --------------
@@ -77,7 +469,8 @@ Each copy is delivered with the views below. ``make views`` writes them into
 DEF, netlist and GDS, and ``make view-checks`` checks them. Each timing view
 is written in a router session with the libraries of its corner alone, from
 the constraints without ``set_driving_cell``, with that corner's SPEF read.
-The figures in this section are those of run r08.
+The figures in this section are those of run r13-closure, except the
+file sizes, the shape counts and the bad inputs, which are those of r08.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +661,8 @@ The definition is a text file. Lines that start with ``#`` are comments.
 
 ``scan_out`` shows the complement of the chain's last flop while ``scan_en``
 is high and is low otherwise. The settings follow the test protocol of
-Clocking. In r08 the 16 chains hold 418 to 422 flops, 6,717 in all.
+Clocking. In r13-closure the 16 chains hold 417 to 422 flops, 6,717 in
+all.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -280,7 +674,7 @@ Checks of the views
 
    * - Target
      - Checks
-     - r08
+     - r13-closure
    * - ``check-lef-pins``
      - every pin of the abstract against the final DEF: name, direction, use,
        layer, shape, the edge that it faces and its distance from it (at most
@@ -291,7 +685,8 @@ Checks of the views
        scan inputs, buffers and inverters to ``scan_out``, with its order,
        inversion and shift clock, against the definition; every scan flop on
        a chain; the shift settings
-     - 16 chains, 6,717 flops equal
+     - 16 chains, 6,717 flops equal (after the tracer's limit was raised
+       from 8 to 64 buffers, see the run record)
    * - ``top-harness``
      - the port slacks of one copy of the abstract and timing view under a top
        netlist (``tests/checks/vpu_harness.v``) against the block's own flat
@@ -299,9 +694,9 @@ Checks of the views
      - within the tolerance below
 
 The shift simulation of the own checks reads its chains from this definition
-file, so the chains that it shifts through are those of the view. In r08 it
-passed on the final netlist with the definition (no miss in 13,520 checked
-bits, in Verilator and in four states).
+file, so the chains that it shifts through are those of the view. In
+r13-closure it passed on the final netlist with the definition (no miss in
+20,195 checked bits, in Verilator and in four states).
 
 The harness top has the block's ports as its own. It reads the view's clocks
 and uncertainties from the mode's SDC view, balances virtual clocks for the
@@ -327,53 +722,53 @@ for the reasons given under Timing views. Their arcs must still be present.
      - Largest hold difference (ps)
    * - ``func`` SS
      - 722
-     - 71.2
-     - +13.3
-     - -12.0
+     - 61.3
+     - +21.7
+     - -19.2
    * - ``func`` TT
      - 722
-     - 49.6
-     - +9.5
-     - -8.2
+     - 46.5
+     - +13.7
+     - +10.4
    * - ``func`` FF
      - 722
-     - 40.4
-     - -8.5
-     - -8.4
+     - 35.9
+     - +9.5
+     - +9.0
    * - ``shift`` SS
      - 66
-     - 72.2
-     - -20.1
-     - -22.9
+     - 69.7
+     - -17.2
+     - -14.8
    * - ``shift`` TT
      - 66
-     - 51.7
-     - -13.4
-     - -14.8
+     - 52.9
+     - -22.0
+     - -18.4
    * - ``shift`` FF
      - 66
-     - 38.7
-     - -8.8
-     - -9.4
+     - 39.9
+     - -12.4
+     - -8.5
    * - ``capture`` SS
      - 712
-     - 71.2
-     - -10.2
-     - -12.0
+     - 61.3
+     - +9.3
+     - +10.7
    * - ``capture`` TT
      - 712
-     - 49.6
-     - -7.4
-     - -8.2
+     - 46.5
+     - -6.6
+     - +8.8
    * - ``capture`` FF
      - 712
-     - 40.4
-     - -8.5
-     - -8.4
+     - 35.9
+     - -5.4
+     - +7.7
 
-A difference is the slack under the top less the block's. At SS the inputs
-differ by +2.0 to +8.3 ps and the outputs by -22.9 to +13.3 ps, the larger
-spread being that of the shared clock path. A view of the wrong corner (the
+A difference is the slack under the top less the block's. The largest
+differences are on the tile and operation handshake outputs and the scan
+ports, where the shared clock path is longest. A view of the wrong corner (the
 TT view in place of the SS one) differs by up to 232 ps and fails.
 
 Each check was run once on a bad input in r08, and failed:

@@ -7,49 +7,125 @@ element-wise work on eight SIMD lanes with a cross-lane FP32 reduction tree,
 requantizes to int8 and hands the results to the matrix engine's operand
 buffer. This repository holds one unit, implemented flat as the level `vpu` in
 ASAP7 at 800 MHz, with ten SRAMs, full scan on four staggered shift clocks and
-clock gating.
+clock gating. The NPU top places four copies of it.
 
-![Routed layout, run r07-grid-fix](runs/r07-layout.png)
+![Routed layout of r13-closure: the L-shaped die, the ten SRAMs and the standard-cell area](runs/r13-layout.png)
 
-**Status: not signed off.** The last whole sign-off run of both
-configurations (r06-clean-signoff) ended SIGNOFF FAIL on two items of the
-power grid, which are now fixed. On the fixed layout (r07-grid-fix) every
-check that was run passes, but the function and logic groups were not run on
-it again and no whole run of both configurations has been made, so it has no
-verdict. What is open is listed under Open items.
+**Status: signed off.** Run r13-closure, a clean `make signoff` of commit
+`131fd92`, ended SIGNOFF PASS in both sign-off configurations (`vpu` and
+`vpu-shift`), and every own check passed. One check of the hand-off views
+failed in that run because of a defect of the check (its tracer stopped
+after eight buffers on a scan path); fixed in `4eccc36`, it passes on the
+same layout. What stays open is listed below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`).
-r06-clean-signoff is a clean `make signoff` of commit `adc741a`, every check
-of both configurations. r07-grid-fix is the layout of commit `2555b53`, with
-the power grid fixed, judged by sign-off's timing, layout and deck checks and
-the shift configuration's power and ir. CI figures are from a clean clone of
-`2555b53`.
+Figures come from run r13-closure, a clean `make signoff` of commit
+`131fd92` (both sign-off configurations, every check, the project's
+own checks and the checks of the hand-off views; record in
+`runs/r13-closure.rst`). Sign-off's figures are also in `runs/signoff.csv`.
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 35 ps uncertainty, 5% OCV | 1.25 ns, slack >= 0 | +34.0 ps func, +58.0 ps shift, +34.0 ps capture | r07 |
-| Hold at FF (and SS), 8 ps uncertainty | slack >= 0 | +7.7 ps func, +10.8 ps shift, +7.7 ps capture (SS +28.8 ps) | r07 |
-| Ring clock, shift clocks | 10 ns; 5 ns, staggered one `clk` cycle | timed in every mode and corner, slack check passes | r07 |
-| Port budgets, port skew, clock slew at typical | locked limits; 5% or 30 ps; 60 ps | sdc and clocks checks pass (slew 35.1 ps in r06) | r07 |
-| Softmax, 512-element row, steady state | at most 3 x 64 + 64 cycles | 237 cycles (45 of fill) | bench `test=workload`, r06 |
-| Size | about 50,000 cells, lanes 6 to 8 | 53,453 synthesized cells at 8 lanes (58,687 placed with taps, tree and repair) | r06 |
-| Memories | 10 SRAMs | 10 | r06 |
-| Outline | L, 1.5:1, notch a third of the width and 40% of the height | 242.4 x 163.1 um (1.49:1), notch 79.4 x 63.5 um (33% x 39%) | CI |
-| Utilization | 54% | 52% of the L-shaped core at sign-off (cells, taps and SRAMs; sign-off's own figure, 45%, is over the bounding box) | r06, r07 |
-| Pin edges, macro orientation, channels, keep-outs, layers | as planned | floorplan check passes | CI |
-| SLVT share | at most 25% of cells | 0% | own check, placed netlist |
-| Clock gating | at least 85% of flops behind a gate | 89.2% | own check |
-| Scan | 16 chains, 4 per shift clock, within 5% | 16 chains of 418 to 422 flops (1.0%) | CI |
-| Shift simulation through every chain | passes | passes on the final netlist | own check, r06 |
-| Static IR drop, functional workload | 3% at 1.25 x (2.4% at 1.0 x) per rail | 1.48% VDD, 1.48% VSS | r07 |
-| Static IR drop, shift workload | 2.4% at 1.0 x per rail | 0.60% VDD, 0.77% VSS | r07 |
-| Tile-bank read to row sum | at most 20 cycles | 20 | own check |
-| Running maximum, row-sum loop | 1 cycle, 2 cycles | 1 register stage, 2 register stages | own check |
-| DRC, LVS | no class beyond a stock block's | both pass (DRC on 85 of 425 windows) | r07 |
-| Equivalence, crossings, gate simulation | pass | pass | r06, CI |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.0% and 98.2%; 30 of 30 and 18 of 20 | r06 |
+| Target | Specification | Result (r13-closure) |
+|---|---|---|
+| Core clock, setup at SS (0.63 V, 100 C), 35 ps uncertainty, 5% OCV | 1.25 ns, slack >= 0 | +26.4 ps func, +41.7 ps shift, +26.4 ps capture |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +13.6 ps at FF in every mode (+38.0 ps at SS) |
+| Ring clock, shift clocks | 10 ns; 5 ns, staggered one `clk` cycle | timed in every mode and corner, slack check passes |
+| Slew, capacitance, fanout; port budgets, port skew, clock slew at TT | Liberty and SDC limits; locked limits; 60 ps | electrical, sdc and clocks checks pass; port skew 100.9 ps within its limit, clock slew 34.6 ps |
+| Softmax, 512-element row, steady state | at most 256 cycles (64 of fill) | 237 cycles (45 of fill) |
+| Size | about 50,000 cells, lanes 6 to 8 | 53,453 synthesized cells at 8 lanes; 59,820 placed with taps, trees and repair |
+| Memories | 10 SRAMs | 10 |
+| Outline | L, 1.5:1, notch a third of the width and 40% of the height; die box 37,950 to 38,650 um2 | 237.870 x 160.110 um (38,085 um2), core 1.499:1, notch 77.868 x 62.370 um |
+| Utilization | 54% of the L-shaped core | 54.20% after the final stage (sign-off's 47.0% is over the core's bounding box) |
+| Static IR drop, functional workload | 3% at 1.25 x (2.4% at 1.0 x) per rail | VDD 1.53%, VSS 1.84% |
+| Static IR drop, shift workload | 2.4% at 1.0 x per rail | VDD 0.86%, VSS 0.78% |
+| Power | | 40.6 mW in the functional workload, 20.7 mW in the shift window |
+| DRC, LVS, routing | no marker beyond a stock block's classes; every pin on its net | drc, lvs and routing pass; no router marker; no global-route overflow |
+| Equivalence, RTL match, crossings, gate simulation | pass | pass |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.0% and 98.2%; 30 of 30 and 19 of 20 |
+| Pin edges, macro orientation, channels, keep-outs, layers | as planned | floorplan check passes |
+| SLVT share | at most 25% of cells | 0% |
+| Clock gating | at least 85% of flops behind a gate | 89.2% |
+| Scan | 16 chains, 4 per shift clock, within 5% | 16 chains of 417 to 422 flops |
+| Shift simulation through every chain | passes on the final netlist | passes |
+| Tile-bank read to row sum; loops | at most 20 cycles; 1 and 2 cycles | 20 cycles; 1 and 2 register stages |
+| Shift switching, busiest core cycle | | 9,248 toggles staggered, 26,119 with one shift clock (2.82 times) |
+| Insertion delay, `clk` at SS / FF | | 427 ps / 241 ps mean; registers on the quarter trees within 31.3 ps / 26.1 ps |
+
+## Closed and open
+
+Closed in r13-closure: the outline at 54% of the L-shaped core with the die
+box within the locked goal; no overflow at the end of global routing (a
+guard stops the flow otherwise) and no router marker, S1 and O0 standing
+clear of M4's wide spacing; a post-route ECO stage that repairs hold and
+electrical limits in every mode at SS and FF and routes its changes; setup,
+hold, slew, capacitance, fanout, port skew and clock slew in every mode and
+corner; static IR drop in both workloads; drc, lvs and routing; the bench,
+coverage, mutants, gate simulation, equivalence and the RTL match. The
+hand-off views are built and checked (LEF pins against the DEF, the scan
+chain definition against the netlist and the shift simulation, the timing
+views in a top-level harness), and the shift switching with and without the
+stagger is measured (doc/integration.rst, Shift current).
+
+Open items, each with its figure and cause:
+
+- The plan's unit positions are not enforced. The placer puts the
+  reduction tree and the row accumulator by the notch's inside corner and
+  among the tile banks, not in the middle of the lane array, so the gather
+  and the broadcast cross the inside corner (`runs/r13-units.png`). A guide
+  region for their registers emptied its box and pushed two lanes into the
+  result channel (r12-tree-region), and was not adopted. Timing meets with
+  the placer's choice.
+- Setup is limited by logic depth: the worst paths are the lanes'
+  normalization and the dequantizer's scale stage, 21 to 26 cells with under
+  1% of wire delay, +26.4 ps at SS. No SLVT cell is used.
+- Hold has 13.6 ps of margin at FF after the ECO's 10 ps target. The worst
+  paths are adjacent registers with no cell between them; a top's flat
+  timing can read a block's hold 4 to 6 ps worse.
+- SRAM timing and power rest on the macros' typical-only Liberty, so every
+  figure through a macro is an estimate. For IR, each 256x128 bank gets
+  1.22 mW on top of its Liberty's power to reach the specification's figure.
+- DRC is judged by sign-off on 82 of the die's 408 windows.
+- Sign-off's rtl check rests on 20,000 random cycles for 706 of its 21,261
+  compare points, and its equiv and rtl checks compare with `scan_en` low
+  and the scan outputs left out. The project's equivalence step runs with
+  the checker's control rule off, so glitches and crossings are not checked
+  there (sign-off's crossings check covers their structure).
+- Mutants: one survivor in the default draws (control 107, `pack_load` of
+  the bank crossbar loading on groups whose write is off; the next even
+  group always reloads it first, so only the scan chains show it; shown by
+  reasoning, not by proof). In another draw (`--seed 1`), mutant 1 changes
+  the row-sum adder's leading-zero count for a sum of 1, which a
+  satisfiability run finds unreachable; 26 changes the ring clock
+  multiplexer in shift only; 92 changes a sequencer counter whose only
+  other effect is a stall, whose timing the specification leaves free (by
+  reasoning). Draw `--seed 2`, run only before the new tests, left 0 (a
+  rounding that is exact on the values that reach it) and 105 (a test-mode
+  bypass that only scan shows).
+- The data layout is fixed at eight elements a scratch word, so a build with
+  6 lanes, which the architecture allows, needs a new crossbar. The review's
+  elaboration and bench at 6 lanes were not run.
+- The functional ports in shift, the scan ports in func and capture, and
+  `ring_clk` in shift have budgets that the locked limits leave open; the
+  constraints choose them, and they are not the specification's.
+- The timing views bound `rst_n` and `ring_rst_n` without the clock latency,
+  which a Liberty model cannot hold, so they are optimistic there by up to
+  362 ps at SS; in shift they refer every arc to `clk`, so only the scan
+  ports are compared in the harness in that mode. The LEF abstract is the
+  die's bounding box, because the kit's technology LEF has no overlap layer,
+  so a neighbour in the notch overlaps it. The GDS and SPEF views are not
+  checked beyond their making.
+- The shift switching figures count settled changes per core cycle without
+  cell delays: no glitches, no current waveform within a cycle, and changes
+  to or from an unknown value are not counted.
+- The quarter balance holds within 0.71%, but a change of about 30 flops in
+  a single-clock unit breaks it; `make unit` fails when it does.
+- The VDD drop depends on where the M9 straps fall under the pads: half a
+  strap of shift moved an early estimate from 0.83% to 1.36%.
+
+## Release
+
+Release 1.0 is being prepared: the release run (`signoff run --release` of
+both configurations) follows the closure run.
 
 ## Documents
 
@@ -59,80 +135,33 @@ the shift configuration's power and ir. CI figures are from a clean clone of
 | `doc/interface.rst` | ports, operations, data layout, bank order, ring, registers, resets, test mode |
 | `doc/arithmetic.rst` | number formats, rounding, the approximations, the datapath pipelines |
 | `doc/pipeline.rst` | sequencer, scoreboard, pass programs, the 20-cycle path, clock quarters |
-| `doc/clocking.rst` | clocks, shift clocks, resets, crossings, the register handshake |
-| `doc/floorplan.rst` | outline, macros, pins, power grid, IR budget |
+| `doc/clocking.rst` | clocks, shift clocks, insertion delay, resets, crossings, the register handshake |
+| `doc/floorplan.rst` | outline, macros, pins, power grid, IR budget, the floorplan checks |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
-| `doc/integration.rst` | what the NPU top provides and receives |
-| `runs/` | the runs table and a record of each run that decided something |
+| `doc/integration.rst` | what the NPU top provides and receives: clocks, ring, test, power, bumps, pins, shift current and the hand-off views |
+| `runs/` | the runs table (columns in `runs/README.rst`) and a record of each run that decided something |
 | `tools/README.rst` | the tools behind each step, with their versions |
 
 ## Building and testing
 
 The flow needs the installed tools that `tools/README.rst` lists, the
 sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME` with its
-ASAP7 platform, Verilator, Yosys and Python 3. `build/` may be a link to a
-scratch folder.
+ASAP7 platform, Verilator, Yosys, KLayout's Python module and Python 3.
+`build/` may be a link to a scratch folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the unit tests, synthesis, the flow through global placement with the scan chains, the flow's own checks, equivalence of the placed netlist with the RTL, sign-off's early run on the placed DEF, and the floorplan and scan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, synthesis, the flow through placement with the scan chains, the flow's own checks, equivalence of the placed netlist with the RTL, sign-off's early run on the placed DEF, and the floorplan and scan check |
 | `make unit` | the unit testbenches (datapath against the model, ring and clock control, SRAM models, quarter balance) |
-| `make own-checks` | latency and loops, SLVT and clock-gating shares, the four-state reset simulation, the scan shift simulation |
-| `make gds views` | the whole flow to GDS and the hand-off views |
-| `make signoff` | everything from a clean checkout, both sign-off configurations and the own checks |
+| `make gds` | the whole flow to GDS: synthesis, floorplan, placement, clock trees, routing (stopped if global routing leaves overflow), the post-route ECO, the final report |
+| `make eco` | the post-route ECO stage alone, with its report in `build/vpu/eco` |
+| `make views view-checks` | the hand-off views, and the checks of the LEF pins, the scan chain definition and the timing views in a top-level harness |
+| `make paths clock-report` | the worst paths of each mode and the insertion delay and skew of every clock |
+| `make picture unit-picture` | the layout picture and the cells by unit |
+| `make own-checks` | latency and loops, SLVT and clock-gating shares, the final floorplan check, the reset simulations, the scan shift simulation and the shift switching |
+| `make signoff` | everything from a clean checkout: both sign-off configurations, the own checks and the view checks |
 
 CI runs `.ci/run`, which calls `make ci`.
-
-## Open items
-
-The block is not signed off. Each item below is open, with its figure and
-cause. `signoff/pending` is empty, since nothing failed under its rows in
-r07-grid-fix.
-
-- The last whole sign-off run of both configurations (r06-clean-signoff,
-  commit `adc741a`) ended SIGNOFF FAIL on two grid items: 300 markers of
-  M7.W.2 (the SRAM grid's via arrays landed 0.83 um wide on M7, over 0.64 um)
-  and no VDD drop computed (the feed points lay 0.48 um off the VDD straps).
-  Both are fixed in `flow/pdn.tcl` (commits `6cd3c65`, `1b69c3b`).
-  On that layout (r07-grid-fix) drc finds no M7.W.2 marker and ir computes
-  both rails; a whole run of both configurations on it is the next step.
-- `runs/signoff.csv` holds the figures of r06. r07 adds 4.9 mW of SRAM
-  power for IR (40.5 mW in the functional workload against 35.7 mW), so the
-  record check will fail until a whole run is recorded again.
-- DRC is judged by sign-off on 85 of the die's 425 windows. One M4 spacing
-  marker of the router between the banks S1 and O0, which stand back to back
-  40 nm apart, is not counted by sign-off's routing check and is not fixed.
-- SRAM timing and power rest on the macros' typical-only Liberty, so every
-  figure through a macro is an estimate. For IR, each 256x128 bank gets
-  1.22 mW on top of its Liberty's 2.28 mW to reach the specification's
-  3.5 mW; the other banks' Liberty power lies above their figures.
-- Hold at FF has 7.7 ps of margin in func and capture (r07).
-- The data layout is fixed at eight elements a scratch word, so a build with
-  6 lanes, which the architecture allows, needs a new crossbar. The review's
-  elaboration and bench at 6 lanes were not run.
-- Mutants: 30 of 30 and 18 of 20 caught (r06). The survivors in the control
-  draw change timing that the specification leaves free (a tile beat taken a
-  cycle later, int8 packing writes that a later write replaces) or show only
-  through the scan chains, which the RTL lacks. One survivor of another draw
-  (a normalization constant of the row-sum adder) is not reached by any test.
-- The RTL's assertions fire from a random two-state start before the reset
-  reaches the logic, so the reset simulation runs random starts on the
-  netlists only. From X in four states, RTL and netlists pass.
-- The functional ports in shift, the scan ports in func and capture, and
-  `ring_clk` in shift have budgets that the locked limits leave open; the
-  constraints choose them, and they are not the specification's.
-- Equivalence runs with the checker's control rule off, so glitches on clocks
-  and resets and the crossings are not checked there (sign-off's crossings
-  check covers the structure of the crossings).
-- The VDD drop depends on where the M9 straps fall under the pads: half a
-  strap of shift moved the early estimate from 0.83% to 1.36%.
-- The quarter balance holds within 0.71%, but a change of about 30 flops in
-  a single-clock unit breaks it; `make unit` fails when it does.
-- The hand-off views are built by `make views` but not checked beyond their
-  generation.
-- The final-timing step reports the skew of every clock in every mode at SS
-  and FF; the insertion delay is read only from sign-off's clock latency
-  figure (445 ps in r06), not by a script of the project.
 
 ## Tools
 
