@@ -47,6 +47,56 @@ The flow's timing reads the final database with each corner's SPEF and the
 modes' constraints, with uncertainty and without the derates that sign-off
 adds, so it is not sign-off's figure.
 
+Worst paths
+-----------
+
+From the path report (``make paths``, written later and run on this run's
+final database; capture repeats func row for row):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - Slack (ps)
+     - Start point to end point
+     - Dominated by
+   * - func setup SS
+     - 19.0, 19.8, 19.8, 20.2, 20.5
+     - ``u_bank_xbar.zero_point[1]`` to ``u_dequant.s1_x[100]``;
+       ``u_reduce_tree.level_1[90]`` to ``g_level_2[1].u_add.stage_total[20]``;
+       ``u_dequant.s1_x[79]`` to ``u_dequant.x[83]``;
+       ``g_lane[2].u_lane.s4_work[16]`` to ``s5_significand[14]`` and ``[9]``
+     - logic depth: 20 to 26 cells, 1,119 to 1,151 ps of cells, 3 to 6 ps of
+       wire
+   * - func hold FF
+     - 10.2, 10.7, 10.7, 10.9, 11.1
+     - ``u_reduce_tree.max[8]`` to ``g_level_1[2].u_add.stage_total[8]``;
+       ``g_lane[1].u_requant.s1_product[0]`` to ``g_lane[1].u_lane.y[7]``;
+       ``g_lane[3].u_lane.valid[3]`` to ``s4_saturate``;
+       ``u_dequant.x[83]`` to ``g_lane[4].u_lane.bcast_local[3]``;
+       ``g_lane[4].u_lane.bcast_local[14]`` to ``s1_wide[5]``
+     - direct Q to D: 37 to 38 ps of clock to output against 33 to 39 ps of
+       skew less 22 to 29 ps of common path
+   * - shift setup SS
+     - 20.6, 21.4, 24.1, 25.6, 26.3
+     - ``u_bank_xbar.g_flight[3].x_data[0]`` to ``u_dequant.s1_x[66]`` and
+       ``[64]``; ``g_lane[4].u_lane.y_fmt[8]`` to the tree's level 1;
+       ``u_dequant.b[106]`` to ``g_lane[5].u_lane.s1_addend[3]``;
+       ``g_flight[7].x_data[0]`` to ``u_dequant.s1_x[130]``
+     - logic depth (25 to 29 cells), capture clock 63 to 74 ps early
+   * - shift hold FF
+     - 7.0, 10.2, 10.7, 10.7, 10.9
+     - ``scan_in[3]`` to ``g_lane[0].u_lane.s2_sticky``, then as func
+     - skew for the first: the capture pin 33.6 ps after the port's
+       reference register, against 53 ps of cell and wire delay
+
+Shift hold by shift clock at FF, with each tree's spread: ``shift_clk0``
++7.0 ps (tree 17.4 ps), ``shift_clk1`` +10.2 ps (31.2 ps), ``shift_clk2``
++11.7 ps (79.0 ps), ``shift_clk3`` +10.7 ps (50.6 ps). The worst is the scan
+input of chain 3, whose budget counts from the port's reference register.
+The setup paths are deep register-to-register logic, and the hold paths
+were left to a post-route stage that the flow did not yet have.
+
 Where the overflow sits
 -----------------------
 

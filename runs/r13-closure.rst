@@ -89,9 +89,9 @@ Results
    * - Placed cells, cell area
      - 59,029, 7,785 um2
      - 59,820, 7,847 um2
-   * - Clock slew at TT, port skew, latency
-     - 34.6 ps, 100.9 ps, 448 ps
-     - 34.6 ps, 100.9 ps, 448 ps
+   * - Clock slew at TT; port skew, ``clk`` at SS and ``shift_clk2`` in shift; latency
+     - 34.6 ps; 36.3 ps and 100.9 ps; 448 ps
+     - 34.6 ps; 36.3 ps (limit 62.5) and 100.9 ps (limit 250); 448 ps
    * - drc (82 of 408 windows), lvs, routing
      - pass
      - pass (41,117 markers in the 19 rules that stock blocks break, not judged)

@@ -30,7 +30,7 @@ own checks and the checks of the hand-off views; record in
 | Core clock, setup at SS (0.63 V, 100 C), 35 ps uncertainty, 5% OCV | 1.25 ns, slack >= 0 | +26.4 ps func, +41.7 ps shift, +26.4 ps capture |
 | Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +13.6 ps at FF in every mode (+38.0 ps at SS) |
 | Ring clock, shift clocks | 10 ns; 5 ns, staggered one `clk` cycle | timed in every mode and corner, slack check passes |
-| Slew, capacitance, fanout; port budgets, port skew, clock slew at TT | Liberty and SDC limits; locked limits; 60 ps | electrical, sdc and clocks checks pass; port skew 100.9 ps within its limit, clock slew 34.6 ps |
+| Slew, capacitance, fanout; port budgets, port skew, clock slew at TT | Liberty and SDC limits; locked limits; 5% of the period; 60 ps | electrical, sdc and clocks checks pass; port skew on `clk` 36.3 ps at SS (limit 62.5), 100.9 ps on `shift_clk2` in shift (limit 250); clock slew 34.6 ps |
 | Softmax, 512-element row, steady state | at most 256 cycles (64 of fill) | 237 cycles (45 of fill) |
 | Size | about 50,000 cells, lanes 6 to 8 | 53,453 synthesized cells at 8 lanes; 59,820 placed with taps, trees and repair |
 | Memories | 10 SRAMs | 10 |
