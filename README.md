@@ -124,8 +124,13 @@ Open items, each with its figure and cause:
 
 ## Release
 
-Release 1.0 is being prepared: the release run (`signoff run --release` of
-both configurations) follows the closure run.
+Release 1.0 is commit `7802e1c`, tagged `v1.0`. `signoff run --release`
+of both configurations (`vpu` and `vpu-shift`) on a clean checkout of it
+ended SIGNOFF PASS, with the record check against r13-closure's figures
+(run r14-release, `runs/r14-release.rst`). The layout is that of
+r13-closure, and its hand-off views come from `make views` (listed in
+`doc/integration.rst`, Hand-off views). Every item under Open items above
+stays open in this release, none of them a sign-off failure.
 
 ## Documents
 
