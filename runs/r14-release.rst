@@ -21,8 +21,13 @@ r13-closure and passes, and the figures equal those of r13-closure (setup
 +26.4 ps, hold +13.6 ps, 40.6 mW and 20.7 mW, drop 1.84% and 0.86% on the
 worst rail). The tag ``v1.0`` marks commit ``7802e1c``.
 
+The worst paths, the shift hold of each shift clock and the clocks'
+insertion delay are those of r13-closure's record, since the layout is the
+same.
+
 CI (``.ci/run``, ``make ci`` with an empty ``HOME``) passed on a clean clone
-of the same commit in 27 minutes, side by side with the release runs.
+of the same commit in 27 minutes, side by side with the release runs, and
+again on commit ``02afa15``, which adds this record, in 19 minutes.
 
 Not checked
 -----------

@@ -20,12 +20,16 @@ same layout. What stays open is listed below.
 
 ## Targets and results
 
-Figures come from run r13-closure, a clean `make signoff` of commit
-`131fd92` (both sign-off configurations, every check, the project's
-own checks and the checks of the hand-off views; record in
-`runs/r13-closure.rst`). Sign-off's figures are also in `runs/signoff.csv`.
+Figures come from the release run r14-release, sign-off with the release
+bars on commit `7802e1c` (tag `v1.0`), which judged the layout that the
+closure run r13-closure built from commit `131fd92` and gave the same
+figures. r13-closure is a clean `make signoff` (both sign-off
+configurations, every check, the project's own checks and the checks of
+the hand-off views); the figures of the own checks and of the path and clock
+reports come from it. Records are in `runs/r13-closure.rst` and
+`runs/r14-release.rst`, and sign-off's figures in `runs/signoff.csv`.
 
-| Target | Specification | Result (r13-closure) |
+| Target | Specification | Result (r14-release, r13-closure) |
 |---|---|---|
 | Core clock, setup at SS (0.63 V, 100 C), 35 ps uncertainty, 5% OCV | 1.25 ns, slack >= 0 | +26.4 ps func, +41.7 ps shift, +26.4 ps capture |
 | Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +13.6 ps at FF in every mode (+38.0 ps at SS) |
