@@ -161,11 +161,12 @@ RUN_NAME       ?= unnamed
 SIGNOFF_RUN     = signoff run -j $(THREADS) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS)
 
 # the feed points in the configuration against those of this floorplan
+SIGNOFF_COMMON := signoff/vpu_common.toml
 power-sources: $(ORFS_RESULTS)/2_floorplan.odb
 	grep '^sources' $(BUILD)/floorplan/power_sources.toml > $(BUILD)/power_sources.expected
-	grep '^sources' $(SIGNOFF_CONFIG) > $(BUILD)/power_sources.configured
+	grep '^sources' $(SIGNOFF_COMMON) > $(BUILD)/power_sources.configured
 	diff -q $(BUILD)/power_sources.expected $(BUILD)/power_sources.configured || \
-	  { echo "signoff/vpu.toml: the power sources differ from the floorplan's power_sources.toml"; exit 1; }
+	  { echo "$(SIGNOFF_COMMON): the power sources differ from the floorplan's power_sources.toml"; exit 1; }
 
 signoff: $(BUILD)/final.def views
 	status=0; \
