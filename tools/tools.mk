@@ -28,6 +28,14 @@ define run_synthesis
 	  --top $(TOP) -o $(1)/reports/synth_counts.txt $(1)/synth.v
 endef
 
+# synthesis of a combinational netlist alone: $(1) output folder, $(2) top, $(3) sources
+define run_logic_synthesis
+	mkdir -p $(1)
+	cd $(ROOT) && SYNTH_TOP=$(2) SYNTH_OUT=$(1) SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(3)" \
+	  $(SYNTH_EXE) $(TOOLS_DIR)/synth_logic.tcl > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+endef
+
 # the router as the flow's OpenROAD, and for the project's own scripts
 FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS)
 ROUTER = $(ROUTER_EXE) -exit -no_init -threads $(THREADS)
