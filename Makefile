@@ -221,3 +221,4 @@ include flow/backend.make
 include flow/views.make
 include flow/reports.make
 include checks/checks.mk
+include eco/eco1.make

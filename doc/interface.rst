@@ -410,8 +410,9 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x4A56_0108
-     - 0x4A56, version 0x01 and ``LANES`` in bits 7:0
+     - 0x4A56_0208
+     - 0x4A56 in bits 31:16, the version in bits 15:8 (0x02 from release
+       1.1, 0x01 in release 1.0) and ``LANES`` in bits 7:0
    * - 0x01
      - ``CONTROL``
      - RW
@@ -424,7 +425,8 @@ Registers
      - RO, W1C
      - 0
      - bit 0 busy (an operation queued or running); bit 1 error, cleared by
-       writing 1; bits 7:4 code of the first error since it was cleared
+       writing 1; bit 2 saturated (from release 1.1), cleared by writing 1;
+       bits 7:4 code of the first error since it was cleared
    * - 0x03
      - ``OPS_DONE``
      - RO
@@ -455,6 +457,37 @@ reserved: software writes them as 0 and must not rely on their value.
 
 A frame that comes back with its error bit set carries its data bytes as they
 were sent.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+``STATUS`` bit 2 (``saturated``) exists from release 1.1. Software that
+calibrates a layer's quantization reads it to learn whether the requantizer
+clipped any result, without reading the results back.
+
+The bit is set when the requantizer writes an int8 result to an output bank
+whose value, rounded to an integer with ties to even, lay outside -128 to
+127, so that it was stored as -128 or 127. A value that rounds to exactly
+-128 or 127 does not set it: 127.4 and -128.5 do not, 127.5 and -128.6 do.
+Every operation that stores int8 results counts, that is ``REQUANT`` and
+every ``DEQUANT``, ``NORM_SUM``, ``NORM_MAX`` and ``SOFTMAX`` with ``int8``
+1, whatever lane holds the result. Only results written to an output bank
+count. Values that a pass writes to scratch in ``fmt``, and the requantizer's
+output in cycles that store no int8 result, never set it. An illegal
+operation is dropped before it runs, so its values never set the bit. An
+operation that ``rst_n`` cuts short loses its remaining results with the
+reset, and the bit is cleared by that reset.
+
+The bit is set at the rising edge of ``clk`` at which the clipped result is
+written into the bank, which is at least one cycle before ``OPS_DONE`` counts
+the operation. A ring read of ``STATUS`` that follows a read of ``OPS_DONE``
+showing the operation finished therefore reports its clips.
+
+Writing 1 to bit 2 clears the bit. A clipped result written in the same
+cycle as that write leaves it set, as an error does for the error bit, so no
+clip is lost. Writing 1 to bit 1 clears only the error bit, and writing 1 to
+bit 2 only the saturated bit. ``rst_n`` clears the bit. ``ring_rst_n`` alone
+leaves it as it was.
 
 Resets
 ------

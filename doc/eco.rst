@@ -1,0 +1,187 @@
+Release 1.1 change
+==================
+
+Release 1.1 adds the saturation flag (``STATUS`` bit 2) and raises the
+``ID`` version to 0x02, as the Interface document's Registers and Saturation
+flag sections give them. Release 1.0's layout is frozen, so the change is
+made as an engineering change order (ECO) on release 1.0's final routed
+database. No placed cell of release 1.0 moves or is removed, and release
+1.0 still builds from the same sources.
+
+Sources
+-------
+
+The RTL, model and testbench of release 1.0 stay in ``rtl/``, ``model/``,
+``tb/`` and ``tests/``. The change to them is a set of patches in ``eco/``,
+which ``make eco1-src`` applies to a copy in ``build/eco1/src``. The copy has
+its own design description, and its synthesis, testbench runs, equivalence
+checks and sign-off configurations read only the copy. The post-route repair
+stage of the flow keeps its name ``eco``; everything of this change is named
+``eco1``.
+
+RTL change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``vpu_requant``
+     - a new register ``clipped`` in the second stage, loaded with ``q`` by
+       the same clock gate, set when that result clips
+   * - ``vpu_config``
+     - the register ``status_saturated``: set when an int8 result is written
+       with any lane's ``clipped`` set, cleared by ``rst`` or by writing 1
+       to ``STATUS`` bit 2, set winning over clear; read as ``STATUS`` bit 2
+   * - ``vpu_pkg``
+     - ``ID`` version 0x02
+   * - ``vpu``
+     - the eight ``clipped`` outputs and the int8 write qualifier
+       (``write_valid``, ``write_enable`` and ``write_int8`` of the write
+       stage) to ``vpu_config``
+
+The requantizer's second stage holds the exact product as a significand
+product p of at least 2^17 and below 2^19, with the value p 2^(e - 271) for
+the exponent sum e. A zero operand gives e of at most 254. The rounded value
+therefore clips exactly when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - e
+     - Positive result clips when
+     - Negative result clips when
+   * - 258 or less
+     - never (below 64)
+     - never
+   * - 259
+     - p >= 0x7F800 (value 127.5 or more)
+     - never (value below 128)
+   * - 260
+     - p >= 0x3FC00 (value 127.5 or more)
+     - p > 0x40400 (value above 128.5)
+   * - 261
+     - always (value 128 or more)
+     - p > 0x20200 (value above 128.5)
+   * - 262 or more
+     - always
+     - always
+
+The RTL states the flag in this form, from the stage's registers, so that
+it adds no logic to the rounding path. The datapath unit test compares it
+with the model's definition (the rounded value outside -128 to 127) on every
+boundary of the table and on random products.
+
+Timing of the flag
+~~~~~~~~~~~~~~~~~~
+
+A requantizer result and its ``clipped`` bit are registered at the end of
+the requantizer's second stage, in the cycle in which the write stage
+stores the result. In that cycle ``status_saturated`` is set from the OR of
+the eight bits, qualified by the write stage's int8 store. The set therefore
+lands at the same clock edge as the bank write. The path runs from the
+requantizers across the die to the register block. It is one cycle at
+1.25 ns with about 30 cells' worth of logic and a wire of up to about
+200 um, so no extra register is planned. Its slack is measured at SS and FF
+in every mode after the ECO, and a register is added in the write stage's
+cycle if it misses.
+
+Layout change
+-------------
+
+``make eco1`` runs the ECO on release 1.0's final database
+(``6_final.odb``). It is a script on that database, not a run of the flow:
+
+1. The fillers come out of the rows. Every release 1.0 instance is locked
+   in place and marked so that no repair resizes or removes it.
+2. The new logic is added as cells: the eight ``clipped`` flip-flops and
+   ``status_saturated`` as scan flip-flops (the cell that the scan step
+   gives every other register), the clip decode of each lane, the OR of the
+   lanes, the set and clear logic, and the read multiplexer's change. The
+   read multiplexer changes only by gates in front of three response
+   register inputs (``core_rdata`` bits 2, 8 and 9), so that no release 1.0
+   gate loses its load. The gates come from synthesis of a small netlist of
+   the new logic alone, whose inputs are the nets of release 1.0's
+   registers and whose outputs are the new registers' inputs.
+3. Each new cell is placed at the mean of the pins that it connects to and
+   legalized into free sites near there, with release 1.0's cells locked.
+4. Each ``clipped`` flop is clocked from the gated clock net of its own
+   requantizer's second stage (the net of that stage's ``q`` registers),
+   and ``status_saturated`` from the net that clocks ``status_error``. Both
+   are leaves of their quarter's tree, so the quarter of every new flop is
+   that of its RTL unit. The scan enable comes from the nearest scan
+   flop's net.
+5. Each new flop joins a chain of its quarter's shift clock: the chain with
+   the fewest flops among the four, after the nearest flop of that chain.
+   The 16 chains then stay within 5% of each other in length. The chain
+   definition is written again with the new flops and their inversion.
+6. The nets whose pins changed, and the new nets, are routed again
+   incrementally. The post-route repair stage of the flow then runs as in
+   release 1.0, in every mode at SS and FF, and can only add buffers.
+7. The rows are filled again, and the final netlist, parasitics, GDS and
+   views are written from the ECO's database.
+
+Sign-off
+--------
+
+The configurations ``vpu-eco1`` (functional workload) and ``vpu-eco1-shift``
+(shift workload) take the same locked limits as ``vpu`` and ``vpu-shift``.
+Their synthesized netlist is that of the patched RTL, so sign-off's
+equivalence check proves the ECO's netlist against it, and the project's
+equivalence step proves it against the patched RTL.
+
+Their frozen table starts at release 1.0's final layout and keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Kept
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``
+     - yes, the ECO adds no port
+   * - ``placement``
+     - yes; the fillers are taken out and put back, and are listed as
+       exceptions
+   * - ``clock_tree``
+     - yes, apart from the nine new flops, which are new sinks
+   * - ``netlist``, ``logic``, ``base_layers``
+     - no: the ECO adds logic and cells
+   * - wires on M8 and M9
+     - yes, they hold only the power grid
+
+The ECO's targets, as goals of both configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Estimate
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``cells_added``
+     - 400 at most
+     - 9 flops, about 150 gates of clip decode, 20 of set, clear and read
+       logic, and the repair's buffers
+   * - ``nets_rerouted``
+     - 2,000 at most
+     - about 300 nets of release 1.0 that gain a pin (the requantizers'
+       stage registers, ring address and data, the write stage's
+       qualifiers, clock leaves, scan enables and chain links), about 200 new
+       nets, the repair's nets and neighbours that the router moves
+
+Tests
+-----
+
+The patched testbench adds a run ``test=saturation``: a clip in each lane at
+each end, values that round to exactly -128 and 127, a clearing write while
+clips stream and while none do, a write of 1 to bit 1 alone, an illegal
+operation whose values would clip, ``rst_n`` alone in mid-traffic with a read
+of ``STATUS`` in the first cycle after it ends, ``ring_rst_n`` alone, and a
+read of the bit through the ring while a softmax runs. The register test
+checks ``ID``. The unit test of ``vpu_config`` drives a clip and a clearing
+write into the same cycle. Coverage and mutants run on the patched RTL. The
+gate simulation, the reset simulations and the shift simulation through all
+16 chains run on the ECO's final netlist with its chain definition.
