@@ -184,3 +184,72 @@ Second review
        operand buffer drops a drain that a reset cut short (Interface,
        Resets).
      - bench ``test=core_reset``
+
+Release 1.1 change
+------------------
+
+The saturation flag of release 1.1 and its ECO plan (Release 1.1 change
+document) had the same kind of review before the ECO script was written. The
+reviewer had no part in the change and got only the Interface's new rows and
+section and the plan. The clip table was checked for every product from 2^17
+to 2^19, every exponent sum from 250 to 271 and both signs, with no mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - ``REQUANT`` of 16 elements with only element 0 clipping (200 at scale
+       1.0). Element 0 is in the even group of its word, which waits in the
+       pack register and is written with the odd group a cycle later. A flag
+       qualified by the bank's write enable misses the clip, and the plan's
+       claim that the flag is set at the bank write is false for even groups.
+     - high
+     - The qualifier is the write stage's valid, write and int8 bits of every
+       group, not the bank write. The Interface gives the set edge as the end
+       of the group's write-stage cycle, at or before the word's write.
+     - bench ``test=saturation`` (a clip only in the even and only in the
+       odd group of a word, with ``throttle`` 0 and 1)
+   * - E2
+     - Three wrong versions pass the planned tests: a qualifier that ignores
+       int8 (a softmax at scale 64 whose first pass clips but whose stored
+       results do not), one that ignores the pass's write flag (a
+       ``NORM_SUM`` whose first pass clips), and a clear of bit 2 that also
+       clears the error bit (STATUS 0x12 becomes 0x00 after a write of 0x4).
+     - medium
+     - The three cases join the saturation run.
+     - bench ``test=saturation``
+   * - E3
+     - The plan allowed a register to be added in the layout if the new path
+       missed. The netlist would then set the flag a cycle later than the RTL
+       (a clear in the next cycle leaves 1 where the RTL reads 0), fail
+       equivalence and the frozen clock tree, and a register without reset
+       could set the flag after a two-cycle reset.
+     - medium
+     - No register is added by the ECO. A miss would change the RTL patch
+       first (register with reset, reset winning over set) and the ECO
+       would be made again. Reset wins over set, set over the write clear.
+     - the ECO's run record (slack of the new path at SS and FF in every
+       mode)
+   * - E4
+     - The largest significand product is 2047 x 255 = 0x7F701, below the
+       e = 259 threshold 0x7F800, so that row is dead logic, and the e = 260
+       negative tie 0x40400 = 2^10 x 257 is no product of two significands.
+       Neither boundary can be tested, and mutants there survive.
+     - low
+     - The e = 259 row is dropped from the RTL patch and the ECO's logic.
+       The unit test uses the reachable products next to each boundary.
+     - datapath unit test of ``vpu_requant``
+   * - E5
+     - The plan's estimate of 150 gates of clip decode was low: synthesis of
+       one lane's decode takes 25 to 32 cells.
+     - low
+     - The estimate follows the synthesis of the new logic (217 gates with
+       the dead row, 152 without it), and the bound on added cells includes
+       the fill cells of the split gaps.
+     - the ECO's run record (cells added)

@@ -31,9 +31,10 @@ RTL change
      - a new register ``clipped`` in the second stage, loaded with ``q`` by
        the same clock gate, set when that result clips
    * - ``vpu_config``
-     - the register ``status_saturated``: set when an int8 result is written
-       with any lane's ``clipped`` set, cleared by ``rst`` or by writing 1
-       to ``STATUS`` bit 2, set winning over clear; read as ``STATUS`` bit 2
+     - the register ``status_saturated``: set by an int8 group of the write
+       stage with any lane's ``clipped`` set, cleared by writing 1 to
+       ``STATUS`` bit 2, set winning over that clear and ``rst`` winning over
+       both; read as ``STATUS`` bit 2
    * - ``vpu_pkg``
      - ``ID`` version 0x02
    * - ``vpu``
@@ -42,8 +43,9 @@ RTL change
        stage) to ``vpu_config``
 
 The requantizer's second stage holds the exact product as a significand
-product p of at least 2^17 and below 2^19, with the value p 2^(e - 271) for
-the exponent sum e. A zero operand gives e of at most 254. The rounded value
+product p, with the value p 2^(e - 271) for the exponent sum e. p is the
+product of an 11-bit and an 8-bit significand, so it lies between 2^17 and
+2047 x 255 = 0x7F701. A zero operand gives e of at most 254. The rounded value
 therefore clips exactly when:
 
 .. list-table::
@@ -56,7 +58,7 @@ therefore clips exactly when:
      - never (below 64)
      - never
    * - 259
-     - p >= 0x7F800 (value 127.5 or more)
+     - never (value at most 127.44)
      - never (value below 128)
    * - 260
      - p >= 0x3FC00 (value 127.5 or more)
@@ -69,23 +71,32 @@ therefore clips exactly when:
      - always
 
 The RTL states the flag in this form, from the stage's registers, so that
-it adds no logic to the rounding path. The datapath unit test compares it
-with the model's definition (the rounded value outside -128 to 127) on every
+it adds no logic to the rounding path. At e = 260 a negative p of exactly
+0x40400 would be the tie -128.5, but 0x40400 = 2^10 x 257 is no product of
+two significands, so that tie only occurs at e = 261 (0x20200 = 1028 x 128).
+The datapath unit test compares the flag with the model's definition (the
+rounded value outside -128 to 127) at the reachable products next to every
 boundary of the table and on random products.
 
 Timing of the flag
 ~~~~~~~~~~~~~~~~~~
 
 A requantizer result and its ``clipped`` bit are registered at the end of
-the requantizer's second stage, in the cycle in which the write stage
-stores the result. In that cycle ``status_saturated`` is set from the OR of
-the eight bits, qualified by the write stage's int8 store. The set therefore
-lands at the same clock edge as the bank write. The path runs from the
-requantizers across the die to the register block. It is one cycle at
-1.25 ns with about 30 cells' worth of logic and a wire of up to about
-200 um, so no extra register is planned. Its slack is measured at SS and FF
-in every mode after the ECO, and a register is added in the write stage's
-cycle if it misses.
+the requantizer's second stage, at the start of the write stage's cycle for
+that group. In that cycle ``status_saturated`` is set from the OR of the
+eight bits, qualified by the write stage's valid, write and int8 bits of the
+group. The qualifier is that of every int8 group, not the bank's write
+enable: an even group's results wait in the pack register and reach the
+bank with the odd group's, one or more cycles later, so the flag is set at
+or before the edge at which the word is written.
+
+The path runs from the requantizers across the die to the register block.
+It is one cycle at 1.25 ns with a few gates and a wire of up to about
+200 um, so no extra register is planned, and the ECO adds none. Its slack is
+measured at SS and FF in every mode after the ECO. If it missed, the RTL
+patch would gain the register first (with its reset, its own scan place and
+a changed Interface latency), and the ECO would be made again; the repair
+stage alone may only add buffers.
 
 Layout change
 -------------
@@ -162,9 +173,13 @@ The ECO's targets, as goals of both configurations:
      - 0
      - 0
    * - ``cells_added``
-     - 400 at most
-     - 9 flops, about 150 gates of clip decode, 20 of set, clear and read
-       logic, and the repair's buffers
+     - 1,000 at most
+     - 9 flops, about 150 gates of clip decode, set, clear and read logic
+       (synthesis of the new logic gave 217 with the e = 259 row and 152
+       without it), the repair's buffers (about 50), and the fill cells of the
+       gaps that the new cells split: the rows are filled again by position,
+       so an untouched gap keeps its fill cells and their names, and each
+       split gap gets one to three new ones
    * - ``nets_rerouted``
      - 2,000 at most
      - about 300 nets of release 1.0 that gain a pin (the requantizers'
@@ -176,12 +191,15 @@ Tests
 -----
 
 The patched testbench adds a run ``test=saturation``: a clip in each lane at
-each end, values that round to exactly -128 and 127, a clearing write while
-clips stream and while none do, a write of 1 to bit 1 alone, an illegal
-operation whose values would clip, ``rst_n`` alone in mid-traffic with a read
-of ``STATUS`` in the first cycle after it ends, ``ring_rst_n`` alone, and a
-read of the bit through the ring while a softmax runs. The register test
-checks ``ID``. The unit test of ``vpu_config`` drives a clip and a clearing
+each end, values that round to exactly -128 and 127, a clip only in the even
+or only in the odd group of a word (also with ``throttle`` 1), a clearing
+write while clips stream and while none do, a write of 1 to bit 1 alone and
+of 1 to bit 2 alone while the error bit is set, an illegal operation whose
+values would clip, a softmax and a ``NORM_SUM`` whose earlier passes would
+clip while their stored results do not, ``rst_n`` alone in mid-traffic with
+a read of ``STATUS`` in the first cycle after it ends, ``ring_rst_n`` alone,
+and a read of the bit through the ring while a softmax runs. The register
+test checks ``ID``. The unit test of ``vpu_config`` drives a clip and a clearing
 write into the same cycle. Coverage and mutants run on the patched RTL. The
 gate simulation, the reset simulations and the shift simulation through all
 16 chains run on the ECO's final netlist with its chain definition.

@@ -478,14 +478,17 @@ operation is dropped before it runs, so its values never set the bit. An
 operation that ``rst_n`` cuts short loses its remaining results with the
 reset, and the bit is cleared by that reset.
 
-The bit is set at the rising edge of ``clk`` at which the clipped result is
-written into the bank, which is at least one cycle before ``OPS_DONE`` counts
-the operation. A ring read of ``STATUS`` that follows a read of ``OPS_DONE``
-showing the operation finished therefore reports its clips.
+The bit is set at the rising edge of ``clk`` that ends the write stage's
+cycle of the clipped result's group of eight. That is the edge at which the
+word is written for the odd group of a word, and an earlier one for the even
+group, whose results wait in the pack register for the odd group's. It is at
+least one cycle before ``OPS_DONE`` counts the operation, so a ring read of
+``STATUS`` that follows a read of ``OPS_DONE`` showing the operation finished
+reports its clips.
 
-Writing 1 to bit 2 clears the bit. A clipped result written in the same
-cycle as that write leaves it set, as an error does for the error bit, so no
-clip is lost. Writing 1 to bit 1 clears only the error bit, and writing 1 to
+Writing 1 to bit 2 clears the bit. A clipped result whose group sets the
+bit in the same cycle as that write leaves it set, as an error does for the
+error bit, so no clip is lost. ``rst_n`` wins over both. Writing 1 to bit 1 clears only the error bit, and writing 1 to
 bit 2 only the saturated bit. ``rst_n`` clears the bit. ``ring_rst_n`` alone
 leaves it as it was.
 

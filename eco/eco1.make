@@ -54,3 +54,93 @@ $(ECO1_LOGIC)/logic.v: $(ECO1_STAMPS)/logic.sha
 
 $(ECO1_LOGIC)/cells.tcl: $(ECO1_LOGIC)/logic.v eco/eco1_cells.py
 	python3 eco/eco1_cells.py $< -o $@
+
+# equivalence of a netlist of release 1.1 with the patched RTL: the
+# synthesized netlist, and the ECO's final netlist once it exists
+ECO1_EQUIV_NETLIST ?= $(ECO1)/final.v
+eco1-equivalence: RTL_FILES = $(ECO1_RTL_FILES)
+eco1-equivalence: SYNTH_DIR = $(ECO1_SYNTH)
+eco1-equivalence: $(ECO1_SYNTH)/synth.v
+	test -s $(ECO1_EQUIV_NETLIST) || { echo "eco1-equivalence: no netlist $(ECO1_EQUIV_NETLIST)"; exit 1; }
+	$(call run_equivalence,$(ECO1_EQUIV_NETLIST),$(realpath $(ECO1))/equivalence/$(basename $(notdir $(ECO1_EQUIV_NETLIST))))
+
+# the ECO on release 1.0's final database: new cells, scan links and an
+# incremental route (eco/eco1.tcl), then the flow's post-route repair stage
+# as in release 1.0, then the final report and GDS of the flow
+ECO1_FLOW    := $(ECO1)/flow
+ECO1_RESULTS := $(ECO1_FLOW)/results/asap7/$(TOP)/base
+ECO1_LOGS    := $(ECO1_FLOW)/logs/asap7/$(TOP)/base
+ECO1_START   := $(ORFS_RESULTS)/6_final.odb
+ECO1_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  WORK_HOME=$(ECO1_FLOW) SYNTH_NETLIST_FILES=$(ECO1_SYNTH)/synth.v $(FLOW_TOOL_VARS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOORPLAN_MK=$(FLOORPLAN_MK)
+ECO1_PATCH_SOURCES = $(ECO1_START) $(ECO1_LOGIC)/cells.tcl eco/eco1.tcl flow/hooks/pre_global_route.tcl \
+  $(BUILD)/scan/scan_chains.txt
+
+$(ECO1_STAMPS)/patch.sha: $(BUILD)/final.def $(ECO1_LOGIC)/cells.tcl FORCE
+	$(call stamp,$(ECO1_PATCH_SOURCES),$(FLOW_DONT_USE))
+
+$(ECO1_RESULTS)/5_5_eco1.odb: $(ECO1_STAMPS)/patch.sha
+	rm -rf $(ECO1_FLOW) $(ECO1)/patch $(ECO1)/eco $(ECO1)/scan $(ECO1)/final.*
+	mkdir -p $(ECO1_RESULTS) $(ECO1)/patch $(ECO1)/scan
+	cp $(ORFS_RESULTS)/1_2_yosys.sdc $(ORFS_RESULTS)/5_route.sdc $(ECO1_RESULTS)/
+	$(ECO1_ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco1.tcl RUN_LOG_NAME_STEM=5_5_eco1 \
+	  ECO1_INPUT=$(ECO1_START) ECO1_OUTPUT=$@.new ECO1_DIR=$(ECO1)/patch ECO1_CELLS=$(ECO1_LOGIC)/cells.tcl \
+	  ECO1_CHAINS_IN=$(BUILD)/scan/scan_chains.txt ECO1_CHAINS_OUT=$(ECO1)/scan/scan_chains.txt \
+	  > $(ECO1)/patch/eco1.log 2>&1 || { tail -20 $(ECO1)/patch/eco1.log; exit 1; }
+	cat $(ECO1)/patch/eco1_report.txt
+	mv $@.new $@
+
+ECO1_REPAIR := $(ECO1)/eco
+$(ECO1_RESULTS)/5_route.odb: $(ECO1_RESULTS)/5_5_eco1.odb $(ECO_SOURCES)
+	rm -rf $(ECO1_REPAIR) $@ $(ECO1_RESULTS)/6_*
+	mkdir -p $(ECO1_REPAIR)
+	$(ECO1_ORFS) run RUN_SCRIPT=$(ROOT)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_6_repair \
+	  ECO_INPUT=$< ECO_OUTPUT=$(ECO1_RESULTS)/5_6_repair.odb ECO_DIR=$(ECO1_REPAIR) \
+	  ECO_MODES="$(MODES)" ECO_SLOW_LIBS="$(TIMING_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" \
+	  > $(ECO1_REPAIR)/eco.log 2>&1 || { tail -20 $(ECO1_REPAIR)/eco.log; exit 1; }
+	for section in $(ECO_REPORT_SECTIONS); do \
+	  grep -q "^$$section$$" $(ECO1_REPAIR)/eco_report.txt || { echo "eco1: no section '$$section' in the repair report"; exit 1; }; \
+	done
+	cat $(ECO1_REPAIR)/eco_report.txt
+	mv $(ECO1_RESULTS)/5_6_repair.odb $@
+
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/5_route.odb $(FINAL_SOURCES)
+	rm -f $(ECO1_RESULTS)/6_*
+	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(ECO1)/final.def: $(ECO1_RESULTS)/6_final.odb
+	$(ECO1_ORFS) do-gds
+	cp $(ECO1_RESULTS)/6_final.def $@
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1)/final.v
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1)/final.gds
+
+eco1-patch: $(ECO1_RESULTS)/5_5_eco1.odb
+eco1: $(ECO1)/final.def
+
+.PHONY: eco1 eco1-patch
+
+# slack of the ECO's paths in every mode, setup at SS and hold at FF, one
+# corner a session
+ECO1_PATHS := $(ECO1)/paths
+define eco1_path_session
+	cd $(ROOT) && STAGE_DB=$(ECO1_RESULTS)/6_final.odb STAGE_PARASITICS=$(ECO1_RESULTS)/6_final_$(2).spef \
+	  TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_LIBS="$(call corner_libs,$(2))" TIMING_SDC=constraints/vpu_$(1).sdc \
+	  REPORT_OUT=$(ECO1_PATHS) PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) eco/eco1_paths.tcl \
+	  > $(ECO1_PATHS)/$(1).$(2).log 2>&1 || { tail -20 $(ECO1_PATHS)/$(1).$(2).log; exit 1; }
+
+endef
+
+eco1-paths:
+	rm -rf $(ECO1_PATHS) && mkdir -p $(ECO1_PATHS)
+	$(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(call eco1_path_session,$(mode),$(corner))))
+	cat $(ECO1_PATHS)/*.eco1.txt
+
+.PHONY: eco1-paths
+
+# CI: sign-off's lock, design and bench checks on the patched copy
+ECO1_CI_THREADS ?= 4
+eco1-ci: $(ECO1_SRC)/design.json
+	signoff run $(ECO1_CONFIG) -j $(ECO1_CI_THREADS) --out $(ROOT)/build/signoff/vpu-eco1.ci --only lock,design,bench
+
+.PHONY: eco1-ci

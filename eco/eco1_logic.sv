@@ -42,7 +42,6 @@ module vpu_eco1_logic
 
     always_comb begin
       case (exponent)
-        9'd259: clip[l] = ~sign & (product >= 19'h7F800);
         9'd260: clip[l] = sign ? (product > 19'h40400) : (product >= 19'h3FC00);
         9'd261: clip[l] = ~sign | (product > 19'h20200);
         default: clip[l] = (exponent >= 9'd262);

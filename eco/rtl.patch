@@ -65,12 +65,13 @@
        REG_OPS_DONE: read_value = ops_done;
        REG_SCRATCH: read_value = scratch;
        REG_ROW_MAX: read_value = {13'd0, row_max_q};
-@@ -174,6 +180,20 @@
+@@ -174,6 +180,21 @@
      end
    end
  
-+  // saturation: set in the cycle in which a clipped int8 result is written,
-+  // and kept through a clearing write in that cycle, so that no clip is lost
++  // saturation: set by every int8 group that the write stage takes, whether
++  // it goes to the bank at once or waits in the pack register. A clearing
++  // write in the same cycle leaves the bit set, so that no clip is lost
 +  assign saturate = int8_written & (|result_clipped);
 +
 +  always_ff @(posedge clk) begin
@@ -107,19 +108,18 @@
    output logic [15:0] y_fmt_d
  );
  
-@@ -107,8 +108,24 @@
+@@ -107,8 +108,23 @@
      end
    end
  
 +  // clip flag: the rounded value lay outside -128 to 127. The value is
-+  // s1_product 2^(s1_exponent - 271) with s1_product from 2^17 to below 2^19,
-+  // so it can clip only from an exponent sum of 259 up. Stated on the stage's
++  // s1_product 2^(s1_exponent - 271), and s1_product lies between 2^17 and
++  // 2047 x 255, so only exponent sums from 260 up clip. Stated on the stage's
 +  // registers, apart from the rounding, so that it leaves the result path alone
 +  logic clip;
 +
 +  always_comb begin
 +    case (s1_exponent)
-+      9'd259: clip = ~s1_sign & (s1_product >= 19'h7F800);
 +      9'd260: clip = s1_sign ? (s1_product > 19'h40400) : (s1_product >= 19'h3FC00);
 +      9'd261: clip = ~s1_sign | (s1_product > 19'h20200);
 +      default: clip = (s1_exponent >= 9'd262);

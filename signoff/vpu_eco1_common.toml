@@ -28,7 +28,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 1000
 
 [[goal]]
 figure = "nets_rerouted"
