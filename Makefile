@@ -54,7 +54,7 @@ all: place
 # content stamps: a stage is redone when the content of its inputs changes
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(sort $(1)); echo '$(strip $(2))'; } > $@.new
+	@{ sha256sum $(sort $(1)) && echo '$(strip $(2))'; } > $@.new || { rm -f $@.new; echo "$(notdir $@): an input is missing"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -185,9 +185,9 @@ check: $(BUILD)/placed.def
 	  --chains $(BUILD)/scan/scan_chains.txt --config flow/config.mk
 
 # the same check on the routed layout, with the measured utilization
-check-final: $(BUILD)/final.def
-	python3 checks/check_floorplan.py $(BUILD)/final.def --stage final --floorplan $(BUILD)/floorplan/floorplan.json \
-	  --chains $(BUILD)/scan/scan_chains.txt --config flow/config.mk
+check-final:
+	python3 checks/check_floorplan.py $(FINAL_DEF) --stage final --floorplan $(BUILD)/floorplan/floorplan.json \
+	  --chains $(SCAN_RECORD) --config flow/config.mk
 
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
@@ -211,7 +211,17 @@ unit:
 	yosys -q -p "read_liberty -lib $(UNIT_LIBS); read_slang $(RTL_FILES) --top $(TOP); proc; memory; flatten; write_json $(UNIT_DIR)/vpu.json" > $(UNIT_DIR)/elaborate.log 2>&1
 	python3 tests/unit/quarter_balance.py $(UNIT_DIR)/vpu.json --ring-quarter 2
 
-ci: bench unit synth place flowcheck equivalence early check
+# release 1.1's sign-off checks of the patched sources run beside release
+# 1.0's steps, so that CI keeps to its time
+CI_STEPS := bench unit synth place flowcheck equivalence early check
+ci:
+	mkdir -p $(ROOT)/build
+	status=0; \
+	$(MAKE) --no-print-directory eco1-ci > $(ROOT)/build/eco1_ci.log 2>&1 & eco1=$$!; \
+	$(MAKE) --no-print-directory $(CI_STEPS) || status=1; \
+	wait $$eco1 || { echo "eco1-ci: failed"; status=1; }; \
+	cat $(ROOT)/build/eco1_ci.log; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) $(FLOW_BUILD)
@@ -222,3 +232,4 @@ include flow/views.make
 include flow/reports.make
 include checks/checks.mk
 include eco/eco1.make
+include eco/eco1_views.make

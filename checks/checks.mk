@@ -22,6 +22,10 @@ RESET_CELL_MODELS := $(addprefix $(CHECKS_BUILD)/reset/cells/, \
   asap7sc7p5t_OA_RVT_TT_201020.v empty.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 RESET_NETLIST_RUNS := $(addprefix reset-sim-,$(notdir $(basename $(RESET_NETLISTS))))
 
+# check-final, whose recipe is in the top Makefile, builds release 1.0's final
+# layout when it is out of date. A layout given in FINAL_DEF is only read
+check-final: $(filter $(BUILD)/final.def,$(FINAL_DEF))
+
 .PHONY: own-checks check-latency check-shares reset-sim reset-sim-rtl shift-sim
 
 check-latency:

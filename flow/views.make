@@ -4,6 +4,8 @@ VIEW_CORNERS   := ss tt ff
 VIEW_MODES     := $(MODES)
 VIEW_TIMING    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 FINAL_DB       ?= $(ORFS_RESULTS)/6_final.odb
+FINAL_DEF      ?= $(BUILD)/final.def
+FINAL_GDS      ?= $(BUILD)/final.gds
 FLOORPLAN_JSON ?= $(BUILD)/floorplan/floorplan.json
 SCAN_RECORD    ?= $(BUILD)/scan/scan_chains.txt
 TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -60,11 +62,11 @@ $(VIEWS)/vpu_%.sdc: $(VIEWS)/vpu_tt.spef $(VIEWS)/constraints/vpu_func.sdc flow/
 	$(call logged,$(VIEWS)/sdc_$*.log,VIEW_LIBS="$(TIMING_LIBS)" FINAL_DB=$(FINAL_DB) MODE_SPEF=$(VIEWS)/vpu_ss.spef \
 	  MODE_SDC=$(VIEWS)/constraints/vpu_$*.sdc MODE_OUT=$@ $(ROUTER) flow/hooks/mode_sdc.tcl)
 
-$(VIEWS)/vpu.gds: $(BUILD)/final.def
+$(VIEWS)/vpu.gds: $(FINAL_DEF)
 	mkdir -p $(VIEWS)
-	cp $(BUILD)/final.gds $@
+	cp $(FINAL_GDS) $@
 
-$(VIEWS)/vpu_scan_chains.txt: $(BUILD)/final.def flow/hooks/scan_view.py
+$(VIEWS)/vpu_scan_chains.txt: $(FINAL_DEF) flow/hooks/scan_view.py
 	mkdir -p $(VIEWS)
 	python3 flow/hooks/scan_view.py $(SCAN_RECORD) -o $@
 
@@ -87,7 +89,7 @@ HARNESS_NETLIST  := tests/checks/vpu_harness.v
 .PHONY: view-checks check-lef-pins check-scan-view top-harness
 
 check-lef-pins:
-	python3 checks/check_lef_pins.py $(VIEW_LEF) $(BUILD)/final.def
+	python3 checks/check_lef_pins.py $(VIEW_LEF) $(FINAL_DEF)
 
 check-scan-view:
 	python3 checks/check_scan_view.py $(VIEW_SCAN) $(FINAL_NETLIST)

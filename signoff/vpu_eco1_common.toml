@@ -18,8 +18,8 @@ gds = "$build/final.gds"
 start = "build/vpu/final.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-except = ["FILLER*", "g_lane*.u_requant.clipped*", "u_config.status_saturated*"]
-reason = "the fillers are taken out of the rows for the new cells and put back after them; the nine new flip-flops are new sinks of their quarters' clock trees"
+except = ["g_lane*.u_requant.clipped*", "u_config.status_saturated*"]
+reason = "the nine new flip-flops are new sinks of their quarters' clock trees"
 
 # the ECO's own targets, from its plan
 [[goal]]

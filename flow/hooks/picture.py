@@ -49,6 +49,7 @@ CELL_COLOR = "#7d98b8"
 MACRO_FILL = "#f6e7c8"
 MACRO_FRAME = "#7a5200"
 TEXT_COLOR = "#202020"
+MARK_COLOR = "#ff0000"
 
 
 def fail(message):
@@ -146,6 +147,31 @@ def read_def(path, want_nets):
             if "+" in line or ";" in line:
                 net["open"] = False
     return design
+
+
+# instance names, one a line, or the "added NAME MASTER" lines of a change
+# list, whose "resized" lines name no new cell
+def read_marks(paths):
+    marks = {}
+    for path in paths:
+        added = resized = 0
+        for number, line in enumerate(open(path), 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) == 1:
+                name = words[0]
+            elif words[0] == "added" and len(words) == 3:
+                name = words[1]
+            elif words[0] == "resized" and len(words) == 4:
+                resized += 1
+                continue
+            else:
+                fail(f"{path}:{number}: unparsed line")
+            marks.setdefault(name.replace("\\", ""), name)
+            added += 1
+        print(f"picture: {path}: {added} cells to mark, {resized} resized cells not marked")
+    return marks
 
 
 def unit_by_name(name):
@@ -261,6 +287,9 @@ def main():
     parser.add_argument("--units", action="store_true", help="color the cells by unit")
     parser.add_argument("--max-other", type=float, default=0.05,
                         help="largest share of the cells that may be left without a unit")
+    parser.add_argument("--mark", action="append", default=[],
+                        help="file of instances to outline on top, or a change list with added lines")
+    parser.add_argument("--mark-label", default="marked cells")
     parser.add_argument("--width", type=int, default=1400)
     parser.add_argument("--png", required=True)
     args = parser.parse_args()
@@ -268,6 +297,7 @@ def main():
         fail("--units needs the Liberty files, for the pin directions")
 
     masters = read_lefs(args.lef)
+    marks = read_marks(args.mark)
     design = read_def(args.def_path, args.units)
     if len(design["die"]) < 2:
         fail(f"{args.def_path}: no DIEAREA")
@@ -279,6 +309,7 @@ def main():
     # placed macros and logic cells; taps, end caps and fill are left out
     macros = []
     cells = []
+    marked = {}
     for name, master, place in design["components"]:
         if masters.get(master, {}).get("size") is None:
             fail(f"{args.def_path}: {name} is a {master}, which no LEF defines")
@@ -288,6 +319,8 @@ def main():
         if place[2] in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(place[0], place[1], place[0] + round(width * um), place[1] + round(height * um))
+        if name.replace("\\", "") in marks:
+            marked[name.replace("\\", "")] = box
         if masters[master]["class"].startswith("BLOCK"):
             macros.append((name, master, box))
         elif masters[master]["class"] in LOGIC_CLASSES:
@@ -296,6 +329,9 @@ def main():
         fail(f"{args.def_path}: no placed macros")
     if not cells:
         fail(f"{args.def_path}: no placed standard cells")
+    unmarked = [marks[name] for name in marks if name not in marked]
+    if unmarked:
+        fail(f"{len(unmarked)} cells to mark are not placed in {args.def_path}: {', '.join(unmarked[:5])}")
 
     picture = Picture(dbu)
     die = db.Polygon([db.Point(x, y) for x, y in design["die"]]) if len(design["die"]) > 2 \
@@ -346,6 +382,9 @@ def main():
         picture.layer(CELL_COLOR).insert(db.Region([box for _, box in cells]))
         legend = [("placement rows", ROW_COLOR, ""), ("standard cells", CELL_COLOR, f"{len(cells):,}"),
                   ("SRAM macros", MACRO_FILL, f"{len(macros)}")]
+    if args.mark:
+        legend.append((args.mark_label, MARK_COLOR, f"{len(marked):,}"))
+        print(f"picture: {len(marked)} cells marked as {args.mark_label}")
 
     picture.layer("#ffffff", DIE_COLOR, width=3, hollow=True).insert(die)
 
@@ -399,6 +438,12 @@ def main():
             text = f"{label}  {count}" if count else label
             region = picture.text(text_shapes, text, x + swatch + 2 * um, y + um // 2, 3.5)
             x = region.bbox().right + 12 * um
+
+    # marked cells last, so that they are drawn over everything else
+    if args.mark:
+        mark_shapes = picture.layer(MARK_COLOR, MARK_COLOR, width=2)
+        for box in marked.values():
+            mark_shapes.insert(box)
 
     height = picture.save(args.png, args.width, 6 * um)
     print(f"picture: wrote {args.png} ({args.width} x {height})")
