@@ -4,6 +4,7 @@ TOP     := vpu
 THREADS ?= 6
 
 BUILD      := $(ROOT)/build/vpu
+ECO1       := $(ROOT)/build/eco1
 FLOW_BUILD := $(ROOT)/build/flow
 STAMPS     := $(BUILD)/stamps
 SYNTH_DIR  := $(BUILD)/synth

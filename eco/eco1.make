@@ -1,6 +1,5 @@
 # release 1.1: the saturation flag as an ECO on release 1.0's routed database
 
-ECO1          := $(ROOT)/build/eco1
 ECO1_SRC      := $(ECO1)/src
 ECO1_STAMPS   := $(ECO1)/stamps
 ECO1_SYNTH    := $(ECO1)/synth
@@ -138,9 +137,19 @@ eco1-paths:
 
 .PHONY: eco1-paths
 
-# CI: sign-off's lock, design and bench checks on the patched copy
+# unit tests of the patched copy: the datapath units, the register block's
+# saturation flag and the ring
+ECO1_UNIT := $(ECO1)/unit
+eco1-unit: $(ECO1_SRC)/design.json
+	mkdir -p $(ECO1_UNIT)
+	cd $(ECO1_SRC) && python3 tests/unit/run_datapath.py --build $(ECO1_UNIT)/datapath --threads $(THREADS)
+	cd $(ECO1_SRC) && python3 tests/unit/run_config.py --build $(ECO1_UNIT)/config --threads $(THREADS)
+	cd $(ECO1_SRC) && python3 tests/unit/run_ring.py --build $(ECO1_UNIT)/ring
+
+# CI: sign-off's lock, design and bench checks on the patched copy, and its unit tests
 ECO1_CI_THREADS ?= 4
 eco1-ci: $(ECO1_SRC)/design.json
 	signoff run $(ECO1_CONFIG) -j $(ECO1_CI_THREADS) --out $(ROOT)/build/signoff/vpu-eco1.ci --only lock,design,bench
+	$(MAKE) --no-print-directory eco1-unit THREADS=$(ECO1_CI_THREADS)
 
-.PHONY: eco1-ci
+.PHONY: eco1-ci eco1-unit

@@ -151,14 +151,15 @@ final-timing: $(ORFS_RESULTS)/6_final.odb
 	$(foreach mode,$(MODES),$(call time_stage,$<,$(mode),fast,$(FAST_LIBS),$(ORFS_RESULTS)/6_final_fast.spef,$(FINAL_TIMING))$(newline))
 	cat $(FINAL_TIMING)/*.summary
 
-# sign-off in both configurations, then the project's own checks, with the
-# shift simulation on the final netlist. Every step runs, and the target fails
-# if any of them fails
+# sign-off of both releases, each for the functional and the shift workload,
+# with the project's own checks of both beside it and the view checks after
+# it. Every step runs, and the target fails if any of them fails
 SIGNOFF_OUT    := $(ROOT)/build/signoff
 SIGNOFF_BUILD   = $(patsubst $(ROOT)/%,%,$(BUILD))
 SIGNOFF_ARGS   ?=
 RUN_NAME       ?= unnamed
 SIGNOFF_RUN     = signoff run -j $(THREADS) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS)
+ECO1_SIGNOFF_RUN = signoff run -j $(THREADS) $(SIGNOFF_ARGS)
 
 # the feed points in the configuration against those of this floorplan
 SIGNOFF_COMMON := signoff/vpu_common.toml
@@ -168,21 +169,35 @@ power-sources: $(ORFS_RESULTS)/2_floorplan.odb
 	diff -q $(BUILD)/power_sources.expected $(BUILD)/power_sources.configured || \
 	  { echo "$(SIGNOFF_COMMON): the power sources differ from the floorplan's power_sources.toml"; exit 1; }
 
-signoff: $(BUILD)/final.def views
+signoff: $(BUILD)/final.def views $(ECO1)/final.def
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
+	$(MAKE) --no-print-directory eco1-views || status=1; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
+	$(MAKE) --no-print-directory signoff-own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu $(SIGNOFF_CONFIG) || status=1; \
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-shift signoff/vpu_shift.toml || status=1; \
+	$(ECO1_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-eco1 signoff/vpu_eco1.toml || status=1; \
+	$(ECO1_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-eco1-shift signoff/vpu_eco1_shift.toml || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_OUT)/own_checks.log; \
+	$(MAKE) --no-print-directory view-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-view-checks || status=1; \
+	exit $$status
+
+# the project's own checks of both releases, which run beside sign-off
+signoff-own-checks:
+	status=0; \
 	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
 	  $(MAKE) --no-print-directory own-checks SHIFT_NETLIST=$(BUILD)/final.v SHIFT_CHAINS=$(VIEWS)/vpu_scan_chains.txt \
 	    SHIFT_RUN=$(RUN_NAME) || status=1; \
 	else \
 	  echo "own-checks: no such target, so the project's own checks did not run"; status=1; \
 	fi; \
-	$(MAKE) --no-print-directory view-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks SHIFT_RUN=$(RUN_NAME) || status=1; \
 	exit $$status
 
 signoff-shift: $(BUILD)/final.def
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-shift signoff/vpu_shift.toml
 
-.PHONY: power-sources
+.PHONY: power-sources signoff-own-checks
