@@ -36,7 +36,13 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # lanes and the reduction tree, which placement does not show (FLOW-042 then
 # gives up the clock and maps ripple adders everywhere). 1150 ps keeps 100 ps
 # for the placed wires
-synthesize -period 1150 -stages $out/stages
+# a later run of a small change builds its operators as this one did
+# (-like), so that its netlist can be proved against this one's layout
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -period 1150 -stages $out/stages {*}$like
 write_hints $out/hints
 
 if {$by_unit} {
@@ -49,4 +55,5 @@ if {$by_unit} {
   report_checks -path_count 20 -group_path_count 20 > $reports/synth_paths.rpt
   report_wns > $reports/synth_wns.rpt
   report_tns > $reports/synth_tns.rpt
+  report_choices > $reports/synth_choices.txt
 }

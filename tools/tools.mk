@@ -22,6 +22,7 @@ define run_synthesis
 	SYNTH_SDC=$(2) \
 	SYNTH_SDC_DIR=$(SIGNOFF_HELPERS) \
 	SYNTH_BY_UNIT=$(3) \
+	SYNTH_LIKE=$(SYNTH_LIKE) \
 	$(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 || \
 	  { tail -40 $(1)/synth.log; exit 1; }
 	[ "$(3)" = 1 ] || $(SYNTH_EXE) counts $(addprefix --lib ,$(SYNTH_CELL_LIBS)) $(addprefix --macro-lib ,$(MACRO_LIBS)) \
