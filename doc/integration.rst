@@ -524,6 +524,15 @@ file sizes, the shape counts and the bad inputs, which are those of r08.
 The kit has one set of extraction rules, so the three SPEF files are the same
 extraction. The slow and fast corners differ in the cells' Liberty only.
 
+Release 1.1 has the same set of views, written by ``make eco1-views`` into
+``build/eco1/views`` from the ECO's final database and checked by ``make
+eco1-view-checks``. Its ports, pins, outline and clock trees are those of
+release 1.0, so a top built with release 1.0's abstract takes release 1.1's
+GDS unchanged. Its netlist has the nine new flip-flops and the ECO's gates,
+its scan chain definition has the new flip-flops in chains 1, 3, 4, 6, 8, 10,
+12 and 14 (two in 14), and its timing views and SPEF are those of the ECO's
+layout. Software tells the releases apart by ``ID`` (Interface, Registers).
+
 Sign-off's lvs holds the GDS to the final DEF, which has every cell that
 ``vpu_physical.v`` has. No Verilog netlist enters lvs. ``vpu.v`` is equal to
 the flow's ``6_final.v`` apart from its first comment line.

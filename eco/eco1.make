@@ -27,11 +27,18 @@ $(ECO1_SRC)/design.json: $(ECO1_STAMPS)/src.sha
 
 eco1-src: $(ECO1_SRC)/design.json
 
-# synthesis of the patched RTL, with the same script and settings as release 1.0
+# synthesis of the patched RTL, with the same script and settings as release
+# 1.0, and its operators built as release 1.0's were, so that sign-off can
+# prove the ECO's netlist, which is release 1.0's with cells added, against
+# it. Release 1.0's synthesis is no prerequisite here, because the target's
+# variables would pass to it: its record of choices must exist already
+# (make synth), and the stamp fails without it
+ECO1_LIKE := $(SYNTH_DIR)/reports/synth_choices.txt
 $(ECO1_STAMPS)/synth.sha: $(ECO1_SRC)/design.json FORCE
-	$(call stamp,$(ECO1_RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS))
+	$(call stamp,$(ECO1_RTL_FILES) $(ECO1_LIKE) tools/synth.tcl tools/tools.mk $(FLOW_SDC),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS))
 
 $(ECO1_SYNTH)/synth.v: RTL_FILES = $(ECO1_RTL_FILES)
+$(ECO1_SYNTH)/synth.v: SYNTH_LIKE = $(ECO1_LIKE)
 $(ECO1_SYNTH)/synth.v: $(ECO1_STAMPS)/synth.sha
 	$(call run_synthesis,$(ECO1_SYNTH),$(firstword $(FLOW_SDC)))
 
@@ -55,10 +62,12 @@ $(ECO1_LOGIC)/cells.tcl: $(ECO1_LOGIC)/logic.v eco/eco1_cells.py
 	python3 eco/eco1_cells.py $< -o $@
 
 # equivalence of a netlist of release 1.1 with the patched RTL: the
-# synthesized netlist, and the ECO's final netlist once it exists
+# synthesized netlist, and the ECO's final netlist once it exists. The final
+# netlist is release 1.0's with the ECO's cells added, so the checker's hints
+# come from release 1.0's synthesis for it, and from the patched one otherwise
 ECO1_EQUIV_NETLIST ?= $(ECO1)/final.v
 eco1-equivalence: RTL_FILES = $(ECO1_RTL_FILES)
-eco1-equivalence: SYNTH_DIR = $(ECO1_SYNTH)
+eco1-equivalence: SYNTH_DIR = $(if $(filter $(ECO1_SYNTH)/synth.v,$(ECO1_EQUIV_NETLIST)),$(ECO1_SYNTH),$(BUILD)/synth)
 eco1-equivalence: $(ECO1_SYNTH)/synth.v
 	test -s $(ECO1_EQUIV_NETLIST) || { echo "eco1-equivalence: no netlist $(ECO1_EQUIV_NETLIST)"; exit 1; }
 	$(call run_equivalence,$(ECO1_EQUIV_NETLIST),$(realpath $(ECO1))/equivalence/$(basename $(notdir $(ECO1_EQUIV_NETLIST))))

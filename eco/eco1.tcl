@@ -97,7 +97,8 @@ set d_nets {}
 dict for {key flop} $flops {
   lassign $flop name reference quarter
   set reference_inst [find_inst $reference]
-  set inst [odb::dbInst_create $block [$reference_inst getMaster] $name]
+  # the database keeps the netlist's escaped brackets in every name
+  set inst [odb::dbInst_create $block [$reference_inst getMaster] [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
     error "eco1: cannot create $name"
   }
@@ -180,7 +181,13 @@ foreach bit {2 8 9} {
 # every port bit of the new logic is mapped
 foreach port $eco1_ports {
   lassign $port name direction width
-  set bits [expr {$width == 1 ? [list $name] : [lmap bit [lsearch -all [lrepeat $width x] x] {set _ "$name\[$bit\]"}]}]
+  set bits [list $name]
+  if {$width > 1} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend bits "$name\[$bit\]"
+    }
+  }
   foreach bit $bits {
     if {$direction eq "input" && ![dict exists $inputs $bit] || $direction eq "output" && ![dict exists $outputs $bit]} {
       error "eco1: port bit $bit of the new logic is not mapped"
@@ -241,10 +248,13 @@ close $chain_record
 
 set stitched {}
 dict for {key inst} $flop_insts {
-  set quarter [lindex [dict get $flops $key] 2]
-  set candidates [lsort -integer [lmap chain [dict keys $chains] {
-    expr {[dict get $chains $chain clock] == $quarter ? $chain : [continue]}
-  }]]
+  lassign [dict get $flops $key] name reference quarter
+  set candidates {}
+  foreach chain [lsort -integer [dict keys $chains]] {
+    if {[dict get $chains $chain clock] == $quarter} {
+      lappend candidates $chain
+    }
+  }
   set chain [lindex [lsort -command {apply {{a b} {
     expr {[llength [dict get $::chains $a flops]] - [llength [dict get $::chains $b flops]]}
   }}} $candidates] 0]
@@ -266,8 +276,8 @@ dict for {key inst} $flop_insts {
   $si disconnect
   connect $inst SI $link
   $si connect [dict get $qn_nets $key]
-  dict set chains $chain flops [linsert $members [expr {$best + 1}] [$inst getName]]
-  lappend stitched [list [$inst getName] $chain [expr {$best + 1}] [lindex $members $best] \
+  dict set chains $chain flops [linsert $members [expr {$best + 1}] $name]
+  lappend stitched [list $name $chain [expr {$best + 1}] [lindex $members $best] \
     [format %.1f [expr {$best_distance / 1000.0}]]]
 }
 
@@ -419,7 +429,7 @@ write_db $::env(ECO1_OUTPUT)
 
 set changes [open $out/changes.txt w]
 foreach inst $added {
-  puts $changes "added [$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+  puts $changes "added [$inst getName] [[$inst getMaster] getName]"
 }
 close $changes
 

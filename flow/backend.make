@@ -151,15 +151,20 @@ final-timing: $(ORFS_RESULTS)/6_final.odb
 	$(foreach mode,$(MODES),$(call time_stage,$<,$(mode),fast,$(FAST_LIBS),$(ORFS_RESULTS)/6_final_fast.spef,$(FINAL_TIMING))$(newline))
 	cat $(FINAL_TIMING)/*.summary
 
-# sign-off of both releases, each for the functional and the shift workload,
-# with the project's own checks of both beside it and the view checks after
-# it. Every step runs, and the target fails if any of them fails
+# sign-off of both releases, each for the functional and the shift workload:
+# the two releases' runs go side by side, the project's own checks of both
+# beside them, and the view checks after them. Under --record both streams
+# write runs/signoff.csv, so the second starts two minutes later to keep
+# their writes apart; the file is checked for all four configurations'
+# rows before it is committed. Every step runs, and the target fails if any
+# of them fails
 SIGNOFF_OUT    := $(ROOT)/build/signoff
 SIGNOFF_BUILD   = $(patsubst $(ROOT)/%,%,$(BUILD))
 SIGNOFF_ARGS   ?=
+SIGNOFF_JOBS   ?= 6
 RUN_NAME       ?= unnamed
-SIGNOFF_RUN     = signoff run -j $(THREADS) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS)
-ECO1_SIGNOFF_RUN = signoff run -j $(THREADS) $(SIGNOFF_ARGS)
+SIGNOFF_RUN     = signoff run -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS)
+ECO1_SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # the feed points in the configuration against those of this floorplan
 SIGNOFF_COMMON := signoff/vpu_common.toml
@@ -175,12 +180,18 @@ signoff: $(BUILD)/final.def views $(ECO1)/final.def
 	$(MAKE) --no-print-directory eco1-views || status=1; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
 	$(MAKE) --no-print-directory signoff-own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1 & checks=$$!; \
-	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu $(SIGNOFF_CONFIG) || status=1; \
-	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-shift signoff/vpu_shift.toml || status=1; \
-	$(ECO1_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-eco1 signoff/vpu_eco1.toml || status=1; \
-	$(ECO1_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-eco1-shift signoff/vpu_eco1_shift.toml || status=1; \
+	( failed=0; \
+	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu $(SIGNOFF_CONFIG) || failed=1; \
+	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-shift signoff/vpu_shift.toml || failed=1; \
+	  exit $$failed ) > $(SIGNOFF_OUT)/release_1_0.log 2>&1 & first=$$!; \
+	( failed=0; sleep 120; \
+	  $(ECO1_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-eco1 signoff/vpu_eco1.toml || failed=1; \
+	  $(ECO1_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-eco1-shift signoff/vpu_eco1_shift.toml || failed=1; \
+	  exit $$failed ) > $(SIGNOFF_OUT)/release_1_1.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
 	wait $$checks || status=1; \
-	cat $(SIGNOFF_OUT)/own_checks.log; \
+	cat $(SIGNOFF_OUT)/release_1_0.log $(SIGNOFF_OUT)/release_1_1.log $(SIGNOFF_OUT)/own_checks.log; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-view-checks || status=1; \
 	exit $$status
