@@ -55,7 +55,7 @@
          return results
  
      def abort(self, segment):
-@@ -1008,9 +1016,400 @@
+@@ -1008,9 +1016,467 @@
      run.abort(segment)
  
  
@@ -141,10 +141,11 @@
 +
 +
 +# requantizer inputs (FP16 y, BF16 scale) at the boundaries of the clip table
-+# in doc/eco.rst that the arithmetic reaches: e is the exponent sum and p the
-+# product of the significands. No product reaches 0x7F800 (the largest is
-+# 0x7F701) or 0x40400, so e 259 never clips and -128.5 at e 260 does not
-+# occur; the nearest products on either side stand in for them
++# of the Release 1.1 change document (RTL change) that the arithmetic reaches:
++# e is the exponent sum and p the product of the significands. No product
++# reaches 0x7F800 (the largest is 0x7F701) or 0x40400, so e 259 never clips
++# and -128.5 at e 260 does not occur; the nearest products on either side
++# stand in for them
 +CLIP_HIGH = [
 +    (fp16(6, 0), bf16(0, 127)),                # 127.5 at e 260, p 0x3FC00 = 1024 x 255
 +    (fp16(6, 64), bf16(0, 112)),               # 127.5 at e 260, p 0x3FC00 = 1088 x 240
@@ -447,6 +448,72 @@
 +    segment.op(tile16(vm.OP_DEQUANT, 0, 2, 0, imm=scale))
 +    segment.drain(0, 0, 1)
 +    play(segment, SATURATED)
++
++    # rows of the cases below, in pair A and P0 from word 16
++    late_words = []
++    late_params = []
++
++    def late_group(values, param):
++        late_words.extend(pack(values, 8))
++        late_params.append(param)
++        return 16 + len(late_words) - 1
++
++    even_y, even_scale = CLIP_HIGH[3]
++    odd_y, odd_scale = CLIP_LOW[2]
++    error_y, error_scale = CLIP_HIGH[5]
++    even_clip = late_group(*chosen.group(rng, even_y, even_scale, 7))
++    odd_clip = late_group(*chosen.group(rng, odd_y, odd_scale, 8))
++    error_clip = late_group(*chosen.group(rng, error_y, error_scale, 3))
++    row_values = [rng.randint(0, 8) for _ in range(16)]
++    row_values[4] = 8
++    softmax_row = late_group(row_values, BF16_ONE)
++    norm_row = late_group([100 if e == 11 else rng.randint(0, 3) for e in range(16)], bf16(1))
++
++    # s86 and s87: a clip only in the even group of a word, then only in the
++    # odd group, which the testbench plays at throttle 1
++    segment = run.segment()
++    assert segment.name == "s86"
++    segment.load_pair(0, 16, late_words)
++    segment.load_params(0, 16, late_params, rng)
++    segment.op(tile16(vm.OP_DEQUANT, even_clip, 2, 0, imm=even_scale))
++    segment.drain(0, 0, 1)
++    play(segment, SATURATED)
++    segment = run.segment()
++    segment.op(tile16(vm.OP_DEQUANT, odd_clip, 3, 0, imm=odd_scale))
++    segment.drain(1, 0, 1)
++    play(segment, SATURATED)
++
++    # s88: a softmax at scale 64 of values up to 8, whose pass 1 would clip,
++    # while e and the stored results, at most 1 before the scale, do not
++    segment = run.segment()
++    segment.op(softmax(0, softmax_row, softmax_row, 2, 8, 0, n=16, group=4, scale=bf16(6)))
++    segment.drain(0, 8, 1)
++    assert clips(arith.f19_to_fmt(arith.dequant(8, 0, BF16_ONE, 1), 1), bf16(6))
++    assert not clips(fp16(0), bf16(6))
++    play(segment, 0)
++
++    # s89: a NORM_SUM at scale 1 whose pass 1 passes 200 (100 at a tile scale
++    # of 2) through, while the stored results lie below 1
++    segment = run.segment()
++    segment.op(tile16(vm.OP_NORM_SUM, norm_row, 3, 8, imm=BF16_ONE, fmt=0))
++    segment.drain(1, 8, 1)
++    assert clips(arith.f19_to_fmt(arith.dequant(100, 0, bf16(1), 1), 1), BF16_ONE)
++    play(segment, 0)
++
++    # s90: an error of code 1 and the bit, both left set; the testbench
++    # writes 1 to bit 2, which keeps the error and its code, then to both
++    segment = run.segment()
++    segment.op(0x9000_0000_0000_0000)
++    segment.op(tile16(vm.OP_DEQUANT, error_clip, 2, 16, imm=error_scale))
++    segment.drain(0, 16, 1)
++    segment.mask = CHECK_STATUS | CHECK_OPS_DONE
++    segment.keep_error = True
++    segment.keep_saturated = True
++    play(segment, (vm.ERR_OPCODE << 4) | SATURATED | 2)
++    model.write_status(0x0000_0004)
++    assert model.status == 0x12
++    model.write_status(0x0000_0006)
++    assert model.status == 0
 +    return run.count
 +
 +

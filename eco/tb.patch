@@ -50,24 +50,26 @@
      end
      if (mask[1])
        ring_expect(REG_OPS_DONE, info_mem[5], "OPS_DONE");
-@@ -452,8 +459,15 @@
+@@ -452,8 +459,17 @@
      if (mask[3])
        ring_expect(REG_ROW_SUM, info_mem[7], "ROW_SUM");
  
 +    // the error and the saturated bit are cleared after every checked
-+    // segment, each unless info word 12 keeps it, with one write
++    // segment, each unless info word 12 keeps it, with one write. A saturated
++    // bit that reads 1 against the model is cleared too, so that a wrong set
++    // does not carry into the next segment's check
 +    clear = '0;
      if (mask[0] && info_mem[4][1] && !info_mem[12][0])
 -      ring_write_expect(REG_STATUS, 32'h0000_0002, 1'b0);
 +      clear[1] = 1'b1;
-+    if (mask[0] && info_mem[4][2] && !info_mem[12][1])
++    if (mask[0] && (info_mem[4][2] || status[2] === 1'b1) && !info_mem[12][1])
 +      clear[2] = 1'b1;
 +    if (clear != '0)
 +      ring_write_expect(REG_STATUS, clear, 1'b0);
    endtask
  
    task automatic play(string run_name, string name);
-@@ -615,7 +629,7 @@
+@@ -615,7 +631,7 @@
    function automatic logic [31:0] defined_bits(logic [7:0] address);
      case (address)
        REG_CONTROL: return 32'h0000_0F01;
@@ -76,7 +78,7 @@
        REG_ROW_MAX: return 32'h0007_FFFF;
        default: return 32'hFFFF_FFFF;
      endcase
-@@ -1326,6 +1340,189 @@
+@@ -1326,6 +1342,209 @@
      res_stall_pct = 0;
    endtask
  
@@ -261,12 +263,32 @@
 +
 +    // and a clip sets it again
 +    play_saturation(85);
++
++    // a clip only in the even group of a word, then only in the odd group,
++    // at throttle 1, which puts a pause cycle between the two groups' issue
++    ring_write_expect(REG_CONTROL, 32'h0000_0101, 1'b0);
++    ring_expect(REG_CONTROL, 32'h0000_0101, "CONTROL");
++    play_saturation(86);
++    play_saturation(87);
++    ring_write_expect(REG_CONTROL, 32'h0000_0001, 1'b0);
++
++    // a softmax and a NORM_SUM whose first pass would clip, the bit left 0
++    play_saturation(88);
++    play_saturation(89);
++
++    // an error of code 1 and the bit: 1 to bit 2 keeps the error and its
++    // code, then 1 to both clears both
++    play_saturation(90);
++    ring_write_expect(REG_STATUS, 32'h0000_0004, 1'b0);
++    ring_expect(REG_STATUS, 32'h0000_0012, "STATUS after a write of 1 to bit 2 with the error set");
++    ring_write_expect(REG_STATUS, 32'h0000_0006, 1'b0);
++    ring_expect(REG_STATUS, 32'h0000_0000, "STATUS after a write of 1 to bits 1 and 2");
 +  endtask
 +
    // watchdog
    task automatic watchdog();
      #(watchdog_ns);
-@@ -1365,6 +1562,7 @@
+@@ -1365,6 +1584,7 @@
        "registers": run_registers();
        "illegal": run_illegal();
        "shift": run_shift();

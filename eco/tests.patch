@@ -12,7 +12,7 @@
  
  # requantizer
  
-+# The clip table of doc/eco.rst. The second stage holds the product of the
++# The clip table of the Release 1.1 change document. The second stage holds the product of the
 +# significands p (2^17 to below 2^19) and the exponent sum e, the value being
 +# p 2^(e - 271); the rounded value lies outside -128 to 127 at these bounds.
 +CLIP_BOUNDS = [0x7F800, 0x3FC00, 0x40400, 0x20200]
@@ -20,7 +20,7 @@
 +
 +
 +def table_clips(e, p, negative):
-+    """The clip flag as the table in doc/eco.rst states it."""
++    """The clip flag as the Release 1.1 change document's table states it."""
 +    if e <= 258:
 +        return False
 +    if e == 259:
