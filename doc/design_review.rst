@@ -214,7 +214,9 @@ to 2^19, every exponent sum from 250 to 271 and both signs, with no mismatch.
        group, not the bank write. The Interface gives the set edge as the end
        of the group's write-stage cycle, at or before the word's write.
      - bench ``test=saturation`` (a clip only in the even and only in the
-       odd group of a word, with ``throttle`` 0 and 1)
+       odd group of a word, with ``throttle`` 0 and 1; a bank-write
+       qualifier that holds the even group's clip a cycle fails only at
+       ``throttle`` 1)
    * - E2
      - Three wrong versions pass the planned tests: a qualifier that ignores
        int8 (a softmax at scale 64 whose first pass clips but whose stored
@@ -222,8 +224,14 @@ to 2^19, every exponent sum from 250 to 271 and both signs, with no mismatch.
        ``NORM_SUM`` whose first pass clips), and a clear of bit 2 that also
        clears the error bit (STATUS 0x12 becomes 0x00 after a write of 0x4).
      - medium
-     - The three cases join the saturation run.
-     - bench ``test=saturation``
+     - The three cases join the saturation run. The sequencer marks only
+       an operation's last pass as int8, and that pass always writes, so a
+       qualifier without the write flag behaves exactly as the design does
+       and no test can tell them apart (shown by a bench run on such a copy
+       and by reading the sequencer, not by proof). The ``NORM_SUM`` case
+       catches a qualifier on the valid bit alone.
+     - bench ``test=saturation`` (each case fails on a copy of the RTL with
+       the matching fault)
    * - E3
      - The plan allowed a register to be added in the layout if the new path
        missed. The netlist would then set the flag a cycle later than the RTL

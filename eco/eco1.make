@@ -62,12 +62,12 @@ $(ECO1_LOGIC)/cells.tcl: $(ECO1_LOGIC)/logic.v eco/eco1_cells.py
 	python3 eco/eco1_cells.py $< -o $@
 
 # equivalence of a netlist of release 1.1 with the patched RTL: the
-# synthesized netlist, and the ECO's final netlist once it exists. The final
-# netlist is release 1.0's with the ECO's cells added, so the checker's hints
-# come from release 1.0's synthesis for it, and from the patched one otherwise
+# synthesized netlist, and the ECO's final netlist once it exists. The
+# checker's hints come from the patched synthesis, whose operators are built
+# as release 1.0's, which the ECO's netlist keeps
 ECO1_EQUIV_NETLIST ?= $(ECO1)/final.v
 eco1-equivalence: RTL_FILES = $(ECO1_RTL_FILES)
-eco1-equivalence: SYNTH_DIR = $(if $(filter $(ECO1_SYNTH)/synth.v,$(ECO1_EQUIV_NETLIST)),$(ECO1_SYNTH),$(BUILD)/synth)
+eco1-equivalence: SYNTH_DIR = $(ECO1_SYNTH)
 eco1-equivalence: $(ECO1_SYNTH)/synth.v
 	test -s $(ECO1_EQUIV_NETLIST) || { echo "eco1-equivalence: no netlist $(ECO1_EQUIV_NETLIST)"; exit 1; }
 	$(call run_equivalence,$(ECO1_EQUIV_NETLIST),$(realpath $(ECO1))/equivalence/$(basename $(notdir $(ECO1_EQUIV_NETLIST))))
