@@ -174,7 +174,7 @@ power-sources: $(ORFS_RESULTS)/2_floorplan.odb
 	diff -q $(BUILD)/power_sources.expected $(BUILD)/power_sources.configured || \
 	  { echo "$(SIGNOFF_COMMON): the power sources differ from the floorplan's power_sources.toml"; exit 1; }
 
-signoff: $(BUILD)/final.def views $(ECO1)/final.def
+signoff: $(BUILD)/final.def views $(ECO1)/final.def $(ECO1)/synth/synth.v
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory eco1-views || status=1; \
