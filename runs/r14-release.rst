@@ -19,7 +19,8 @@ Both configurations pass with the release bars, 53 and 49 minutes. The
 record check now compares every main figure with ``runs/signoff.csv`` of
 r13-closure and passes, and the figures equal those of r13-closure (setup
 +26.4 ps, hold +13.6 ps, 40.6 mW and 20.7 mW, drop 1.84% and 0.86% on the
-worst rail). The tag ``v1.0`` marks commit ``7802e1c``.
+worst rail). Release 1.0 is commit ``7802e1c``; the repository holds no
+tag for it, so the README names the release by that commit.
 
 The worst paths, the shift hold of each shift clock and the clocks'
 insertion delay are those of r13-closure's record, since the layout is the

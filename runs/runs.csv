@@ -12,4 +12,5 @@ r10-sram-stacks,350f592,global route (stopped by the overflow guard),,,,1,not ro
 r11-strip-density,0e580c6,sign-off timing layout decks goals (routed; ECO; GDS),0.027,0.000,0.012,0,0,16914,59029,"sign-off figures with --only: func at SS (shift +0.042), hold at FF in every mode; strip over S1 and O0 held to 30% in global placement; ECO added 293 cells; drc on 82 of 408 windows; IR 1.84%; goals erred only for want of the bench figure"
 r12-tree-region,0e580c6,placement (experiment in a separate checkout),,,,not routed,not routed,,,"a guide region for the tree's and accumulator's registers in the array's middle emptied the box and pushed lanes 3 and 7 into the result channel; not adopted"
 r13-closure,131fd92,sign-off (make signoff from a clean clone: both configurations and every check; own and view checks),0.026,0.000,0.014,0,0,16976,59820,"SIGNOFF PASS for vpu and vpu-shift; func at SS (shift +0.042), hold at FF in every mode; ECO added 1,084 cells; IR 1.53% / 1.84% func and 0.86% / 0.78% shift; 54.20% of the L; the scan view check failed on its own tracer limit and passed after the fix"
-r14-release,7802e1c,sign-off --release of both configurations (layout of r13-closure),0.026,0.000,0.014,0,0,16976,59820,"SIGNOFF PASS for vpu and vpu-shift with the release bars; record check passes against r13-closure; tag v1.0"
+r14-release,7802e1c,sign-off --release of both configurations (layout of r13-closure),0.026,0.000,0.014,0,0,16976,59820,"SIGNOFF PASS for vpu and vpu-shift with the release bars; record check passes against r13-closure; release 1.0 is this commit"
+r15-eco1-names,3a2ef05,release 1.1 ECO on release 1.0's routed database; sign-off logic timing layout goals only,0.026,0.000,-0.003,not reported,0,16995,59981,"ECO added 161 cells (9 flops, 152 gates) and routed 437 nets, 0 markers; new flops named without the database's escaped brackets, so 38 nets had no parasitics in sign-off, hold -3.4 ps on a new scan link, power and IR could not run; equiv against a stale synthesis"
