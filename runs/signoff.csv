@@ -17,6 +17,42 @@ vpu,softmax_fill_cycles,45
 vpu,synth_cells,53453
 vpu,timed_endpoints,43967
 vpu,wire_length_um,366731
+vpu-eco1,bench_lanes,8
+vpu-eco1,bench_shift_end_ns,4920
+vpu-eco1,bench_shift_start_ns,2420
+vpu-eco1,bench_softmax_row_cycles,237
+vpu-eco1,cell_area_um2,7865.39
+vpu-eco1,core_area_um2,36384.8
+vpu-eco1,die_area_um2,38085.4
+vpu-eco1,excepted_endpoints,530
+vpu-eco1,exceptions,12
+vpu-eco1,hold_slack_ns,0.010997
+vpu-eco1,max_delays_ns,1.25
+vpu-eco1,period_ns,1.25
+vpu-eco1,power_mw,40.3108
+vpu-eco1,setup_slack_ns,0.026412
+vpu-eco1,softmax_fill_cycles,45
+vpu-eco1,synth_cells,53408
+vpu-eco1,timed_endpoints,44021
+vpu-eco1,wire_length_um,369180
+vpu-eco1-shift,bench_lanes,8
+vpu-eco1-shift,bench_shift_end_ns,4920
+vpu-eco1-shift,bench_shift_start_ns,2420
+vpu-eco1-shift,bench_softmax_row_cycles,237
+vpu-eco1-shift,cell_area_um2,7865.39
+vpu-eco1-shift,core_area_um2,36384.8
+vpu-eco1-shift,die_area_um2,38085.4
+vpu-eco1-shift,excepted_endpoints,530
+vpu-eco1-shift,exceptions,12
+vpu-eco1-shift,hold_slack_ns,0.010997
+vpu-eco1-shift,max_delays_ns,1.25
+vpu-eco1-shift,period_ns,1.25
+vpu-eco1-shift,power_mw,20.7422
+vpu-eco1-shift,setup_slack_ns,0.026412
+vpu-eco1-shift,softmax_fill_cycles,45
+vpu-eco1-shift,synth_cells,53408
+vpu-eco1-shift,timed_endpoints,44021
+vpu-eco1-shift,wire_length_um,369180
 vpu-shift,bench_lanes,8
 vpu-shift,bench_shift_end_ns,4920
 vpu-shift,bench_shift_start_ns,2420

@@ -9,69 +9,117 @@ buffer. This repository holds one unit, implemented flat as the level `vpu` in
 ASAP7 at 800 MHz, with ten SRAMs, full scan on four staggered shift clocks and
 clock gating. The NPU top places four copies of it.
 
-![Routed layout of r13-closure: the L-shaped die, the ten SRAMs and the standard-cell area](runs/r13-layout.png)
+![Routed layout of release 1.1 (run r16-release11): the L-shaped die, the ten SRAMs, the standard cells, and in red the cells that the release 1.1 ECO added](runs/r16-eco1-cells.png)
 
-**Status: signed off.** Run r13-closure, a clean `make signoff` of commit
-`131fd92`, ended SIGNOFF PASS in both sign-off configurations (`vpu` and
-`vpu-shift`), and every own check passed. One check of the hand-off views
-failed in that run because of a defect of the check (its tracer stopped
-after eight buffers on a scan path); fixed in `4eccc36`, it passes on the
-same layout. What stays open is listed below.
+## Release 1.1
+
+Release 1.1 adds the saturation flag (`STATUS` bit 2, set when the
+requantizer stores a clipped int8 result) and reads `ID` version 0x02
+(Interface, Registers and Saturation flag). It was made as an ECO on
+release 1.0's routed database, which stays frozen: the RTL, model and
+testbench changes are patches in `eco/` that `make eco1-src` applies to a
+copy, and `eco/eco1.tcl` adds the new cells to release 1.0's final database
+with no release 1.0 cell moved, removed or resized (Release 1.1 change
+document; review findings in the Design review document).
+
+**Status: release 1.1 is not signed off; release 1.0 is.** Run
+r16-release11, a clean `make signoff` of commit `2497199`, ended SIGNOFF PASS
+for release 1.0's configurations (`vpu`, `vpu-shift`). Release 1.1's
+configurations (`vpu-eco1`, `vpu-eco1-shift`) passed every check but
+equivalence: sign-off's equiv leaves 82 lane registers undecided between the
+ECO's netlist and the synthesis of the patched RTL after three attempts
+(listed in `signoff/pending`). Every own check and view check of both
+releases passed. `signoff run --release` was not run on release 1.1,
+because its bars allow no open item.
+
+| Release | Commit | Runs | Status |
+|---|---|---|---|
+| 1.1 | `2497199` (sources and layout) | r16-release11 (`make signoff` of `2497199`) | not signed off: equiv open (82 of 6,742 registers undecided); every other check of `vpu-eco1` and `vpu-eco1-shift` passes |
+| 1.0 | `7802e1c` | r13-closure (`make signoff` of `131fd92`), r14-release (`signoff run --release`) | signed off: SIGNOFF PASS for `vpu` and `vpu-shift` with the release bars |
 
 ## Targets and results
 
-Figures come from the release run r14-release, sign-off with the release
-bars on commit `7802e1c` (tag `v1.0`), which judged the layout that the
-closure run r13-closure built from commit `131fd92` and gave the same
-figures. r13-closure is a clean `make signoff` (both sign-off
-configurations, every check, the project's own checks and the checks of
-the hand-off views); the figures of the own checks and of the path and clock
-reports come from it. Records are in `runs/r13-closure.rst` and
-`runs/r14-release.rst`, and sign-off's figures in `runs/signoff.csv`.
+Figures of release 1.1 come from run r16-release11, a clean
+`make signoff THREADS=10 SIGNOFF_ARGS=--record` of commit `2497199`: release
+1.0's database rebuilt, the ECO applied, the four sign-off configurations
+(`vpu`, `vpu-shift`, `vpu-eco1`, `vpu-eco1-shift`), the project's own
+checks of both releases and the checks of both releases' hand-off views.
+Release 1.0's figures, where they differ, follow in brackets; they are those
+of r13-closure and r14-release, which r16-release11 gave again. Records are
+in `runs/r16-release11.rst` and `runs/r14-release.rst`, and sign-off's
+figures of all four configurations in `runs/signoff.csv`.
 
-| Target | Specification | Result (r14-release, r13-closure) |
+| Target | Specification | Release 1.1 (r16-release11) [release 1.0] |
 |---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 35 ps uncertainty, 5% OCV | 1.25 ns, slack >= 0 | +26.4 ps func, +41.7 ps shift, +26.4 ps capture |
-| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +13.6 ps at FF in every mode (+38.0 ps at SS) |
+| Core clock, setup at SS (0.63 V, 100 C), 35 ps uncertainty, 5% OCV | 1.25 ns, slack >= 0 | +26.4 ps func, +41.8 ps shift, +26.4 ps capture [+26.4, +41.7, +26.4] |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +11.0 ps at FF in func (the ECO's path from the core reset's last synchronizer stage into the saturation flag), +13.6 ps in shift and capture; +38.0 ps at SS [+13.6 ps at FF in every mode] |
 | Ring clock, shift clocks | 10 ns; 5 ns, staggered one `clk` cycle | timed in every mode and corner, slack check passes |
-| Slew, capacitance, fanout; port budgets, port skew, clock slew at TT | Liberty and SDC limits; locked limits; 5% of the period; 60 ps | electrical, sdc and clocks checks pass; port skew on `clk` 36.3 ps at SS (limit 62.5), 100.9 ps on `shift_clk2` in shift (limit 250); clock slew 34.6 ps |
+| Slew, capacitance, fanout; port budgets, port skew, clock slew at TT | Liberty and SDC limits; locked limits; 5% of the period; 60 ps | electrical, sdc and clocks checks pass; port skew on `clk` 36.5 ps at SS (limit 62.5), 101.0 ps on `shift_clk2` in shift (limit 250); clock slew 34.6 ps [36.3, 100.9, 34.6] |
+| The ECO (release 1.1's own targets) | no placed cell moved; cells added and nets rerouted within the plan's 1,000 and 2,000; every frozen item kept | 0 moved, 161 added (9 flip-flops, 152 gates), 0 removed, 0 resized, 456 nets rerouted; ports, placement, clock trees (9 new sinks), pins, pin order, outline, M8 and M9 unchanged |
+| The new path, requantizers to the register block | one cycle, registered where needed | +522 ps setup at SS and +157 ps hold at FF in func, no register added |
 | Softmax, 512-element row, steady state | at most 256 cycles (64 of fill) | 237 cycles (45 of fill) |
-| Size | about 50,000 cells, lanes 6 to 8 | 53,453 synthesized cells at 8 lanes; 59,820 placed with taps, trees and repair |
+| Size | about 50,000 cells, lanes 6 to 8 | 8 lanes; release 1.0's 53,453 synthesized cells plus the ECO's 161; 59,981 placed with taps, trees and repair [59,820] |
 | Memories | 10 SRAMs | 10 |
-| Outline | L, 1.5:1, notch a third of the width and 40% of the height; die box 37,950 to 38,650 um2 | 237.870 x 160.110 um (38,085 um2), core 1.499:1, notch 77.868 x 62.370 um |
-| Utilization | 54% of the L-shaped core | 54.20% after the final stage (sign-off's 47.0% is over the core's bounding box) |
-| Static IR drop, functional workload | 3% at 1.25 x (2.4% at 1.0 x) per rail | VDD 1.53%, VSS 1.84% |
-| Static IR drop, shift workload | 2.4% at 1.0 x per rail | VDD 0.86%, VSS 0.78% |
-| Power | | 40.6 mW in the functional workload, 20.7 mW in the shift window |
-| DRC, LVS, routing | no marker beyond a stock block's classes; every pin on its net | drc, lvs and routing pass; no router marker; no global-route overflow |
-| Equivalence, RTL match, crossings, gate simulation | pass | pass |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.0% and 98.2%; 30 of 30 and 19 of 20 |
+| Outline | L, 1.5:1, notch a third of the width and 40% of the height; die box 37,950 to 38,650 um2 | 237.870 x 160.110 um (38,085 um2), core 1.499:1, notch 77.868 x 62.370 um, as release 1.0 |
+| Utilization | 54% of the L-shaped core | 54.26% after the ECO [54.20%] (sign-off's 47.0% is over the core's bounding box) |
+| Static IR drop, functional workload | 3% at 1.25 x (2.4% at 1.0 x) per rail | VDD 1.53%, VSS 1.83% [1.53%, 1.84%] |
+| Static IR drop, shift workload | 2.4% at 1.0 x per rail | VDD 0.86%, VSS 0.78% [0.86%, 0.78%] |
+| Power | | 40.3 mW in the functional workload, 20.7 mW in the shift window [40.6, 20.7] |
+| DRC, LVS, routing | no marker beyond a stock block's classes; every pin on its net | drc, lvs and routing pass; no router marker |
+| Equivalence, RTL match, crossings, gate simulation | pass | **equiv open** (82 registers undecided); rtl, crossings and gate simulation pass [all pass] |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.05% and 98.26%; 30 of 30 and 19 of 20 [98.0%, 98.2%; the same] |
 | Pin edges, macro orientation, channels, keep-outs, layers | as planned | floorplan check passes |
 | SLVT share | at most 25% of cells | 0% |
-| Clock gating | at least 85% of flops behind a gate | 89.2% |
-| Scan | 16 chains, 4 per shift clock, within 5% | 16 chains of 417 to 422 flops |
-| Shift simulation through every chain | passes on the final netlist | passes |
+| Clock gating | at least 85% of flops behind a gate | 89.2% (6,016 of 6,742; the clip flags sit behind their requantizers' gates) |
+| Scan | 16 chains, 4 per shift clock, within 5% | 16 chains of 419 to 422 flops [417 to 422] |
+| Shift simulation through every chain | passes on the final netlist | passes on the ECO's netlist with its chain definition |
 | Tile-bank read to row sum; loops | at most 20 cycles; 1 and 2 cycles | 20 cycles; 1 and 2 register stages |
-| Shift switching, busiest core cycle | | 9,248 toggles staggered, 26,119 with one shift clock (2.82 times) |
-| Insertion delay, `clk` at SS / FF | | 427 ps / 241 ps mean; registers on the quarter trees within 31.3 ps / 26.1 ps |
+| Shift switching, busiest core cycle | | 9,324 toggles staggered, 26,701 with one shift clock (2.86 times) [9,248, 26,119, 2.82] |
+| Insertion delay, `clk` at SS / FF | | not measured again; the ECO adds sinks to existing leaf nets only [427 ps / 241 ps mean] |
 
 ## Closed and open
 
-Closed in r13-closure: the outline at 54% of the L-shaped core with the die
-box within the locked goal; no overflow at the end of global routing (a
-guard stops the flow otherwise) and no router marker, S1 and O0 standing
-clear of M4's wide spacing; a post-route ECO stage that repairs hold and
-electrical limits in every mode at SS and FF and routes its changes; setup,
-hold, slew, capacitance, fanout, port skew and clock slew in every mode and
-corner; static IR drop in both workloads; drc, lvs and routing; the bench,
-coverage, mutants, gate simulation, equivalence and the RTL match. The
-hand-off views are built and checked (LEF pins against the DEF, the scan
-chain definition against the netlist and the shift simulation, the timing
-views in a top-level harness), and the shift switching with and without the
-stagger is measured (doc/integration.rst, Shift current).
+Closed in release 1.1 (r16-release11): the saturation flag and the new
+`ID` as an ECO on release 1.0's frozen database, with no release 1.0 cell
+moved, removed or resized and every frozen item kept; the new path across
+the die without an extra register; setup, hold, slew, capacitance, fanout,
+port skew and clock slew in every mode and corner; static IR drop in both
+workloads; drc, lvs and routing; the bench (eleven runs, among them
+`test=saturation` with the review's cases), coverage, mutants, gate
+simulation, the RTL match and crossings on the ECO's netlist; the reset and
+shift simulations and the shift switching on the ECO's netlist with its
+chain definition; release 1.1's hand-off views and their checks. Release
+1.0 rebuilt from the same sources gives r13-closure's database and figures
+again, and its configurations end SIGNOFF PASS.
 
 Open items, each with its figure and cause:
 
+- Release 1.1: sign-off's equiv leaves 82 of 6,742 registers undecided, all
+  in the stage-1 product registers (`u_lane.s1_wide`) of lanes 2 to 7. The
+  ECO's netlist keeps release 1.0's lane multipliers, and the synthesis of
+  the patched RTL builds some of them otherwise. A plain synthesis left 89
+  undecided, one with its operators built like release 1.0's (473 of 531
+  alike) 82, and four times the check's time again 82. The rtl check proves
+  the ECO's netlist against the patched RTL apart from 705 compare points
+  that rest on 20,000 random cycles, as for release 1.0. A synthesis that
+  builds every lane operator alike, for example with the clip logic outside
+  the lane loop's order, was not tried.
+- Release 1.1: the project's own equivalence of the ECO's final netlist with
+  the patched RTL ends undecided (best: 156 compare points open with
+  release 1.0's synthesis hints), and the checker doubts its pairing of
+  registers there.
+- Release 1.1's worst hold is +11.0 ps at FF, on the ECO's path from the
+  core reset's last synchronizer stage into the saturation flag, which
+  sign-off reads 4.8 ps below the flow's timing; release 1.0's +13.6 ps
+  elsewhere is unchanged.
+- A saturation qualifier without the write flag behaves as the design does
+  (the int8 flag is set only on an operation's last pass, which always
+  writes), so no test tells them apart; shown by a bench run on such a copy
+  and by reading the sequencer, not by proof.
+- The ECO script does not report the global router's overflow after its
+  incremental route; the run has no figure for it (its detailed route left
+  no marker). The shift switching check scales its figures to release
+  1.0's shift power of r07-grid-fix (20.6 mW), not to release 1.1's.
 - The plan's unit positions are not enforced. The placer puts the
   reduction tree and the row accumulator by the notch's inside corner and
   among the tile banks, not in the middle of the lane array, so the gather
@@ -82,27 +130,26 @@ Open items, each with its figure and cause:
 - Setup is limited by logic depth: the worst paths are the lanes'
   normalization and the dequantizer's scale stage, 21 to 26 cells with under
   1% of wire delay, +26.4 ps at SS. No SLVT cell is used.
-- Hold has 13.6 ps of margin at FF after the ECO's 10 ps target. The worst
-  paths are adjacent registers with no cell between them; a top's flat
-  timing can read a block's hold 4 to 6 ps worse.
+- Hold has 13.6 ps of margin at FF in release 1.0 after the repair stage's
+  10 ps target. The worst paths are adjacent registers with no cell between
+  them; a top's flat timing can read a block's hold 4 to 6 ps worse.
 - SRAM timing and power rest on the macros' typical-only Liberty, so every
   figure through a macro is an estimate. For IR, each 256x128 bank gets
   1.22 mW on top of its Liberty's power to reach the specification's figure.
 - DRC is judged by sign-off on 82 of the die's 408 windows.
-- Sign-off's rtl check rests on 20,000 random cycles for 706 of its 21,261
-  compare points, and its equiv and rtl checks compare with `scan_en` low
-  and the scan outputs left out. The project's equivalence step runs with
-  the checker's control rule off, so glitches and crossings are not checked
-  there (sign-off's crossings check covers their structure).
-- Mutants: one survivor in the default draws (control 107, `pack_load` of
-  the bank crossbar loading on groups whose write is off; the next even
-  group always reloads it first, so only the scan chains show it; shown by
-  reasoning, not by proof). In another draw (`--seed 1`), mutant 1 changes
-  the row-sum adder's leading-zero count for a sum of 1, which a
-  satisfiability run finds unreachable; 26 changes the ring clock
-  multiplexer in shift only; 92 changes a sequencer counter whose only
-  other effect is a stall, whose timing the specification leaves free (by
-  reasoning). Draw `--seed 2`, run only before the new tests, left 0 (a
+- Sign-off's equiv and rtl checks compare with `scan_en` low and the scan
+  outputs left out. The project's equivalence step runs with the checker's
+  control rule off, so glitches and crossings are not checked there
+  (sign-off's crossings check covers their structure).
+- Mutants: one survivor in the default draws of both releases (control 107,
+  `pack_load` of the bank crossbar loading on groups whose write is off;
+  the next even group always reloads it first, so only the scan chains show
+  it; shown by reasoning, not by proof). In another draw of release 1.0
+  (`--seed 1`), mutant 1 changes the row-sum adder's leading-zero count for
+  a sum of 1, which a satisfiability run finds unreachable; 26 changes the
+  ring clock multiplexer in shift only; 92 changes a sequencer counter whose
+  only other effect is a stall, whose timing the specification leaves free
+  (by reasoning). Draw `--seed 2`, run only before later tests, left 0 (a
   rounding that is exact on the values that reach it) and 105 (a test-mode
   bypass that only scan shows).
 - The data layout is fixed at eight elements a scratch word, so a build with
@@ -121,33 +168,25 @@ Open items, each with its figure and cause:
 - The shift switching figures count settled changes per core cycle without
   cell delays: no glitches, no current waveform within a cycle, and changes
   to or from an unknown value are not counted.
-- The quarter balance holds within 0.71%, but a change of about 30 flops in
+- The quarter balance holds within 0.71% in release 1.0 (not measured again
+  for release 1.1, which adds two or three flops a quarter), but a change of about 30 flops in
   a single-clock unit breaks it; `make unit` fails when it does.
 - The VDD drop depends on where the M9 straps fall under the pads: half a
   strap of shift moved an early estimate from 0.83% to 1.36%.
-
-## Release
-
-Release 1.0 is commit `7802e1c`, tagged `v1.0`. `signoff run --release`
-of both configurations (`vpu` and `vpu-shift`) on a clean checkout of it
-ended SIGNOFF PASS, with the record check against r13-closure's figures
-(run r14-release, `runs/r14-release.rst`). The layout is that of
-r13-closure, and its hand-off views come from `make views` (listed in
-`doc/integration.rst`, Hand-off views). Every item under Open items above
-stays open in this release, none of them a sign-off failure.
 
 ## Documents
 
 | Document | Content |
 |---|---|
 | `doc/specification.rst` | the design, units, memories and main budgets |
-| `doc/interface.rst` | ports, operations, data layout, bank order, ring, registers, resets, test mode |
+| `doc/interface.rst` | ports, operations, data layout, bank order, ring, registers (with release 1.1's saturation flag), resets, test mode |
 | `doc/arithmetic.rst` | number formats, rounding, the approximations, the datapath pipelines |
 | `doc/pipeline.rst` | sequencer, scoreboard, pass programs, the 20-cycle path, clock quarters |
 | `doc/clocking.rst` | clocks, shift clocks, insertion delay, resets, crossings, the register handshake |
 | `doc/floorplan.rst` | outline, macros, pins, power grid, IR budget, the floorplan checks |
-| `doc/design_review.rst` | review findings, fixes and the tests that cover them |
-| `doc/integration.rst` | what the NPU top provides and receives: clocks, ring, test, power, bumps, pins, shift current and the hand-off views |
+| `doc/eco.rst` | release 1.1's change and its ECO plan: RTL change, clip table, layout steps, frozen table and targets, tests |
+| `doc/design_review.rst` | review findings of the plan and of release 1.1's change, fixes and the tests that cover them |
+| `doc/integration.rst` | what the NPU top provides and receives: clocks, ring, test, power, bumps, pins, shift current and the hand-off views of both releases |
 | `runs/` | the runs table (columns in `runs/README.rst`) and a record of each run that decided something |
 | `tools/README.rst` | the tools behind each step, with their versions |
 
@@ -160,15 +199,19 @@ ASAP7 platform, Verilator, Yosys, KLayout's Python module and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, synthesis, the flow through placement with the scan chains, the flow's own checks, equivalence of the placed netlist with the RTL, sign-off's early run on the placed DEF, and the floorplan and scan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, synthesis, the flow through placement with the scan chains, the flow's own checks, equivalence of the placed netlist with the RTL, sign-off's early run on the placed DEF, and the floorplan and scan check; beside them, sign-off's lock, design and bench checks and the unit tests of release 1.1's patched copy |
 | `make unit` | the unit testbenches (datapath against the model, ring and clock control, SRAM models, quarter balance) |
-| `make gds` | the whole flow to GDS: synthesis, floorplan, placement, clock trees, routing (stopped if global routing leaves overflow), the post-route ECO, the final report |
-| `make eco` | the post-route ECO stage alone, with its report in `build/vpu/eco` |
-| `make views view-checks` | the hand-off views, and the checks of the LEF pins, the scan chain definition and the timing views in a top-level harness |
+| `make gds` | release 1.0's whole flow to GDS: synthesis, floorplan, placement, clock trees, routing (stopped if global routing leaves overflow), the post-route repair stage, the final report |
+| `make eco` | the post-route repair stage alone, with its report in `build/vpu/eco` |
+| `make eco1-src eco1-synth` | release 1.1's patched copy of the sources in `build/eco1/src`, and its synthesis |
+| `make eco1` | release 1.1's ECO on release 1.0's final database, the post-route repair stage, the final report and GDS, in `build/eco1` |
+| `make eco1-unit eco1-bench` | the patched copy's unit tests, and sign-off's bench, coverage and mutant checks on it |
+| `make eco1-paths eco1-equivalence` | the slack of the ECO's paths by mode and corner, and equivalence of the ECO's netlist with the patched RTL |
+| `make views view-checks`, `make eco1-views eco1-view-checks` | the hand-off views of release 1.0 and of release 1.1, and their checks (LEF pins, scan chain definition, timing views in a top-level harness) |
 | `make paths clock-report` | the worst paths of each mode and the insertion delay and skew of every clock |
-| `make picture unit-picture` | the layout picture and the cells by unit |
-| `make own-checks` | latency and loops, SLVT and clock-gating shares, the final floorplan check, the reset simulations, the scan shift simulation and the shift switching |
-| `make signoff` | everything from a clean checkout: both sign-off configurations, the own checks and the view checks |
+| `make picture unit-picture eco1-picture` | the layout picture, the cells by unit, and release 1.1's layout with the ECO's cells marked |
+| `make own-checks eco1-own-checks` | latency and loops, SLVT and clock-gating shares, the final floorplan check, the reset simulations, the scan shift simulation and the shift switching, of either release |
+| `make signoff` | everything from a clean checkout: both releases' databases, the four sign-off configurations, the own checks and the view checks of both |
 
 CI runs `.ci/run`, which calls `make ci`.
 
