@@ -242,8 +242,8 @@ to 2^19, every exponent sum from 250 to 271 and both signs, with no mismatch.
      - No register is added by the ECO. A miss would change the RTL patch
        first (register with reset, reset winning over set) and the ECO
        would be made again. Reset wins over set, set over the write clear.
-     - the ECO's run record (slack of the new path at SS and FF in every
-       mode)
+     - run r16-release11 (slack of the new path at SS and FF in every
+       mode: at least +508 ps setup and +157 ps hold from the clip flags)
    * - E4
      - The largest significand product is 2047 x 255 = 0x7F701, below the
        e = 259 threshold 0x7F800, so that row is dead logic, and the e = 260
@@ -260,4 +260,4 @@ to 2^19, every exponent sum from 250 to 271 and both signs, with no mismatch.
      - The estimate follows the synthesis of the new logic (217 gates with
        the dead row, 152 without it), and the bound on added cells includes
        the fill cells of the split gaps.
-     - the ECO's run record (cells added)
+     - run r16-release11 (161 cells added)

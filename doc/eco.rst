@@ -203,3 +203,13 @@ test checks ``ID``. The unit test of ``vpu_config`` drives a clip and a clearing
 write into the same cycle. Coverage and mutants run on the patched RTL. The
 gate simulation, the reset simulations and the shift simulation through all
 16 chains run on the ECO's final netlist with its chain definition.
+
+Result
+------
+
+Run r16-release11 made the ECO from a clean checkout: 161 cells added (the
+nine flip-flops and 152 gates), none moved, removed or resized, 456 nets
+routed again, every frozen item kept, and the new path at +522 ps of setup
+at SS in func. Sign-off's equiv of the ECO's netlist against the synthesis
+of the patched RTL stays open (82 lane registers undecided), as the README
+and the pending list give.
