@@ -61,11 +61,10 @@ $(ECO1_LOGIC)/logic.v: $(ECO1_STAMPS)/logic.sha
 $(ECO1_LOGIC)/cells.tcl: $(ECO1_LOGIC)/logic.v eco/eco1_cells.py
 	python3 eco/eco1_cells.py $< -o $@
 
-# equivalence of a netlist of release 1.1 with the patched RTL: the
-# synthesized netlist, and the ECO's final netlist once it exists. The
-# checker's hints come from the patched synthesis, whose operators are built
-# as release 1.0's, which the ECO's netlist keeps
-ECO1_EQUIV_NETLIST ?= $(ECO1)/final.v
+# equivalence of the patched RTL with its own synthesis, guided by that
+# run's stages, as release 1.0's is proved. Sign-off's equiv then proves
+# the ECO's netlist against this synthesis
+ECO1_EQUIV_NETLIST ?= $(ECO1_SYNTH)/synth.v
 eco1-equivalence: RTL_FILES = $(ECO1_RTL_FILES)
 eco1-equivalence: SYNTH_DIR = $(ECO1_SYNTH)
 eco1-equivalence: $(ECO1_SYNTH)/synth.v
@@ -96,6 +95,7 @@ $(ECO1_RESULTS)/5_5_eco1.odb: $(ECO1_STAMPS)/patch.sha
 	  ECO1_INPUT=$(ECO1_START) ECO1_OUTPUT=$@.new ECO1_DIR=$(ECO1)/patch ECO1_CELLS=$(ECO1_LOGIC)/cells.tcl \
 	  ECO1_CHAINS_IN=$(BUILD)/scan/scan_chains.txt ECO1_CHAINS_OUT=$(ECO1)/scan/scan_chains.txt \
 	  > $(ECO1)/patch/eco1.log 2>&1 || { tail -20 $(ECO1)/patch/eco1.log; exit 1; }
+	python3 $(TOOLS_DIR)/route_overflow.py "eco1: incremental global route" $(ECO1)/patch/eco1.log
 	cat $(ECO1)/patch/eco1_report.txt
 	mv $@.new $@
 

@@ -78,7 +78,11 @@ puts "eco1: [dict size $frozen] instances of release 1.0, $markers_before router
 
 remove_fillers
 source flow/hooks/pre_global_route.tcl
-global_route -start_incremental
+
+# the router writes this report only where tracks overflow
+set congestion $out/congestion.rpt
+file delete $congestion
+global_route -start_incremental -congestion_report_file $congestion
 
 # new flip-flops: the scan flop of their neighbours, clocked from the leaf
 # net of their own unit's registers
@@ -389,7 +393,12 @@ dict for {name pins} [net_pins] {
   }
   lappend touched $name
 }
-global_route -end_incremental
+puts "eco1: incremental global route"
+global_route -end_incremental -verbose
+puts "eco1: incremental global route done"
+if {[file exists $congestion]} {
+  error "eco1: the incremental global route left overflow, see $congestion"
+}
 
 # a pin without access point (DRT-1231) can stop the router on a net that was
 # not touched: its instance's nets lose their wires and the route runs again
