@@ -213,7 +213,8 @@ unit:
 	python3 tests/unit/quarter_balance.py $(UNIT_DIR)/vpu.json --ring-quarter 2
 
 # release 1.1's sign-off checks of the patched sources run beside release
-# 1.0's steps, so that CI keeps to its time
+# 1.0's steps, so that CI keeps to its time. The patched synthesis reads
+# release 1.0's record of choices, so its equivalence comes last
 CI_STEPS := bench unit synth place flowcheck equivalence early check
 ci:
 	mkdir -p $(ROOT)/build
@@ -222,6 +223,7 @@ ci:
 	$(MAKE) --no-print-directory $(CI_STEPS) || status=1; \
 	wait $$eco1 || { echo "eco1-ci: failed"; status=1; }; \
 	cat $(ROOT)/build/eco1_ci.log; \
+	$(MAKE) --no-print-directory eco1-equivalence || status=1; \
 	exit $$status
 
 clean:
@@ -234,3 +236,4 @@ include flow/reports.make
 include checks/checks.mk
 include eco/eco1.make
 include eco/eco1_views.make
+include eco/eco1_cause.make

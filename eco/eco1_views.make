@@ -46,19 +46,22 @@ eco1-view-checks:
 	  VIEW_CHECKS=$(ECO1)/view_checks
 
 # the project's own checks on the patched RTL and the ECO's netlists. The
-# shift current is scaled to sign-off's shift power of release 1.0's run
-# unless SHIFT_POWER_MW and SHIFT_POWER_RUN name the ECO's. With SYNTH_DIR
-# on the ECO's folder, make warns that the ECO's synthesis rule overrides
-# release 1.0's; no check depends on that target
+# shift current is scaled to the shift power of release 1.1's own sign-off
+# run, so they run after it. With SYNTH_DIR on the ECO's folder, make warns
+# that the ECO's synthesis rule overrides release 1.0's; no check depends on
+# that target
 ECO1_NETLISTS = $(ECO1_SYNTH)/synth.v $(ECO1_FINAL_NETLIST)
+ECO1_SHIFT_REPORT := build/signoff/vpu-eco1-shift/report.json
 
 eco1-own-checks:
 	$(call need_files,$@,$(ECO1_SRC)/design.json $(ECO1_RTL_FILES) $(ECO1_NETLISTS) $(ECO1_FINAL_DEF) \
-	  $(ECO1_SCAN_RECORD) $(ECO1_VIEWS)/vpu_scan_chains.txt)
+	  $(ECO1_SCAN_RECORD) $(ECO1_VIEWS)/vpu_scan_chains.txt $(ECO1_SHIFT_REPORT))
 	$(call need_current_views,$@)
+	power=$$(python3 checks/signoff_figure.py $(ECO1_SHIFT_REPORT) power_mw) || exit 1; \
 	$(MAKE) --no-print-directory own-checks SYNTH_DIR=$(ECO1_SYNTH) RTL_FILES="$(ECO1_RTL_FILES)" \
 	  RESET_NETLISTS="$(ECO1_NETLISTS)" SHARES_NETLISTS="$(ECO1_NETLISTS)" SHIFT_NETLIST=$(ECO1_FINAL_NETLIST) \
 	  SHIFT_CHAINS=$(ECO1_VIEWS)/vpu_scan_chains.txt SHIFT_RUN=$(RUN_NAME) CHECKS_BUILD=$(ECO1)/checks \
+	  SHIFT_POWER_MW=$$power SHIFT_POWER_RUN="$(RUN_NAME) vpu-eco1-shift" \
 	  FINAL_DEF=$(ECO1_FINAL_DEF) SCAN_RECORD=$(ECO1_SCAN_RECORD)
 
 # the routed layout with the cells that the ECO and its repair stage added

@@ -152,8 +152,9 @@ final-timing: $(ORFS_RESULTS)/6_final.odb
 	cat $(FINAL_TIMING)/*.summary
 
 # sign-off of both releases, each for the functional and the shift workload:
-# the two releases' runs go side by side, the project's own checks of both
-# beside them, and the view checks after them. Under --record both streams
+# the two releases' runs go side by side, the project's own checks of
+# release 1.0 beside them, those of release 1.1 after its shift run, and the
+# view checks after all of them. Under --record both streams
 # write runs/signoff.csv, so the second starts two minutes later to keep
 # their writes apart; the file is checked for all four configurations'
 # rows before it is committed. Every step runs, and the target fails if any
@@ -178,6 +179,7 @@ signoff: $(BUILD)/final.def views $(ECO1)/final.def $(ECO1)/synth/synth.v
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory eco1-views || status=1; \
+	$(MAKE) --no-print-directory eco1-equivalence || status=1; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
 	$(MAKE) --no-print-directory signoff-own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1 & checks=$$!; \
 	( failed=0; \
@@ -187,16 +189,19 @@ signoff: $(BUILD)/final.def views $(ECO1)/final.def $(ECO1)/synth/synth.v
 	( failed=0; sleep 120; \
 	  $(ECO1_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-eco1 signoff/vpu_eco1.toml || failed=1; \
 	  $(ECO1_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-eco1-shift signoff/vpu_eco1_shift.toml || failed=1; \
+	  $(MAKE) --no-print-directory eco1-own-checks SHIFT_RUN=$(RUN_NAME) > $(SIGNOFF_OUT)/eco1_own_checks.log 2>&1 || failed=1; \
 	  exit $$failed ) > $(SIGNOFF_OUT)/release_1_1.log 2>&1 & second=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	wait $$checks || status=1; \
-	cat $(SIGNOFF_OUT)/release_1_0.log $(SIGNOFF_OUT)/release_1_1.log $(SIGNOFF_OUT)/own_checks.log; \
+	cat $(SIGNOFF_OUT)/release_1_0.log $(SIGNOFF_OUT)/release_1_1.log $(SIGNOFF_OUT)/own_checks.log \
+	  $(SIGNOFF_OUT)/eco1_own_checks.log; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-view-checks || status=1; \
 	exit $$status
 
-# the project's own checks of both releases, which run beside sign-off
+# the project's own checks of release 1.0, which run beside sign-off;
+# those of release 1.1 follow its shift sign-off, whose power they scale to
 signoff-own-checks:
 	status=0; \
 	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
@@ -205,7 +210,6 @@ signoff-own-checks:
 	else \
 	  echo "own-checks: no such target, so the project's own checks did not run"; status=1; \
 	fi; \
-	$(MAKE) --no-print-directory eco1-own-checks SHIFT_RUN=$(RUN_NAME) || status=1; \
 	exit $$status
 
 signoff-shift: $(BUILD)/final.def

@@ -3,11 +3,6 @@ include = "signoff/vpu_common.toml"
 # release 1.1: the patched copy of the sources that make eco1-src writes
 design = "build/eco1/src/design.json"
 
-# the synthesized netlist of the patched RTL builds some lane multipliers
-# otherwise than release 1.0's netlist, which the ECO's netlist keeps, and
-# equiv needs more than the default time to prove those registers
-patience = 4
-
 [vars]
 build = "build/eco1"
 
