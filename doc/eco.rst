@@ -140,7 +140,9 @@ The configurations ``vpu-eco1`` (functional workload) and ``vpu-eco1-shift``
 (shift workload) take the same locked limits as ``vpu`` and ``vpu-shift``.
 Their synthesized netlist is that of the patched RTL, so sign-off's
 equivalence check proves the ECO's netlist against it, and the project's
-equivalence step proves it against the patched RTL.
+equivalence step (``make eco1-equivalence``) proves the patched RTL against
+that synthesis, guided by the synthesis's own stages, as release 1.0's is
+proved.
 
 Their frozen table starts at release 1.0's final layout and keeps:
 
@@ -186,6 +188,37 @@ The ECO's targets, as goals of both configurations:
        stage registers, ring address and data, the write stage's
        qualifiers, clock leaves, scan enables and chain links), about 200 new
        nets, the repair's nets and neighbours that the router moves
+
+Equivalence of the lane products
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's netlist keeps release 1.0's synthesized cells, so sign-off's
+equiv can pair it with a synthesis of the patched RTL only where that
+synthesis builds the unchanged logic as release 1.0's did. The patched
+synthesis therefore reads release 1.0's record of choices, which builds an
+operator as release 1.0 did where the operator and its inputs are the same.
+That record holds for 473 of the patched build's 531 operators, and not for
+the products of lanes 2 to 7, whose stage-1 registers (``s1_wide``) equiv
+leaves undecided.
+
+Synthesis fixes the gates in front of each lane product's operands (an AND
+of one operand with "the other operand is zero", on either operand or on
+neither) in a step on words before any operator is built, and the record
+does not cover that step. Run r17-eco1-cause (``make eco1-cause``) shows
+what moves it. Synthesizing the released RTL with the record gives release
+1.0's netlist byte for byte, and a new ``ID``, another order of statements
+or new logic without a register leaves all eight lanes as release 1.0 built
+them. In every variant that adds a register, some lanes change, whatever
+sets the register and wherever it stands. Release 1.1 adds nine, and with them lanes 2, 3, 4, 5 and 7 take
+other operand gates, also when the nine are written as instantiated kit
+flip-flops or placed in modules that synthesis keeps apart. Lane 6's
+operand gates stay as in release 1.0, but its products are built anew as
+well, for a reason that the synthesis stages do not show.
+
+The change needs its nine registers, and the ECO can't replace release
+1.0's lane products without moving placed cells, so sign-off's equiv of
+release 1.1 stays open, on the pending list with this cause. The rest of
+the chain holds: the patched RTL is proved equal to its own synthesis.
 
 Tests
 -----
