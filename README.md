@@ -27,10 +27,15 @@ r16-release11, a clean `make signoff` of commit `2497199`, ended SIGNOFF PASS
 for release 1.0's configurations (`vpu`, `vpu-shift`). Release 1.1's
 configurations (`vpu-eco1`, `vpu-eco1-shift`) passed every check but
 equivalence: sign-off's equiv leaves 82 lane registers undecided between the
-ECO's netlist and the synthesis of the patched RTL after three attempts
-(listed in `signoff/pending`). Every own check and view check of both
-releases passed. `signoff run --release` was not run on release 1.1,
-because its bars allow no open item.
+ECO's netlist and the synthesis of the patched RTL. Run r17-eco1-cause
+found the cause: synthesis fixes the gates in front of the lane products'
+operands before it builds operators, that choice moves with the registers
+that the design holds, and release 1.1 needs nine new ones, so the products
+of lanes 2 to 7 are not built as release 1.0's netlist has them. Four
+attempts are listed in `signoff/pending`. The patched RTL is proved equal to
+its own synthesis. Every own check and view check of both releases passed.
+`signoff run --release` was not run on release 1.1, because its bars allow
+no open item.
 
 | Release | Commit | Runs | Status |
 |---|---|---|---|
@@ -96,18 +101,24 @@ Open items, each with its figure and cause:
 
 - Release 1.1: sign-off's equiv leaves 82 of 6,742 registers undecided, all
   in the stage-1 product registers (`u_lane.s1_wide`) of lanes 2 to 7. The
-  ECO's netlist keeps release 1.0's lane multipliers, and the synthesis of
-  the patched RTL builds some of them otherwise. A plain synthesis left 89
-  undecided, one with its operators built like release 1.0's (473 of 531
-  alike) 82, and four times the check's time again 82. The rtl check proves
+  ECO's netlist keeps release 1.0's lane products, and the synthesis of the
+  patched RTL builds those of lanes 2 to 7 otherwise. Cause (r17-eco1-cause,
+  Release 1.1 change document): synthesis fixes the gates in front of each
+  product's operands before it builds operators, where release 1.0's record
+  of choices does not reach, and that choice changes with every register
+  that a variant adds, while order, names, timing and logic without
+  registers leave it. Attempts: a plain synthesis (89 undecided), operators
+  built like release 1.0's (82), four times the check's time (82), and the
+  nine registers as kit flip-flops or in modules kept apart (the lanes
+  still change). What limits it: the change needs its nine registers, and
+  the frozen placement keeps release 1.0's products. The rtl check proves
   the ECO's netlist against the patched RTL apart from 705 compare points
-  that rest on 20,000 random cycles, as for release 1.0. A synthesis that
-  builds every lane operator alike, for example with the clip logic outside
-  the lane loop's order, was not tried.
-- Release 1.1: the project's own equivalence of the ECO's final netlist with
-  the patched RTL ends undecided (best: 156 compare points open with
-  release 1.0's synthesis hints), and the checker doubts its pairing of
-  registers there.
+  that rest on 20,000 random cycles, as for release 1.0, and the project's
+  equivalence proves the patched RTL against its own synthesis.
+- No own check proves the ECO's final netlist directly against the patched
+  RTL: that run ended undecided with the hints of another synthesis, whose
+  registers the checker could not pair, and was replaced by the proof of
+  the patched RTL against its own synthesis.
 - Release 1.1's worst hold is +11.0 ps at FF, on the ECO's path from the
   core reset's last synchronizer stage into the saturation flag, which
   sign-off reads 4.8 ps below the flow's timing; release 1.0's +13.6 ps
@@ -116,10 +127,11 @@ Open items, each with its figure and cause:
   (the int8 flag is set only on an operation's last pass, which always
   writes), so no test tells them apart; shown by a bench run on such a copy
   and by reading the sequencer, not by proof.
-- The ECO script does not report the global router's overflow after its
-  incremental route; the run has no figure for it (its detailed route left
-  no marker). The shift switching check scales its figures to release
-  1.0's shift power of r07-grid-fix (20.6 mW), not to release 1.1's.
+- The figures of release 1.1 above are r16-release11's. Since then the
+  ECO script prints the incremental global route's overflow and stops on
+  any (0 in a rerun on commit `393c9b5`, with the same 161 cells), and
+  release 1.1's shift switching scales to its own shift run's power; no
+  clean run of these changes has been recorded yet.
 - The plan's unit positions are not enforced. The placer puts the
   reduction tree and the row accumulator by the notch's inside corner and
   among the tile banks, not in the middle of the lane array, so the gather
@@ -199,14 +211,15 @@ ASAP7 platform, Verilator, Yosys, KLayout's Python module and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, synthesis, the flow through placement with the scan chains, the flow's own checks, equivalence of the placed netlist with the RTL, sign-off's early run on the placed DEF, and the floorplan and scan check; beside them, sign-off's lock, design and bench checks and the unit tests of release 1.1's patched copy |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, synthesis, the flow through placement with the scan chains, the flow's own checks, equivalence of the placed netlist with the RTL, sign-off's early run on the placed DEF, and the floorplan and scan check; beside them, sign-off's lock, design and bench checks and the unit tests of release 1.1's patched copy; then the patched synthesis and its equivalence with the patched RTL |
 | `make unit` | the unit testbenches (datapath against the model, ring and clock control, SRAM models, quarter balance) |
 | `make gds` | release 1.0's whole flow to GDS: synthesis, floorplan, placement, clock trees, routing (stopped if global routing leaves overflow), the post-route repair stage, the final report |
 | `make eco` | the post-route repair stage alone, with its report in `build/vpu/eco` |
 | `make eco1-src eco1-synth` | release 1.1's patched copy of the sources in `build/eco1/src`, and its synthesis |
 | `make eco1` | release 1.1's ECO on release 1.0's final database, the post-route repair stage, the final report and GDS, in `build/eco1` |
 | `make eco1-unit eco1-bench` | the patched copy's unit tests, and sign-off's bench, coverage and mutant checks on it |
-| `make eco1-paths eco1-equivalence` | the slack of the ECO's paths by mode and corner, and equivalence of the ECO's netlist with the patched RTL |
+| `make eco1-paths eco1-equivalence` | the slack of the ECO's paths by mode and corner, and equivalence of the patched RTL with its own synthesis |
+| `make eco1-cause` | the released RTL and ten variants synthesized with release 1.0's record of choices, and which lanes' products each builds as release 1.0 (r17-eco1-cause) |
 | `make views view-checks`, `make eco1-views eco1-view-checks` | the hand-off views of release 1.0 and of release 1.1, and their checks (LEF pins, scan chain definition, timing views in a top-level harness) |
 | `make paths clock-report` | the worst paths of each mode and the insertion delay and skew of every clock |
 | `make picture unit-picture eco1-picture` | the layout picture, the cells by unit, and release 1.1's layout with the ECO's cells marked |
