@@ -61,7 +61,7 @@ eco1-own-checks:
 	$(MAKE) --no-print-directory own-checks SYNTH_DIR=$(ECO1_SYNTH) RTL_FILES="$(ECO1_RTL_FILES)" \
 	  RESET_NETLISTS="$(ECO1_NETLISTS)" SHARES_NETLISTS="$(ECO1_NETLISTS)" SHIFT_NETLIST=$(ECO1_FINAL_NETLIST) \
 	  SHIFT_CHAINS=$(ECO1_VIEWS)/vpu_scan_chains.txt SHIFT_RUN=$(RUN_NAME) CHECKS_BUILD=$(ECO1)/checks \
-	  SHIFT_POWER_MW=$$power SHIFT_POWER_RUN="$(RUN_NAME) vpu-eco1-shift" \
+	  SHIFT_POWER_MW=$$power SHIFT_POWER_RUN=$(RUN_NAME) \
 	  FINAL_DEF=$(ECO1_FINAL_DEF) SCAN_RECORD=$(ECO1_SCAN_RECORD)
 
 # the routed layout with the cells that the ECO and its repair stage added
