@@ -202,18 +202,43 @@ the products of lanes 2 to 7, whose stage-1 registers (``s1_wide``) equiv
 leaves undecided.
 
 Synthesis fixes the gates in front of each lane product's operands (an AND
-of one operand with "the other operand is zero", on either operand or on
-neither) in a step on words before any operator is built, and the record
-does not cover that step. Run r17-eco1-cause (``make eco1-cause``) shows
-what moves it. Synthesizing the released RTL with the record gives release
-1.0's netlist byte for byte, and a new ``ID``, another order of statements
-or new logic without a register leaves all eight lanes as release 1.0 built
-them. In every variant that adds a register, some lanes change, whatever
-sets the register and wherever it stands. Release 1.1 adds nine, and with them lanes 2, 3, 4, 5 and 7 take
-other operand gates, also when the nine are written as instantiated kit
-flip-flops or placed in modules that synthesis keeps apart. Lane 6's
-operand gates stay as in release 1.0, but its products are built anew as
-well, for a reason that the synthesis stages do not show.
+of one operand with a term of the other operand's bits, on either operand
+or on neither) in a step on words before any operator is built, and the
+record does not cover that step. The synthesis reports only counts, and
+its record names no operator, so the lines that show it are those of the
+sums stage. Lane 2's product in release 1.0's synthesis takes both operands
+through plain inverters:
+
+::
+
+   \$mul ... (.A({ _11_[2722], _11_[2780:2771] }),.B({ _11_[2653], _11_[2672], ... }),.Y(\op$.326.y ));
+   assign \g_lane[2].u_lane.product  = \op$.326.y ;
+
+In the patched synthesis each bit of its ``x`` operand passes an AND with
+``~_11_[17513]``, a term of the other operand's inverted mantissa bits:
+
+::
+
+   assign _11_[17514]=_11_[2772]&~_11_[17513];
+   ...
+   \$mul ... (.A(_11_[17524:17514]),.B({ _11_[2654], _11_[2673], ... }),.Y(\op$.351.y ));
+
+Release 1.0 gave that form to lanes 0, 3, 5 and 6 only. Of release 1.0's
+508 operators, 35 are not found again in the patched build, and of the
+patched build's 58 operators that are not built as the record tells, 24
+are the new compares of the clip decode.
+
+Run r17-eco1-cause (``make eco1-cause``) shows what moves the operand
+gates. Synthesizing the released RTL with the record gives release 1.0's
+netlist byte for byte, and a new ``ID``, another order of statements or new
+logic without a register leaves all eight lanes as release 1.0 built them.
+In every variant that adds a register, some lanes change, whatever sets the
+register and wherever it stands. Release 1.1 adds nine, and with them
+lanes 2, 3, 4, 5 and 7 take other operand gates, also when the nine are
+written as instantiated kit flip-flops. With the nine in modules that
+synthesis keeps apart, lanes 2, 4, 5 and 7 do. Lane 6's operand gates stay
+as in release 1.0, but its products are built anew as well, for a reason
+that the synthesis stages do not show.
 
 The change needs its nine registers, and the ECO can't replace release
 1.0's lane products without moving placed cells, so sign-off's equiv of
