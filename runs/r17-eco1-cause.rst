@@ -133,6 +133,11 @@ open on the pending list with this cause. The project's own equivalence of
 the patched RTL with its own synthesis passes (exit 0), so the chain is
 open only at the step from that synthesis to the ECO's netlist.
 
+The kit flip-flops and the kept modules, the fourth attempt, were judged
+here at synthesis only. Their lane products are not release 1.0's, and their
+registers would need an ECO under other names, so neither was carried
+through the ECO and sign-off's equiv.
+
 Not checked here: whether a seed or a variant of the lane RTL could give
 release 1.0's forms by chance. Neither was tried, because a search over
 draws is no fix and the lane RTL is release 1.0's.
