@@ -270,4 +270,7 @@ nine flip-flops and 152 gates), none moved, removed or resized, 456 nets
 routed again, every frozen item kept, and the new path at +522 ps of setup
 at SS in func. Sign-off's equiv of the ECO's netlist against the synthesis
 of the patched RTL stays open (82 lane registers undecided), as the README
-and the pending list give.
+and the pending list give. Run r18-release11-cause, a clean run of the
+same layout with the overflow report and release 1.0's patience, gave the
+same figures, no route overflow, and again 82 undecided registers, for the
+cause that the section on the lane products gives.

@@ -9,7 +9,7 @@ buffer. This repository holds one unit, implemented flat as the level `vpu` in
 ASAP7 at 800 MHz, with ten SRAMs, full scan on four staggered shift clocks and
 clock gating. The NPU top places four copies of it.
 
-![Routed layout of release 1.1 (run r16-release11): the L-shaped die, the ten SRAMs, the standard cells, and in red the cells that the release 1.1 ECO added](runs/r16-eco1-cells.png)
+![Routed layout of release 1.1 (run r16-release11, drawn again byte for byte by r18-release11-cause): the L-shaped die, the ten SRAMs, the standard cells, and in red the cells that the release 1.1 ECO added](runs/r16-eco1-cells.png)
 
 ## Release 1.1
 
@@ -23,12 +23,13 @@ with no release 1.0 cell moved, removed or resized (Release 1.1 change
 document; review findings in the Design review document).
 
 **Status: release 1.1 is not signed off; release 1.0 is.** Run
-r16-release11, a clean `make signoff` of commit `2497199`, ended SIGNOFF PASS
-for release 1.0's configurations (`vpu`, `vpu-shift`). Release 1.1's
-configurations (`vpu-eco1`, `vpu-eco1-shift`) passed every check but
-equivalence: sign-off's equiv leaves 82 lane registers undecided between the
-ECO's netlist and the synthesis of the patched RTL. Run r17-eco1-cause
-found the cause: synthesis fixes the gates in front of the lane products'
+r18-release11-cause, a clean `make signoff` of commit `12565e4`, ended
+SIGNOFF PASS for release 1.0's configurations (`vpu`, `vpu-shift`). Release
+1.1's configurations (`vpu-eco1`, `vpu-eco1-shift`) passed every check but
+equivalence and end SIGNOFF OPEN: sign-off's equiv leaves 82 lane registers
+undecided between the ECO's netlist and the synthesis of the patched RTL,
+at release 1.0's patience as at four times it in r16-release11. Run
+r17-eco1-cause found the cause: synthesis fixes the gates in front of the lane products'
 operands before it builds operators, that choice moves with the registers
 that the design holds, and release 1.1 needs nine new ones, so the products
 of lanes 2 to 7 are not built as release 1.0's netlist has them. Four
@@ -39,22 +40,25 @@ no open item.
 
 | Release | Commit | Runs | Status |
 |---|---|---|---|
-| 1.1 | `2497199` (sources and layout) | r16-release11 (`make signoff` of `2497199`) | not signed off: equiv open (82 of 6,742 registers undecided); every other check of `vpu-eco1` and `vpu-eco1-shift` passes |
+| 1.1 | `12565e4` (sources, layout and checks; the layout is that of `2497199`) | r18-release11-cause (`make signoff` of `12565e4`), r17-eco1-cause, r16-release11 | not signed off: equiv open (82 of 6,742 registers undecided, cause found); every other check of `vpu-eco1` and `vpu-eco1-shift` passes |
 | 1.0 | `7802e1c` | r13-closure (`make signoff` of `131fd92`), r14-release (`signoff run --release`) | signed off: SIGNOFF PASS for `vpu` and `vpu-shift` with the release bars |
 
 ## Targets and results
 
-Figures of release 1.1 come from run r16-release11, a clean
-`make signoff THREADS=10 SIGNOFF_ARGS=--record` of commit `2497199`: release
+Figures of release 1.1 come from run r18-release11-cause, a clean
+`make signoff THREADS=10 SIGNOFF_ARGS=--record` of commit `12565e4`: release
 1.0's database rebuilt, the ECO applied, the four sign-off configurations
 (`vpu`, `vpu-shift`, `vpu-eco1`, `vpu-eco1-shift`), the project's own
 checks of both releases and the checks of both releases' hand-off views.
-Release 1.0's figures, where they differ, follow in brackets; they are those
-of r13-closure and r14-release, which r16-release11 gave again. Records are
-in `runs/r16-release11.rst` and `runs/r14-release.rst`, and sign-off's
-figures of all four configurations in `runs/signoff.csv`.
+Its figures are those of r16-release11 but for the ECO's route overflow and
+the shift switching's scale, which are new. Release 1.0's figures, where
+they differ, follow in brackets; they are those of r13-closure and
+r14-release, which both runs gave again. Records are in
+`runs/r18-release11-cause.rst`, `runs/r16-release11.rst` and
+`runs/r14-release.rst`, and sign-off's figures of all four configurations
+in `runs/signoff.csv`.
 
-| Target | Specification | Release 1.1 (r16-release11) [release 1.0] |
+| Target | Specification | Release 1.1 (r18-release11-cause) [release 1.0] |
 |---|---|---|
 | Core clock, setup at SS (0.63 V, 100 C), 35 ps uncertainty, 5% OCV | 1.25 ns, slack >= 0 | +26.4 ps func, +41.8 ps shift, +26.4 ps capture [+26.4, +41.7, +26.4] |
 | Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +11.0 ps at FF in func (the ECO's path from the core reset's last synchronizer stage into the saturation flag), +13.6 ps in shift and capture; +38.0 ps at SS [+13.6 ps at FF in every mode] |
@@ -71,7 +75,7 @@ figures of all four configurations in `runs/signoff.csv`.
 | Static IR drop, shift workload | 2.4% at 1.0 x per rail | VDD 0.86%, VSS 0.78% [0.86%, 0.78%] |
 | Power | | 40.3 mW in the functional workload, 20.7 mW in the shift window [40.6, 20.7] |
 | DRC, LVS, routing | no marker beyond a stock block's classes; every pin on its net | drc, lvs and routing pass; no router marker |
-| Equivalence, RTL match, crossings, gate simulation | pass | **equiv open** (82 registers undecided); rtl, crossings and gate simulation pass [all pass] |
+| Equivalence, RTL match, crossings, gate simulation | pass | **equiv open** (82 registers undecided); the patched RTL equals its own synthesis; rtl, crossings and gate simulation pass [all pass] |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 98.05% and 98.26%; 30 of 30 and 19 of 20 [98.0%, 98.2%; the same] |
 | Pin edges, macro orientation, channels, keep-outs, layers | as planned | floorplan check passes |
 | SLVT share | at most 25% of cells | 0% |
@@ -79,12 +83,13 @@ figures of all four configurations in `runs/signoff.csv`.
 | Scan | 16 chains, 4 per shift clock, within 5% | 16 chains of 419 to 422 flops [417 to 422] |
 | Shift simulation through every chain | passes on the final netlist | passes on the ECO's netlist with its chain definition |
 | Tile-bank read to row sum; loops | at most 20 cycles; 1 and 2 cycles | 20 cycles; 1 and 2 register stages |
-| Shift switching, busiest core cycle | | 9,324 toggles staggered, 26,701 with one shift clock (2.86 times) [9,248, 26,119, 2.82] |
+| Shift switching, busiest core cycle | | 9,324 toggles staggered, 26,701 with one shift clock (2.86 times); 27.4 and 78.5 mW scaled to release 1.1's own 20.74 mW [9,248, 26,119, 2.82; scaled to 20.6 mW of r07-grid-fix] |
+| The ECO's incremental global route | no overflow | 0 |
 | Insertion delay, `clk` at SS / FF | | not measured again; the ECO adds sinks to existing leaf nets only [427 ps / 241 ps mean] |
 
 ## Closed and open
 
-Closed in release 1.1 (r16-release11): the saturation flag and the new
+Closed in release 1.1 (r16-release11, again in r18-release11-cause): the saturation flag and the new
 `ID` as an ECO on release 1.0's frozen database, with no release 1.0 cell
 moved, removed or resized and every frozen item kept; the new path across
 the die without an extra register; setup, hold, slew, capacitance, fanout,
@@ -95,7 +100,11 @@ simulation, the RTL match and crossings on the ECO's netlist; the reset and
 shift simulations and the shift switching on the ECO's netlist with its
 chain definition; release 1.1's hand-off views and their checks. Release
 1.0 rebuilt from the same sources gives r13-closure's database and figures
-again, and its configurations end SIGNOFF PASS.
+again, and its configurations end SIGNOFF PASS. Closed in
+r18-release11-cause: the ECO script reports its incremental global route's
+overflow and stops on any (0), release 1.1's shift switching scales to its
+own shift power, and the project's equivalence proves the patched RTL equal
+to its own synthesis.
 
 Open items, each with its figure and cause:
 
@@ -127,11 +136,9 @@ Open items, each with its figure and cause:
   (the int8 flag is set only on an operation's last pass, which always
   writes), so no test tells them apart; shown by a bench run on such a copy
   and by reading the sequencer, not by proof.
-- The figures of release 1.1 above are r16-release11's. Since then the
-  ECO script prints the incremental global route's overflow and stops on
-  any (0 in a rerun on commit `393c9b5`, with the same 161 cells), and
-  release 1.1's shift switching scales to its own shift run's power; no
-  clean run of these changes has been recorded yet.
+- Release 1.0's own shift switching check scales its figures to 20.6 mW of
+  r07-grid-fix, while the Integration document's tables give 20.7 mW of
+  r13-closure; release 1.1's check reads its own shift run's power.
 - The plan's unit positions are not enforced. The placer puts the
   reduction tree and the row accumulator by the notch's inside corner and
   among the tile banks, not in the middle of the lane array, so the gather
