@@ -18,8 +18,7 @@ DEPTH = 3
 REGISTERS = re.compile(r"\[FLOW-040\] \d+ cells, (\d+) of them registers")
 ALIKE = re.compile(r"\[FLOW-063\] (\d+) of (\d+) operators are built as the file of -like tells")
 PRODUCT = re.compile(r"assign \\g_lane\[(\d+)\]\.u_lane\.product\s+= (\\op\$\.\d+\.y) ;")
-GATE = re.compile(r"^assign _11_\[(\d+)\]=(.*);$")
-BIT = re.compile(r"_11_\[(\d+)\]")
+GATES = re.compile(r"^assign (_\d+_)\[\d+\]=", re.M)
 
 
 def read_log(folder):
@@ -31,25 +30,25 @@ def read_log(folder):
     return int(registers.group(1)), f"{alike.group(1)} of {alike.group(2)}"
 
 
-def operand_bits(text):
+def operand_bits(text, vector):
     bits = []
     for part in text.strip().strip("{}").split(","):
         part = part.strip()
-        whole = re.fullmatch(r"_11_\[(\d+):(\d+)\]", part)
+        whole = re.fullmatch(re.escape(vector) + r"\[(\d+):(\d+)\]", part)
         if whole:
             high, low = int(whole.group(1)), int(whole.group(2))
-            bits += [f"_11_[{n}]" for n in range(high, low - 1, -1)]
+            bits += [f"{vector}[{n}]" for n in range(high, low - 1, -1)]
         else:
             bits.append(part)
     return bits
 
 
-def shape(net, gates, depth):
-    found = BIT.fullmatch(net)
+def shape(net, gates, bit, depth):
+    found = bit.fullmatch(net)
     if not found or depth == 0 or found.group(1) not in gates:
         return "n"
     expression = gates[found.group(1)]
-    return BIT.sub(lambda m: "(" + shape(m.group(0), gates, depth - 1) + ")", expression)
+    return bit.sub(lambda m: "(" + shape(m.group(0), gates, bit, depth - 1) + ")", expression)
 
 
 def read_products(folder):
@@ -57,9 +56,20 @@ def read_products(folder):
     if not sums.exists():
         raise SystemExit(f"FAIL {folder}: no sums stage")
     text = sums.read_text(errors="replace")
+
+    # the gates are bits of one made-up vector, whose number moves with the
+    # design, so it is the vector that most assignments go to
+    vectors = {}
+    for name in GATES.findall(text):
+        vectors[name] = vectors.get(name, 0) + 1
+    if not vectors:
+        raise SystemExit(f"FAIL {folder}: the sums stage assigns no bits of a made-up vector")
+    vector = max(vectors, key=vectors.get)
+    gate = re.compile(r"^assign " + re.escape(vector) + r"\[(\d+)\]=(.*);$")
+    bit = re.compile(re.escape(vector) + r"\[(\d+)\]")
     gates = {}
     for line in text.splitlines():
-        found = GATE.match(line)
+        found = gate.match(line)
         if found:
             gates[found.group(1)] = found.group(2)
     outputs = {int(lane): net for lane, net in PRODUCT.findall(text)}
@@ -70,7 +80,7 @@ def read_products(folder):
         cell = re.search(r"\$mul .*?\(\.A\((.*?)\),\.B\((.*?)\),\.Y\(" + re.escape(net) + r" \)\);", text)
         if not cell:
             raise SystemExit(f"FAIL {folder}: no product cell drives {net}")
-        products[lane] = tuple(tuple(shape(bit, gates, DEPTH) for bit in operand_bits(operand))
+        products[lane] = tuple(tuple(shape(net, gates, bit, DEPTH) for net in operand_bits(operand, vector))
                                for operand in cell.groups())
     return products
 

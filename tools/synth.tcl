@@ -28,9 +28,19 @@ if {$by_unit} {
   set_keep_hierarchy -all -across
 }
 
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+# a module built in a run of its own stays an instance here
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+  foreach module $::env(SYNTH_BLACKBOX) {
+    lappend boxes -blackbox $module
+  }
+}
+read_rtl -top $top {*}$boxes {*}$::env(SYNTH_RTL)
 
-read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+# a run of a module alone has no SDC and takes the period below
+if {$::env(SYNTH_SDC) ne ""} {
+  read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+}
 
 # fixed period: the layout estimate puts about 1.3 ns of wire between the
 # lanes and the reduction tree, which placement does not show (FLOW-042 then

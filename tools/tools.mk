@@ -6,12 +6,14 @@ SIM_EXE    := poppy
 TOOLS_DIR  := $(ROOT)/tools
 TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version; $(ROUTER_EXE) -version; $(EQUIV_EXE) --version; $(SIM_EXE) --version)
 
-# synthesis: $(1) output folder, $(2) SDC, $(3) 1 for the count by unit
+# synthesis: $(1) output folder, $(2) SDC or none, $(3) 1 for the count by unit,
+# $(4) modules left as black boxes, $(5) top if not $(TOP). A netlist with
+# black boxes is not counted
 define run_synthesis
 	rm -rf $(1)/stages $(1)/hints
 	mkdir -p $(1)/reports
 	cd $(ROOT) && \
-	SYNTH_TOP=$(TOP) \
+	SYNTH_TOP=$(or $(5),$(TOP)) \
 	SYNTH_OUT=$(1) \
 	SYNTH_REPORTS=$(1)/reports \
 	SYNTH_THREADS=$(THREADS) \
@@ -23,10 +25,11 @@ define run_synthesis
 	SYNTH_SDC_DIR=$(SIGNOFF_HELPERS) \
 	SYNTH_BY_UNIT=$(3) \
 	SYNTH_LIKE=$(SYNTH_LIKE) \
+	SYNTH_BLACKBOX="$(4)" \
 	$(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 || \
 	  { tail -40 $(1)/synth.log; exit 1; }
-	[ "$(3)" = 1 ] || $(SYNTH_EXE) counts $(addprefix --lib ,$(SYNTH_CELL_LIBS)) $(addprefix --macro-lib ,$(MACRO_LIBS)) \
-	  --top $(TOP) -o $(1)/reports/synth_counts.txt $(1)/synth.v
+	[ "$(3)" = 1 ] || [ -n "$(strip $(4))" ] || $(SYNTH_EXE) counts $(addprefix --lib ,$(SYNTH_CELL_LIBS)) $(addprefix --macro-lib ,$(MACRO_LIBS)) \
+	  --top $(or $(5),$(TOP)) -o $(1)/reports/synth_counts.txt $(1)/synth.v
 endef
 
 # synthesis of a combinational netlist alone: $(1) output folder, $(2) top, $(3) sources
