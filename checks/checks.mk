@@ -61,8 +61,8 @@ shift-sim:
 # and on shift_clk0 alone, from the stimulus that shift-sim writes
 SHIFT_DEF       ?= $(basename $(SHIFT_NETLIST)).def
 SHIFT_RUN       ?= unnamed
-SHIFT_POWER_MW  ?= 20.6
-SHIFT_POWER_RUN ?= r07-grid-fix
+SHIFT_POWER_MW  ?=
+SHIFT_POWER_RUN ?=
 SHIFT_CURRENT   := $(CHECKS_BUILD)/shift_current
 
 # one dumped run: $(1) case, $(2) plusargs of the case
@@ -75,6 +75,7 @@ shift_dump_case = $(call run_shift_dump,$(SHIFT_NETLIST) $(MACRO_MODELS) tests/c
 
 shift-current:
 	@test -s $(SHIFT_STIMULUS)/in1.hex || { echo "FAIL no stimulus in $(SHIFT_STIMULUS), run shift-sim first"; exit 1; }
+	@test -n "$(SHIFT_POWER_MW)" -a -n "$(SHIFT_POWER_RUN)" || { echo "FAIL no shift power to scale to: give SHIFT_POWER_MW and SHIFT_POWER_RUN"; exit 1; }
 	rm -f $(SHIFT_CURRENT)/*.vcd $(SHIFT_CURRENT)/*.log
 	python3 checks/cell_models.py $(SHIFT_CURRENT)/kit_cells > /dev/null
 	$(call shift_dump_case,staggered,)

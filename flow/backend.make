@@ -181,10 +181,10 @@ signoff: $(BUILD)/final.def views $(ECO1)/final.def $(ECO1)/synth/synth.v
 	$(MAKE) --no-print-directory eco1-views || status=1; \
 	$(MAKE) --no-print-directory eco1-equivalence || status=1; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
-	$(MAKE) --no-print-directory signoff-own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1 & checks=$$!; \
 	( failed=0; \
 	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu $(SIGNOFF_CONFIG) || failed=1; \
 	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-shift signoff/vpu_shift.toml || failed=1; \
+	  $(MAKE) --no-print-directory signoff-own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1 || failed=1; \
 	  exit $$failed ) > $(SIGNOFF_OUT)/release_1_0.log 2>&1 & first=$$!; \
 	( failed=0; sleep 120; \
 	  $(ECO1_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-eco1 signoff/vpu_eco1.toml || failed=1; \
@@ -193,20 +193,22 @@ signoff: $(BUILD)/final.def views $(ECO1)/final.def $(ECO1)/synth/synth.v
 	  exit $$failed ) > $(SIGNOFF_OUT)/release_1_1.log 2>&1 & second=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
-	wait $$checks || status=1; \
 	cat $(SIGNOFF_OUT)/release_1_0.log $(SIGNOFF_OUT)/release_1_1.log $(SIGNOFF_OUT)/own_checks.log \
 	  $(SIGNOFF_OUT)/eco1_own_checks.log; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-view-checks || status=1; \
 	exit $$status
 
-# the project's own checks of release 1.0, which run beside sign-off;
-# those of release 1.1 follow its shift sign-off, whose power they scale to
+# the project's own checks of release 1.0. They follow its shift sign-off,
+# whose power the shift current is scaled to, as those of release 1.1 do
+SHIFT_REPORT := $(SIGNOFF_OUT)/vpu-shift/report.json
+
 signoff-own-checks:
 	status=0; \
+	power=$$(python3 checks/signoff_figure.py $(SHIFT_REPORT) power_mw) || status=1; \
 	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
 	  $(MAKE) --no-print-directory own-checks SHIFT_NETLIST=$(BUILD)/final.v SHIFT_CHAINS=$(VIEWS)/vpu_scan_chains.txt \
-	    SHIFT_RUN=$(RUN_NAME) || status=1; \
+	    SHIFT_RUN=$(RUN_NAME) SHIFT_POWER_MW=$$power SHIFT_POWER_RUN=$(RUN_NAME) || status=1; \
 	else \
 	  echo "own-checks: no such target, so the project's own checks did not run"; status=1; \
 	fi; \
