@@ -240,10 +240,22 @@ synthesis keeps apart, lanes 2, 4, 5 and 7 do. Lane 6's operand gates stay
 as in release 1.0, but its products are built anew as well, for a reason
 that the synthesis stages do not show.
 
-The change needs its nine registers, and the ECO can't replace release
-1.0's lane products without moving placed cells, so sign-off's equiv of
-release 1.1 stays open, on the pending list with this cause. The rest of
-the chain holds: the patched RTL is proved equal to its own synthesis.
+Run r19-eco1-apart put the nine registers into a module of their own
+(``vpu_saturation``), synthesized alone, and synthesized the patched design
+with that module as a black box, so that the run that builds the lanes holds
+no new register. It did not keep the lanes either. With the clip decode in
+the requantizers, its 23 new compares are operators that the record does
+not know, and lanes 0, 2, 4, 5, 6 and 7 change. With the decode in the box as
+well, lanes 0, 1, 4 and 5 change and the run holds 506 operators, as with
+one added register, so the black box appears to count there as a register
+does. New logic without a register therefore leaves the lanes only where it
+adds no operator, as the read of the write stage's int8 flag does.
+
+The change needs its nine registers and its clip decode, and the ECO can't
+replace release 1.0's lane products without moving placed cells, so
+sign-off's equiv of release 1.1 stays open, on the pending list with this
+cause. The rest of the chain holds: the patched RTL is proved equal to its
+own synthesis.
 
 Tests
 -----
