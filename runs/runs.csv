@@ -18,3 +18,4 @@ r16-release11,2497199,sign-off (make signoff from a clean clone: both releases' 
 r17-eco1-cause,6f05faf,synthesis only: the released RTL and ten variants with release 1.0's record of choices,,,,,,,,"released RTL gives release 1.0's netlist byte for byte; order, ID and logic without registers leave all 8 lane products as release 1.0; any added register changes some; release 1.1 (6,742 registers) 473 of 531 operators alike, lanes 2 to 5 and 7 with other operand gates"
 r18-release11-cause,12565e4,sign-off (make signoff from a clean clone: both releases' databases; vpu; vpu-shift; vpu-eco1; vpu-eco1-shift at release 1.0's patience; own and view checks of both),0.026,0.000,0.011,0 (the ECO's incremental route),0,16995,59981,"SIGNOFF PASS vpu and vpu-shift; vpu-eco1 and vpu-eco1-shift OPEN, only equiv (82 lane registers undecided, on the pending list with r17's cause); own equivalence of the patched RTL with its synthesis exit 0; release 1.1 shift switching scaled to its own 20.74 mW; figures as r16-release11"
 r19-eco1-apart,76e5215,synthesis only: the nine flag registers in a module synthesized apart and the design around it as a black box (two variants) beside r17's variants,,,,,,,,"the design's run holds no new register in either variant; clip decode in the requantizers: 472 of 531 operators alike, lanes 1 and 3 as release 1.0; clip decode in the box: 479 of 506, lanes 0,1,4,5 rebuilt as with one added register; not carried into the ECO, sign-off's equiv not run (82 stays)"
+r20-own-shift-power,d4913a1,sign-off (make signoff from a clean clone: both releases' databases; vpu; vpu-shift; vpu-eco1; vpu-eco1-shift; own checks of each release after its shift run; view checks of both),0.026,0.000,0.011,0 (the ECO's incremental route),0,16995,59981,"SIGNOFF PASS vpu and vpu-shift; vpu-eco1 and vpu-eco1-shift OPEN, only equiv (82 lane registers undecided); release 1.0 shift switching scaled to its own 20.72 mW (busiest cycle 27.48 mW staggered, 77.60 mW one clock); databases byte for byte r18-release11-cause's"

@@ -9,7 +9,7 @@ buffer. This repository holds one unit, implemented flat as the level `vpu` in
 ASAP7 at 800 MHz, with ten SRAMs, full scan on four staggered shift clocks and
 clock gating. The NPU top places four copies of it.
 
-![Routed layout of release 1.1 (run r16-release11, drawn again byte for byte by r18-release11-cause): the L-shaped die, the ten SRAMs, the standard cells, and in red the cells that the release 1.1 ECO added](runs/r16-eco1-cells.png)
+![Routed layout of release 1.1 (run r16-release11; r18-release11-cause drew it again byte for byte, and r20-own-shift-power gave the same final DEF): the L-shaped die, the ten SRAMs, the standard cells, and in red the cells that the release 1.1 ECO added](runs/r16-eco1-cells.png)
 
 ## Release 1.1
 
@@ -23,42 +23,46 @@ with no release 1.0 cell moved, removed or resized (Release 1.1 change
 document; review findings in the Design review document).
 
 **Status: release 1.1 is not signed off; release 1.0 is.** Run
-r18-release11-cause, a clean `make signoff` of commit `12565e4`, ended
+r20-own-shift-power, a clean `make signoff` of commit `d4913a1`, ended
 SIGNOFF PASS for release 1.0's configurations (`vpu`, `vpu-shift`). Release
 1.1's configurations (`vpu-eco1`, `vpu-eco1-shift`) passed every check but
 equivalence and end SIGNOFF OPEN: sign-off's equiv leaves 82 lane registers
 undecided between the ECO's netlist and the synthesis of the patched RTL,
-at release 1.0's patience as at four times it in r16-release11. Run
-r17-eco1-cause found the cause: synthesis fixes the gates in front of the lane products'
-operands before it builds operators, that choice moves with the registers
-that the design holds, and release 1.1 needs nine new ones, so the products
-of lanes 2 to 7 are not built as release 1.0's netlist has them. Four
-attempts are listed in `signoff/pending`. The patched RTL is proved equal to
-its own synthesis. Every own check and view check of both releases passed.
-`signoff run --release` was not run on release 1.1, because its bars allow
-no open item.
+as in r18-release11-cause and, at four times the patience, r16-release11.
+Run r17-eco1-cause found the cause: synthesis fixes the gates in front of
+the lane products' operands before it builds operators, that choice moves
+with the registers that the design holds, and release 1.1 needs nine new
+ones, so the products of lanes 2 to 7 are not built as release 1.0's
+netlist has them. A fifth attempt (r19-eco1-apart) synthesized the nine
+registers apart from the design, with the design around them as a black
+box; that run still rebuilt four or six lanes, so it was not carried into
+the ECO. The five attempts are listed in `signoff/pending`. The patched RTL
+is proved equal to its own synthesis. Every own check and view check of
+both releases passed. `signoff run --release` was not run on release 1.1,
+because its bars allow no open item.
 
 | Release | Commit | Runs | Status |
 |---|---|---|---|
-| 1.1 | `12565e4` (sources, layout and checks; the layout is that of `2497199`) | r18-release11-cause (`make signoff` of `12565e4`), r17-eco1-cause, r16-release11 | not signed off: equiv open (82 of 6,742 registers undecided, cause found); every other check of `vpu-eco1` and `vpu-eco1-shift` passes |
+| 1.1 | `d4913a1` (sources, layout and checks; the RTL and patches are those of `2497199`, and the final databases are byte for byte those of r16 and r18) | r20-own-shift-power (`make signoff` of `d4913a1`), r19-eco1-apart, r18-release11-cause, r17-eco1-cause, r16-release11 | not signed off: equiv open (82 of 6,742 registers undecided, cause found, five attempts); every other check of `vpu-eco1` and `vpu-eco1-shift` passes |
 | 1.0 | `7802e1c` | r13-closure (`make signoff` of `131fd92`), r14-release (`signoff run --release`) | signed off: SIGNOFF PASS for `vpu` and `vpu-shift` with the release bars |
 
 ## Targets and results
 
-Figures of release 1.1 come from run r18-release11-cause, a clean
-`make signoff THREADS=10 SIGNOFF_ARGS=--record` of commit `12565e4`: release
+Figures of release 1.1 come from run r20-own-shift-power, a clean
+`make signoff THREADS=10 SIGNOFF_ARGS=--record` of commit `d4913a1`: release
 1.0's database rebuilt, the ECO applied, the four sign-off configurations
 (`vpu`, `vpu-shift`, `vpu-eco1`, `vpu-eco1-shift`), the project's own
 checks of both releases and the checks of both releases' hand-off views.
-Its figures are those of r16-release11 but for the ECO's route overflow and
-the shift switching's scale, which are new. Release 1.0's figures, where
-they differ, follow in brackets; they are those of r13-closure and
-r14-release, which both runs gave again. Records are in
+Its figures are those of r18-release11-cause and r16-release11 but for
+release 1.0's shift switching, which is now scaled to release 1.0's own
+shift power. Release 1.0's figures, where they differ, follow in brackets;
+they are those of r13-closure and r14-release, which these runs gave again.
+Records are in `runs/r20-own-shift-power.rst`,
 `runs/r18-release11-cause.rst`, `runs/r16-release11.rst` and
 `runs/r14-release.rst`, and sign-off's figures of all four configurations
 in `runs/signoff.csv`.
 
-| Target | Specification | Release 1.1 (r18-release11-cause) [release 1.0] |
+| Target | Specification | Release 1.1 (r20-own-shift-power) [release 1.0] |
 |---|---|---|
 | Core clock, setup at SS (0.63 V, 100 C), 35 ps uncertainty, 5% OCV | 1.25 ns, slack >= 0 | +26.4 ps func, +41.8 ps shift, +26.4 ps capture [+26.4, +41.7, +26.4] |
 | Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +11.0 ps at FF in func (the ECO's path from the core reset's last synchronizer stage into the saturation flag), +13.6 ps in shift and capture; +38.0 ps at SS [+13.6 ps at FF in every mode] |
@@ -83,7 +87,7 @@ in `runs/signoff.csv`.
 | Scan | 16 chains, 4 per shift clock, within 5% | 16 chains of 419 to 422 flops [417 to 422] |
 | Shift simulation through every chain | passes on the final netlist | passes on the ECO's netlist with its chain definition |
 | Tile-bank read to row sum; loops | at most 20 cycles; 1 and 2 cycles | 20 cycles; 1 and 2 register stages |
-| Shift switching, busiest core cycle | | 9,324 toggles staggered, 26,701 with one shift clock (2.86 times); 27.4 and 78.5 mW scaled to release 1.1's own 20.74 mW [9,248, 26,119, 2.82; scaled to 20.6 mW of r07-grid-fix] |
+| Shift switching, busiest core cycle | | 9,324 toggles staggered, 26,701 with one shift clock (2.86 times); 27.4 and 78.5 mW scaled to release 1.1's own 20.74 mW [9,248, 26,119, 2.82; 27.5 and 77.6 mW scaled to release 1.0's own 20.72 mW] |
 | The ECO's incremental global route | no overflow | 0 |
 | Insertion delay, `clk` at SS / FF | | not measured again; the ECO adds sinks to existing leaf nets only [427 ps / 241 ps mean] |
 
@@ -104,7 +108,9 @@ again, and its configurations end SIGNOFF PASS. Closed in
 r18-release11-cause: the ECO script reports its incremental global route's
 overflow and stops on any (0), release 1.1's shift switching scales to its
 own shift power, and the project's equivalence proves the patched RTL equal
-to its own synthesis.
+to its own synthesis. Closed in r20-own-shift-power: release 1.0's own
+checks follow its shift sign-off and scale the shift switching to that
+run's power, as the Integration document's tables do.
 
 Open items, each with its figure and cause:
 
@@ -117,17 +123,22 @@ Open items, each with its figure and cause:
   of choices does not reach, and that choice changes with every register
   that a variant adds, while order, names, timing and logic without
   registers leave it. Attempts: a plain synthesis (89 undecided), operators
-  built like release 1.0's (82), four times the check's time (82), and the
-  nine registers as kit flip-flops or in modules kept apart (the lanes
-  still change). What limits it: the change needs its nine registers, and
-  the frozen placement keeps release 1.0's products. The rtl check proves
+  built like release 1.0's (82), four times the check's time (82), the
+  nine registers as kit flip-flops or in modules kept apart, and the nine
+  registers in a module synthesized in a run of its own with the design
+  around it as a black box (r19-eco1-apart: the black box moves four lanes
+  as one register does, and the clip decode's new compares move six); in
+  each the lanes still change. What limits it: the change needs its nine
+  registers and its clip decode, and the frozen placement keeps release
+  1.0's products. The rtl check proves
   the ECO's netlist against the patched RTL apart from 705 compare points
   that rest on 20,000 random cycles, as for release 1.0, and the project's
   equivalence proves the patched RTL against its own synthesis.
 - No own check proves the ECO's final netlist directly against the patched
   RTL: that run ended undecided with the hints of another synthesis, whose
   registers the checker could not pair, and was replaced by the proof of
-  the patched RTL against its own synthesis.
+  the patched RTL against its own synthesis. A reference in words, tried by
+  hand in r19-eco1-apart, is refused for the design's muxed clocks.
 - Release 1.1's worst hold is +11.0 ps at FF, on the ECO's path from the
   core reset's last synchronizer stage into the saturation flag, which
   sign-off reads 4.8 ps below the flow's timing; release 1.0's +13.6 ps
@@ -136,9 +147,6 @@ Open items, each with its figure and cause:
   (the int8 flag is set only on an operation's last pass, which always
   writes), so no test tells them apart; shown by a bench run on such a copy
   and by reading the sequencer, not by proof.
-- Release 1.0's own shift switching check scales its figures to 20.6 mW of
-  r07-grid-fix, while the Integration document's tables give 20.7 mW of
-  r13-closure; release 1.1's check reads its own shift run's power.
 - The plan's unit positions are not enforced. The placer puts the
   reduction tree and the row accumulator by the notch's inside corner and
   among the tile banks, not in the middle of the lane array, so the gather
@@ -226,7 +234,7 @@ ASAP7 platform, Verilator, Yosys, KLayout's Python module and Python 3.
 | `make eco1` | release 1.1's ECO on release 1.0's final database, the post-route repair stage, the final report and GDS, in `build/eco1` |
 | `make eco1-unit eco1-bench` | the patched copy's unit tests, and sign-off's bench, coverage and mutant checks on it |
 | `make eco1-paths eco1-equivalence` | the slack of the ECO's paths by mode and corner, and equivalence of the patched RTL with its own synthesis |
-| `make eco1-cause` | the released RTL and ten variants synthesized with release 1.0's record of choices, and which lanes' products each builds as release 1.0 (r17-eco1-cause) |
+| `make eco1-cause` | the released RTL and twelve variants synthesized with release 1.0's record of choices (two of them with the flag registers synthesized apart), and which lanes' products each builds as release 1.0 (r17-eco1-cause, r19-eco1-apart) |
 | `make views view-checks`, `make eco1-views eco1-view-checks` | the hand-off views of release 1.0 and of release 1.1, and their checks (LEF pins, scan chain definition, timing views in a top-level harness) |
 | `make paths clock-report` | the worst paths of each mode and the insertion delay and skew of every clock |
 | `make picture unit-picture eco1-picture` | the layout picture, the cells by unit, and release 1.1's layout with the ECO's cells marked |
