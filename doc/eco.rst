@@ -285,4 +285,5 @@ of the patched RTL stays open (82 lane registers undecided), as the README
 and the pending list give. Run r18-release11-cause, a clean run of the
 same layout with the overflow report and release 1.0's patience, gave the
 same figures, no route overflow, and again 82 undecided registers, for the
-cause that the section on the lane products gives.
+cause that the section on the lane products gives. Run r20-own-shift-power
+rebuilt both releases byte for byte and left the same 82 registers open.
