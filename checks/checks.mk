@@ -3,7 +3,7 @@
 include $(ROOT)/tools/reset_sim.mk
 include $(ROOT)/tools/shift_sim.mk
 
-CHECKS_BUILD        := $(ROOT)/build/checks
+CHECKS_BUILD        ?= $(ROOT)/build/checks
 CHECKS_TOP_MAKEFILE ?= $(ROOT)/Makefile
 KIT_CELL_MODELS     := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
   asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
@@ -86,5 +86,21 @@ shift-current:
 	  --power-mw $(SHIFT_POWER_MW) --power-run $(SHIFT_POWER_RUN) --run $(SHIFT_RUN) --out $(SHIFT_CURRENT)
 
 # every check runs, and the target fails if any of them fails
+OWN_CHECKS ?= check-latency check-shares check-final reset-sim shift-sim shift-current
+
 own-checks:
-	$(MAKE) -k --no-print-directory -f $(CHECKS_TOP_MAKEFILE) check-latency check-shares check-final reset-sim shift-sim shift-current
+	$(MAKE) -k --no-print-directory -f $(CHECKS_TOP_MAKEFILE) $(OWN_CHECKS)
+
+# the speed grade's floorplan against release 1.0's: die, core, notch, pins and macros
+FLOORPLAN_REFERENCE ?= $(ROOT)/build/vpu/final.def
+FLOORPLAN_LAYOUT    ?= $(BUILD)/final.def
+FLOORPLAN_MACROS    ?= fakeram*
+
+.PHONY: compare-floorplan compare-floorplan-faults
+
+compare-floorplan:
+	python3 checks/compare_floorplan.py --reference $(FLOORPLAN_REFERENCE) --layout $(FLOORPLAN_LAYOUT) --macro-pattern '$(FLOORPLAN_MACROS)'
+
+# the check must fail on a moved macro and on a moved pin, and pass the reference against itself
+compare-floorplan-faults:
+	python3 tests/checks/floorplan_faults.py $(FLOORPLAN_REFERENCE) --out $(CHECKS_BUILD)/floorplan_faults --macro-pattern '$(FLOORPLAN_MACROS)'
