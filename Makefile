@@ -3,22 +3,29 @@ export FLOW_HOME ?= /opt/orfs/flow
 TOP     := vpu
 THREADS ?= 6
 
-BUILD      := $(ROOT)/build/vpu
+# the speed grade: empty for release 1.0; GRADE=900 builds release 2.0, the
+# 900 MHz grade of release 1.0's RTL, in build/vpu900 (or make vpu900-TARGET)
+GRADE      ?=
+R10_BUILD  := $(ROOT)/build/vpu
+BUILD      := $(ROOT)/build/vpu$(GRADE)
 ECO1       := $(ROOT)/build/eco1
-FLOW_BUILD := $(ROOT)/build/flow
+FLOW_BUILD := $(if $(GRADE),$(BUILD)/analysis,$(ROOT)/build/flow)
 STAMPS     := $(BUILD)/stamps
 SYNTH_DIR  := $(BUILD)/synth
 
 # sources, as the design description lists them
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIGNOFF_CONFIG  := signoff/vpu.toml
+SIGNOFF_CONFIG  := signoff/vpu$(if $(GRADE),_$(GRADE)).toml
+SIGNOFF_NAME    := vpu$(if $(GRADE),-$(GRADE))
 SIGNOFF_HELPERS := /opt/signoff
 
-# libraries: setup at SS for synthesis, in RVT and LVT
+# libraries: setup at SS for synthesis, in RVT and LVT. The speed grade's
+# layout adds SLVT, which only its own swap step puts in ($(2): the flavours)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 VT_FLAVOURS  := RVT LVT
-cell_libs = $(foreach vt,$(VT_FLAVOURS), \
+FLOW_VT      := $(VT_FLAVOURS) $(if $(GRADE),SLVT)
+cell_libs = $(foreach vt,$(or $(2),$(VT_FLAVOURS)), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -33,12 +40,16 @@ MACRO_LIBS      := $(MACROS:%=$(LIB_DIR)/%.lib)
 # only from the scan step and from the RTL
 SYNTH_DONT_USE := DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 FLOW_DONT_USE  := DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+ifneq ($(GRADE),)
+FLOW_DONT_USE  += *_ASAP7_75t_SL
+endif
 
 CLOCK_PORTS         := clk ring_clk
 EQUIV_IGNORED_CELLS := TAPCELL* FILLER* DECAP*
 EQUIV_WALL_S        := 1800
 
 include tools/tools.mk
+include flow/grade.mk
 
 # the router's flow, which is given the synthesized netlist
 ORFS_WORK    := $(BUILD)/flow
@@ -46,7 +57,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
   SYNTH_NETLIST_FILES=$(SYNTH_DIR)/synth.v $(FLOW_TOOL_VARS) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_REPORTS=$(BUILD)/scan $(FLOW_OVERRIDES)
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_REPORTS=$(BUILD)/scan $(GRADE_FLOW_VARS) $(FLOW_OVERRIDES)
 keep_old = $(foreach file,$(1),-o $(ORFS_RESULTS)/$(file))
 
 .PHONY: all unit synth units floorplan place timing flowcheck equivalence early check check-final bench ci clean FORCE
@@ -60,16 +71,16 @@ define stamp
 endef
 
 # the flow's SDC and the files that it sources
-FLOW_SDC = constraints/vpu_flow.sdc constraints/clock_core.sdc constraints/clock_ring.sdc \
+FLOW_SDC = $(GRADE_SDC) constraints/vpu_flow.sdc constraints/clock_core.sdc constraints/clock_ring.sdc \
   constraints/clock_shift.sdc constraints/environment.sdc constraints/port_core.sdc \
   constraints/port_ring.sdc constraints/port_scan.sdc constraints/crossing.sdc constraints/reset.sdc
 
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC)
+SYNTH_INPUTS = $(or $(GRADE_SYNTH_INPUTS),$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC))
 $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS))
 
 $(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sha
-	$(call run_synthesis,$(SYNTH_DIR),$(firstword $(FLOW_SDC)))
+	$(if $(GRADE_TAKES_R10_NETLIST),$(grade_netlist),$(call run_synthesis,$(SYNTH_DIR),$(firstword $(FLOW_SDC))))
 
 synth: $(SYNTH_DIR)/synth.v
 
@@ -87,29 +98,32 @@ FLOORPLAN_SOURCES = flow/config.mk flow/hooks/post_floorplan.tcl flow/scan_swap.
   $(wildcard flow/floorplan.py flow/floorplan.tcl flow/pin_place.tcl flow/macro_place.tcl flow/pdn.tcl)
 FLOORPLAN_MK ?= $(BUILD)/floorplan/floorplan.mk
 
+ifeq ($(GRADE),)
 $(BUILD)/floorplan/floorplan.mk: flow/floorplan.py $(SYNTH_DIR)/synth.v
 	python3 flow/floorplan.py --out $(BUILD)/floorplan $(SYNTH_DIR)/synth.v
+endif
 
 $(STAMPS)/floorplan.sha: $(SYNTH_DIR)/synth.v $(FLOORPLAN_MK) FORCE
-	$(call stamp,$(SYNTH_DIR)/synth.v $(FLOORPLAN_MK) $(FLOORPLAN_SOURCES) $(FLOW_SDC),$(FLOW_DONT_USE) $(FLOW_OVERRIDES))
+	$(call stamp,$(SYNTH_DIR)/synth.v $(FLOORPLAN_MK) $(FLOORPLAN_SOURCES) $(FLOW_SDC),$(FLOW_DONT_USE) $(FLOW_OVERRIDES) $(if $(GRADE),$(FLOW_VT) $(GRADE_FLOORPLAN_VARS)))
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/reports $(ORFS_WORK)/objects
 	rm -f $(BUILD)/placed.def $(BUILD)/placed.v
 	mkdir -p $(ORFS_RESULTS) $(BUILD)/scan
 	cp $(SYNTH_DIR)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
-	echo 'source $(ROOT)/constraints/vpu_flow.sdc' > $(ORFS_RESULTS)/1_2_yosys.sdc
+	echo 'source $(ROOT)/$(or $(FLOORPLAN_SDC),$(firstword $(FLOW_SDC)))' > $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) FLOORPLAN_MK=$(FLOORPLAN_MK) $(call keep_old,1_2_yosys.v 1_2_yosys.sdc) floorplan
+	$(if $(GRADE),$(grade_floorplan_sdc))
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
 # global placement, with the scan chains stitched after the first pass
 # and the partial blockages of the floorplan dropped before detailed placement
 PLACE_SOURCES = flow/hooks/post_global_place.tcl flow/scan_stitch.tcl flow/hooks/export_placed.tcl \
-  flow/hooks/drop_density_blockages.tcl
+  flow/hooks/drop_density_blockages.tcl $(GRADE_PLACE_SOURCES)
 PLACED_STEP   = 3_place
 $(STAMPS)/place.sha: $(ORFS_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SOURCES),$(PLACED_STEP))
+	$(call stamp,$(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SOURCES),$(PLACED_STEP) $(GRADE_STAMP_VARS))
 
 $(BUILD)/placed.def: $(STAMPS)/place.sha
 	rm -f $(ORFS_RESULTS)/3_*
@@ -122,6 +136,7 @@ $(BUILD)/placed.def: $(STAMPS)/place.sha
 	  $(call keep_old,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc \
 	    3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb) \
 	  $(ORFS_RESULTS)/$(PLACED_STEP).odb
+	$(if $(GRADE),$(call grade_place_swap,$(ORFS_RESULTS)/$(PLACED_STEP).odb))
 	cd $(ROOT) && PLACED_DB=$(ORFS_RESULTS)/$(PLACED_STEP).odb PLACED_DIR=$(BUILD) \
 	  $(ROUTER) flow/hooks/export_placed.tcl > $(BUILD)/export_placed.log 2>&1 || \
 	  { tail -20 $(BUILD)/export_placed.log; exit 1; }
@@ -142,15 +157,15 @@ equivalence: $(BUILD)/equivalence/passed
 # timing of the placed layout at SS and FF in each mode, ideal clocks and placement parasitics
 MODES       := func shift capture
 TIMING_DIR  := $(FLOW_BUILD)/timing
-TIMING_LIBS  = $(SYNTH_CELL_LIBS) $(MACRO_LIBS)
-FAST_LIBS    = $(strip $(call cell_libs,FF)) $(MACRO_LIBS)
+TIMING_LIBS  = $(strip $(call cell_libs,SS,$(FLOW_VT))) $(MACRO_LIBS)
+FAST_LIBS    = $(strip $(call cell_libs,FF,$(FLOW_VT))) $(MACRO_LIBS)
 
 # $(1) mode, $(2) tag of the reports, $(3) corner, $(4) libraries
 define time_mode
 	@mkdir -p $(TIMING_DIR)
 	@echo "timing $(1) at the $(3) corner"
 	@cd $(ROOT) && TIMING_MODE=$(1) TIMING_TAG=$(2) TIMING_CORNER=$(3) TIMING_DIR=$(TIMING_DIR) TIMING_LIBS="$(4)" \
-	  PLACED_DB=$(ORFS_RESULTS)/$(PLACED_STEP).odb TIMING_SDC=constraints/vpu_$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PLACED_DB=$(ORFS_RESULTS)/$(PLACED_STEP).odb TIMING_SDC=$(MODE_SDC_DIR)/vpu_$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(ROUTER) flow/hooks/report_modes.tcl > $(TIMING_DIR)/$(2).log 2>&1 || { tail -20 $(TIMING_DIR)/$(2).log; exit 1; }
 endef
 
@@ -179,15 +194,15 @@ timing: $(MODES:%=$(TIMING_DIR)/%.summary) $(MODES:%=$(TIMING_DIR)/%.fast.summar
 
 # sign-off's early run on the placed layout, and the project's floorplan check
 early: $(BUILD)/placed.def
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(ROOT)/build/signoff/vpu.early --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(ROOT)/build/signoff/vpu$(GRADE).early --early $(BUILD)/placed.def
 
 check: $(BUILD)/placed.def
-	python3 checks/check_floorplan.py $(BUILD)/placed.def --floorplan $(BUILD)/floorplan/floorplan.json \
+	python3 checks/check_floorplan.py $(BUILD)/placed.def --floorplan $(FLOORPLAN_JSON) \
 	  --chains $(BUILD)/scan/scan_chains.txt --config flow/config.mk
 
 # the same check on the routed layout, with the measured utilization
 check-final:
-	python3 checks/check_floorplan.py $(FINAL_DEF) --stage final --floorplan $(BUILD)/floorplan/floorplan.json \
+	python3 checks/check_floorplan.py $(FINAL_DEF) --stage final --floorplan $(FLOORPLAN_JSON) \
 	  --chains $(SCAN_RECORD) --config flow/config.mk
 
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -221,6 +236,7 @@ ci:
 	status=0; \
 	$(MAKE) --no-print-directory eco1-ci > $(ROOT)/build/eco1_ci.log 2>&1 & eco1=$$!; \
 	$(MAKE) --no-print-directory $(CI_STEPS) || status=1; \
+	$(MAKE) --no-print-directory grade-ci || status=1; \
 	wait $$eco1 || { echo "eco1-ci: failed"; status=1; }; \
 	cat $(ROOT)/build/eco1_ci.log; \
 	$(MAKE) --no-print-directory eco1-equivalence || status=1; \
@@ -234,6 +250,8 @@ include flow/backend.make
 include flow/views.make
 include flow/reports.make
 include checks/checks.mk
+ifeq ($(GRADE),)
 include eco/eco1.make
 include eco/eco1_views.make
 include eco/eco1_cause.make
+endif

@@ -104,7 +104,7 @@ $(ECO1_RESULTS)/5_route.odb: $(ECO1_RESULTS)/5_5_eco1.odb $(ECO_SOURCES)
 	rm -rf $(ECO1_REPAIR) $@ $(ECO1_RESULTS)/6_*
 	mkdir -p $(ECO1_REPAIR)
 	$(ECO1_ORFS) run RUN_SCRIPT=$(ROOT)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_6_repair \
-	  ECO_INPUT=$< ECO_OUTPUT=$(ECO1_RESULTS)/5_6_repair.odb ECO_DIR=$(ECO1_REPAIR) \
+	  ECO_INPUT=$< ECO_OUTPUT=$(ECO1_RESULTS)/5_6_repair.odb ECO_DIR=$(ECO1_REPAIR) ECO_SDC_DIR=constraints \
 	  ECO_MODES="$(MODES)" ECO_SLOW_LIBS="$(TIMING_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" \
 	  > $(ECO1_REPAIR)/eco.log 2>&1 || { tail -20 $(ECO1_REPAIR)/eco.log; exit 1; }
 	for section in $(ECO_REPORT_SECTIONS); do \

@@ -12,16 +12,16 @@ define export_def
 endef
 
 # clock trees and repair in every mode at both corners
-CTS_SOURCES = $(BACKEND_SETTINGS) flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/repair_shift.tcl
+CTS_SOURCES = $(BACKEND_SETTINGS) flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/repair_shift.tcl $(GRADE_CTS_SOURCES)
 SHIFT_HOLD_MARGIN := 10
 $(STAMPS)/cts.sha: $(BUILD)/placed.def FORCE
-	$(call stamp,$(ORFS_RESULTS)/3_place.odb $(CTS_SOURCES) $(FLOW_SDC),$(FLOW_DONT_USE))
+	$(call stamp,$(ORFS_RESULTS)/3_place.odb $(CTS_SOURCES) $(FLOW_SDC),$(FLOW_DONT_USE) $(GRADE_STAMP_VARS) $(GRADE_ROUTE_STAMP))
 
 $(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	rm -f $(ORFS_RESULTS)/4_* $(STAGE_DEFS)/4_*
 	cp $(ORFS_RESULTS)/2_floorplan.sdc $(ORFS_RESULTS)/3_place.sdc
-	$(ORFS_STAGE) do-4_1_cts
-	cd $(ROOT) && STAGE_DB=$(ORFS_RESULTS)/4_1_cts.odb STAGE_OUT=$@ SHIFT_SDC=constraints/vpu_shift.sdc \
+	$(ORFS_STAGE) do-4_1_cts $(GRADE_CTS_VARS)
+	cd $(ROOT) && STAGE_DB=$(ORFS_RESULTS)/4_1_cts.odb STAGE_OUT=$@ SHIFT_SDC=$(MODE_SDC_DIR)/vpu_shift.sdc \
 	  SLOW_LIBS="$(TIMING_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	  HOLD_SLACK_MARGIN=$(SHIFT_HOLD_MARGIN) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(ROUTER) flow/hooks/repair_shift.tcl > $(ORFS_WORK)/logs/asap7/$(TOP)/base/4_2_shift_hold.log 2>&1 || \
@@ -33,7 +33,7 @@ cts: $(ORFS_RESULTS)/4_cts.odb
 # global route, detailed route and fill cells
 ROUTE_SOURCES = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
 $(STAMPS)/grt.sha: $(ORFS_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(ORFS_RESULTS)/4_cts.odb $(ROUTE_SOURCES),)
+	$(call stamp,$(ORFS_RESULTS)/4_cts.odb $(ROUTE_SOURCES),$(GRADE_ROUTE_STAMP))
 
 # the global router writes a congestion report only where tracks overflow, and
 # detailed routing starts only without one
@@ -57,21 +57,28 @@ $(ORFS_RESULTS)/5_3_fillcell.odb: $(ORFS_RESULTS)/5_1_grt.odb
 
 route: $(ORFS_RESULTS)/5_3_fillcell.odb
 
+ifneq ($(GRADE),)
+$(ECO_START): $(ORFS_RESULTS)/5_3_fillcell.odb flow/hooks/vt_swap.tcl flow/hooks/vt_swap_proc.tcl
+	$(call vt_swap_step,$<,$@.new,routed,1,extract,$(VT_SWAP_ROUTED_PS))
+	mv $@.new $@
+endif
+
 # post-route ECO: hold and electrical repair in every mode at SS and FF on
 # extracted parasitics, then the changed nets routed again and the rows
 # filled. Its database becomes the 5_route.odb that the final stage reads,
 # and only once the report is complete and the router left no marker
 ECO_DIR     := $(BUILD)/eco
+ECO_START   ?= $(ORFS_RESULTS)/5_3_fillcell.odb
 ECO_SOURCES  = $(BACKEND_SETTINGS) flow/hooks/eco.tcl flow/hooks/time_stage.tcl flow/hooks/pre_global_route.tcl
 ECO_REPORT_SECTIONS := cells "router markers" "worst slack"
-$(STAMPS)/eco.sha: $(ORFS_RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$(ORFS_RESULTS)/5_3_fillcell.odb $(ECO_SOURCES) $(wildcard constraints/*.sdc),$(MODES) $(TIMING_LIBS) $(FAST_LIBS))
+$(STAMPS)/eco.sha: $(ECO_START) FORCE
+	$(call stamp,$(ECO_START) $(ECO_SOURCES) $(wildcard constraints/*.sdc) $(GRADE_SDC_FILES),$(MODES) $(TIMING_LIBS) $(FAST_LIBS))
 
 $(ORFS_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	rm -rf $(ORFS_RESULTS)/5_4_* $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/6_* $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
 	$(ORFS_STAGE) run RUN_SCRIPT=$(ROOT)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT=$(ORFS_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(ORFS_RESULTS)/5_4_eco.odb ECO_DIR=$(ECO_DIR) \
+	  ECO_INPUT=$(ECO_START) ECO_OUTPUT=$(ORFS_RESULTS)/5_4_eco.odb ECO_DIR=$(ECO_DIR) ECO_SDC_DIR=$(MODE_SDC_DIR) \
 	  ECO_MODES="$(MODES)" ECO_SLOW_LIBS="$(TIMING_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" \
 	  > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	for section in $(ECO_REPORT_SECTIONS); do \
@@ -128,7 +135,7 @@ unit-picture: $(BUILD)/units.png
 define time_stage
 	@mkdir -p $(6)
 	cd $(ROOT) && STAGE_DB=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_LIBS="$(4)" STAGE_PARASITICS=$(5) \
-	  TIMING_SDC=constraints/vpu_$(2).sdc TIMING_OUT=$(6) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TIMING_SDC=$(MODE_SDC_DIR)/vpu_$(2).sdc TIMING_OUT=$(6) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(ROUTER) flow/hooks/time_stage.tcl > $(6)/$(2).$(3).log 2>&1 || { tail -20 $(6)/$(2).$(3).log; exit 1; }
 endef
 
@@ -151,14 +158,14 @@ final-timing: $(ORFS_RESULTS)/6_final.odb
 	$(foreach mode,$(MODES),$(call time_stage,$<,$(mode),fast,$(FAST_LIBS),$(ORFS_RESULTS)/6_final_fast.spef,$(FINAL_TIMING))$(newline))
 	cat $(FINAL_TIMING)/*.summary
 
-# sign-off of both releases, each for the functional and the shift workload:
-# the two releases' runs go side by side, the project's own checks of
-# release 1.0 beside them, those of release 1.1 after its shift run, and the
-# view checks after all of them. Under --record both streams
-# write runs/signoff.csv, so the second starts two minutes later to keep
-# their writes apart; the file is checked for all four configurations'
-# rows before it is committed. Every step runs, and the target fails if any
-# of them fails
+# sign-off of the three releases, each for the functional and the shift
+# workload: the releases' runs go side by side, each release's own checks
+# after its shift run, and the view checks after all of them (release 2.0's
+# in its own stream). Under --record every stream writes runs/signoff.csv, so
+# the second starts two minutes later and the third four, to keep their
+# writes apart; the file is checked for all six configurations' rows before
+# it is committed. Every step runs, and the target fails if any of them fails.
+# Release 2.0, the 900 MHz grade, is built first by its own make (GRADE=900)
 SIGNOFF_OUT    := $(ROOT)/build/signoff
 SIGNOFF_BUILD   = $(patsubst $(ROOT)/%,%,$(BUILD))
 SIGNOFF_ARGS   ?=
@@ -167,15 +174,33 @@ RUN_NAME       ?= unnamed
 SIGNOFF_RUN     = signoff run -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS)
 ECO1_SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+# the floorplan's early IR estimate on its grid, at 1.0 and 1.25 times the
+# estimated power. A speed grade scales the power to its clock and adds its
+# SLVT cells' leakage (IR_CLOCK_SCALE, IR_CELL_EXTRA_MW)
+IR_ESTIMATE_DIR   := $(BUILD)/ir_estimate
+IR_CLOCK_SCALE    ?= 1.0
+IR_CELL_EXTRA_MW  ?= 0.0
+ir-estimate: $(ORFS_RESULTS)/2_floorplan.odb
+	rm -rf $(IR_ESTIMATE_DIR) && mkdir -p $(IR_ESTIMATE_DIR)
+	for scale in 1.0 1.25; do \
+	  ( cd $(ROOT) && FLOORPLAN_DATA=$(BUILD)/floorplan/floorplan_data.tcl FLOORPLAN_DIR=$(BUILD)/floorplan \
+	    IR_DB=$< IR_SCALE=$$scale IR_CLOCK_SCALE=$(IR_CLOCK_SCALE) IR_CELL_EXTRA_MW=$(IR_CELL_EXTRA_MW) \
+	    IR_OUT=$(IR_ESTIMATE_DIR)/scale_$$scale $(ROUTER) flow/ir_estimate.tcl > $(IR_ESTIMATE_DIR)/scale_$$scale.log 2>&1 ) || \
+	    { tail -20 $(IR_ESTIMATE_DIR)/scale_$$scale.log; exit 1; }; \
+	  cat $(IR_ESTIMATE_DIR)/scale_$$scale/ir_estimate.txt; \
+	done
+
+.PHONY: ir-estimate
+
 # the feed points in the configuration against those of this floorplan
-SIGNOFF_COMMON := signoff/vpu_common.toml
+SIGNOFF_COMMON := signoff/vpu_shared.toml
 power-sources: $(ORFS_RESULTS)/2_floorplan.odb
 	grep '^sources' $(BUILD)/floorplan/power_sources.toml > $(BUILD)/power_sources.expected
 	grep '^sources' $(SIGNOFF_COMMON) > $(BUILD)/power_sources.configured
 	diff -q $(BUILD)/power_sources.expected $(BUILD)/power_sources.configured || \
 	  { echo "$(SIGNOFF_COMMON): the power sources differ from the floorplan's power_sources.toml"; exit 1; }
 
-signoff: $(BUILD)/final.def views $(ECO1)/final.def $(ECO1)/synth/synth.v
+signoff: $(BUILD)/final.def views $(ECO1)/final.def $(ECO1)/synth/synth.v grade-layout
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory eco1-views || status=1; \
@@ -191,17 +216,24 @@ signoff: $(BUILD)/final.def views $(ECO1)/final.def $(ECO1)/synth/synth.v
 	  $(ECO1_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-eco1-shift signoff/vpu_eco1_shift.toml || failed=1; \
 	  $(MAKE) --no-print-directory eco1-own-checks SHIFT_RUN=$(RUN_NAME) > $(SIGNOFF_OUT)/eco1_own_checks.log 2>&1 || failed=1; \
 	  exit $$failed ) > $(SIGNOFF_OUT)/release_1_1.log 2>&1 & second=$$!; \
+	( sleep 240; $(MAKE) --no-print-directory GRADE=900 grade-signoff ) > $(SIGNOFF_OUT)/release_2_0.log 2>&1 & third=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
+	wait $$third || status=1; \
 	cat $(SIGNOFF_OUT)/release_1_0.log $(SIGNOFF_OUT)/release_1_1.log $(SIGNOFF_OUT)/own_checks.log \
 	  $(SIGNOFF_OUT)/eco1_own_checks.log; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-view-checks || status=1; \
+	cat $(SIGNOFF_OUT)/release_2_0.log; \
 	exit $$status
+
+# release 2.0's layout and views, from its own make
+grade-layout:
+	$(MAKE) --no-print-directory GRADE=900 gds views
 
 # the project's own checks of release 1.0. They follow its shift sign-off,
 # whose power the shift current is scaled to, as those of release 1.1 do
-SHIFT_REPORT := $(SIGNOFF_OUT)/vpu-shift/report.json
+SHIFT_REPORT := $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-shift/report.json
 
 signoff-own-checks:
 	status=0; \
@@ -217,4 +249,4 @@ signoff-own-checks:
 signoff-shift: $(BUILD)/final.def
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-shift signoff/vpu_shift.toml
 
-.PHONY: power-sources signoff-own-checks
+.PHONY: power-sources signoff-own-checks grade-layout

@@ -15,8 +15,15 @@ set volts [dict get $floorplan_supply volts]
 # cells as an estimate spread evenly over the tap cells, which stand on a
 # regular grid over every row
 set scale [expr {[info exists ::env(IR_SCALE)] ? $::env(IR_SCALE) : 1.0}]
-set cell_mw [dict get $floorplan_supply cell_mw]
-set sram_mw {fakeram_256x64 2.0 fakeram_256x128 3.5 fakeram7_256x32 1.2}
+# a speed grade scales the floorplan's power density at 800 MHz to its own
+# clock (IR_CLOCK_SCALE, 1.125 at 900 MHz), the SRAMs with it (the same
+# energy an access), and adds the leakage that its faster cells bring
+set clock_scale [expr {[info exists ::env(IR_CLOCK_SCALE)] ? $::env(IR_CLOCK_SCALE) : 1.0}]
+set extra_mw [expr {[info exists ::env(IR_CELL_EXTRA_MW)] ? $::env(IR_CELL_EXTRA_MW) : 0.0}]
+set cell_mw [expr {[dict get $floorplan_supply cell_mw] * $clock_scale + $extra_mw}]
+set sram_mw [dict map {master mw} {fakeram_256x64 2.0 fakeram_256x128 3.5 fakeram7_256x32 1.2} {
+  expr {$mw * $clock_scale}
+}]
 set taps {}
 set macro_total 0.0
 foreach inst [$block getInsts] {
@@ -47,6 +54,8 @@ file mkdir $out
 set report [open $out/ir_estimate.txt w]
 set drops {}
 puts $report "scale $scale"
+puts $report "clock_scale $clock_scale"
+puts $report "cell_extra_mw [format %.3f $extra_mw]"
 foreach name {M2 M8 M9} {
   puts $report "${name}_ohm_per_square [format %.3f [[[ord::get_db_tech] findLayer $name] getResistance]]"
 }

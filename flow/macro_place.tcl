@@ -41,8 +41,8 @@ puts "macro_place: placed $placed banks"
 # the strip between the tops of S1 and O0 and the notch is the only way from
 # the lane array to the result channel below the notch, 8.3 um high. Filled
 # to the placer's density, its through-routes overflowed, so it takes cells
-# at a lower density
-set strip_density 30
+# at a lower density (30% unless STRIP_DENSITY sets it)
+set strip_density [expr {[info exists ::env(STRIP_DENSITY)] ? $::env(STRIP_DENSITY) : 30}]
 foreach macro $floorplan_macros {
   set box([dict get $macro bank]) [list [dict get $macro x] [dict get $macro y] \
     [expr {[dict get $macro x] + [dict get $macro w]}] [expr {[dict get $macro y] + [dict get $macro h]}]]

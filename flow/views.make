@@ -11,7 +11,7 @@ SCAN_RECORD    ?= $(BUILD)/scan/scan_chains.txt
 TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 RCX_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
 PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
-TYPICAL_LIBS    = $(strip $(call cell_libs,TT)) $(MACRO_LIBS)
+TYPICAL_LIBS    = $(strip $(call cell_libs,TT,$(FLOW_VT))) $(MACRO_LIBS)
 view_libs       = $(if $(filter ss,$(1)),$(TIMING_LIBS),$(if $(filter ff,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 view_mode       = $(word 1,$(subst _, ,$(1)))
 view_corner     = $(word 2,$(subst _, ,$(1)))
@@ -23,11 +23,13 @@ endef
 
 # constraints as the top reads them: the same files without the driving
 # cell, which belongs to the top and must not enter a view's arcs
-VIEW_SDC_SOURCES := $(sort $(wildcard constraints/*.sdc))
-$(VIEWS)/constraints/vpu_func.sdc: $(VIEW_SDC_SOURCES)
-	rm -rf $(VIEWS)/constraints && mkdir -p $(VIEWS)/constraints
+# (a speed grade's mode files, in their own folder, read release 1.0's)
+VIEW_SDC_SOURCES := $(sort $(wildcard constraints/*.sdc $(MODE_SDC_DIR)/*.sdc))
+VIEW_SDC_DIR     := $(VIEWS)/$(MODE_SDC_DIR)
+$(VIEW_SDC_DIR)/vpu_func.sdc: $(VIEW_SDC_SOURCES)
+	rm -rf $(VIEWS)/constraints && mkdir -p $(VIEW_SDC_DIR)
 	for file in $(VIEW_SDC_SOURCES); do grep -v '^ *set_driving_cell' $$file > $(VIEWS)/$$file; done
-	! grep -l set_driving_cell $(VIEWS)/constraints/*.sdc
+	! grep -l set_driving_cell $(sort $(VIEWS)/constraints/*.sdc $(VIEW_SDC_DIR)/*.sdc)
 
 # parasitics, both netlists and the raw abstract from one session. The kit
 # has one set of extraction rules, so every corner gets the same SPEF
@@ -44,11 +46,11 @@ $(VIEWS)/vpu.lef: $(VIEWS)/vpu_tt.spef $(FLOORPLAN_JSON) flow/hooks/abstract_lef
 	  $(FLOORPLAN_JSON) $(TECH_LEF) -o $@
 
 # one timing view a mode and corner, each in a session with that corner alone
-$(VIEWS)/vpu_%.lib: $(VIEWS)/vpu_tt.spef $(VIEWS)/constraints/vpu_func.sdc flow/hooks/views.tcl
+$(VIEWS)/vpu_%.lib: $(VIEWS)/vpu_tt.spef $(VIEW_SDC_DIR)/vpu_func.sdc flow/hooks/views.tcl
 	$(call logged,$(VIEWS)/timing_$*.log,VIEW_STEP=timing VIEW_DIR=$(VIEWS) FINAL_DB=$(FINAL_DB) \
 	  VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
 	  VIEW_LIBS="$(call view_libs,$(call view_corner,$*))" \
-	  VIEW_SDC=$(VIEWS)/constraints/vpu_$(call view_mode,$*).sdc VIEW_DRIVER_SDC=constraints/environment.sdc \
+	  VIEW_SDC=$(VIEW_SDC_DIR)/vpu_$(call view_mode,$*).sdc VIEW_DRIVER_SDC=constraints/environment.sdc \
 	  $(ROUTER) flow/hooks/views.tcl)
 
 # clocks of every view: the budgets' reference register, its early and late arrival
@@ -58,9 +60,9 @@ $(VIEWS)/vpu_clocks.txt: $(VIEW_TIMING:%=$(VIEWS)/vpu_%.lib)
 	  cat $(VIEW_TIMING:%=$(VIEWS)/timing/clocks_%.txt); } > $@
 
 # constraints of each mode written out by the timer, references resolved
-$(VIEWS)/vpu_%.sdc: $(VIEWS)/vpu_tt.spef $(VIEWS)/constraints/vpu_func.sdc flow/hooks/mode_sdc.tcl
+$(VIEWS)/vpu_%.sdc: $(VIEWS)/vpu_tt.spef $(VIEW_SDC_DIR)/vpu_func.sdc flow/hooks/mode_sdc.tcl
 	$(call logged,$(VIEWS)/sdc_$*.log,VIEW_LIBS="$(TIMING_LIBS)" FINAL_DB=$(FINAL_DB) MODE_SPEF=$(VIEWS)/vpu_ss.spef \
-	  MODE_SDC=$(VIEWS)/constraints/vpu_$*.sdc MODE_OUT=$@ $(ROUTER) flow/hooks/mode_sdc.tcl)
+	  MODE_SDC=$(VIEW_SDC_DIR)/vpu_$*.sdc MODE_OUT=$@ $(ROUTER) flow/hooks/mode_sdc.tcl)
 
 $(VIEWS)/vpu.gds: $(FINAL_DEF)
 	mkdir -p $(VIEWS)
@@ -99,7 +101,7 @@ define harness_block
 	@mkdir -p $(VIEW_CHECKS)/harness
 	$(call logged,$(VIEW_CHECKS)/harness/block_$(1).log,HARNESS_SIDE=block HARNESS_MODE=$(call view_mode,$(1)) \
 	  HARNESS_CORNER=$(call view_corner,$(1)) HARNESS_LIBS="$(call view_libs,$(call view_corner,$(1)))" \
-	  HARNESS_CONSTRAINTS=constraints FINAL_DB=$(FINAL_DB) HARNESS_SPEF=$(VIEWS)/vpu_$(call view_corner,$(1)).spef \
+	  HARNESS_CONSTRAINTS=$(MODE_SDC_DIR) FINAL_DB=$(FINAL_DB) HARNESS_SPEF=$(VIEWS)/vpu_$(call view_corner,$(1)).spef \
 	  HARNESS_OUT=$(VIEW_CHECKS)/harness/block_$(1).txt $(ROUTER) flow/hooks/top_harness.tcl)
 endef
 
@@ -107,7 +109,7 @@ define harness_top
 	@mkdir -p $(VIEW_CHECKS)/harness
 	$(call logged,$(VIEW_CHECKS)/harness/top_$(1).log,HARNESS_SIDE=top HARNESS_MODE=$(call view_mode,$(1)) \
 	  HARNESS_CORNER=$(call view_corner,$(1)) HARNESS_LIBS="$(call view_libs,$(call view_corner,$(1)))" \
-	  HARNESS_CONSTRAINTS=constraints TECH_LEF=$(TECH_LEF) VIEW_LEF=$(VIEW_LEF) VIEW_LIB=$(VIEW_LIB_DIR)/vpu_$(1).lib \
+	  HARNESS_CONSTRAINTS=$(MODE_SDC_DIR) TECH_LEF=$(TECH_LEF) VIEW_LEF=$(VIEW_LEF) VIEW_LIB=$(VIEW_LIB_DIR)/vpu_$(1).lib \
 	  VIEW_SDC=$(VIEWS)/vpu_$(call view_mode,$(1)).sdc VIEW_CLOCKS=$(VIEWS)/vpu_clocks.txt \
 	  HARNESS_NETLIST=$(HARNESS_NETLIST) HARNESS_OUT=$(VIEW_CHECKS)/harness/top_$(1).txt $(ROUTER) flow/hooks/top_harness.tcl)
 endef

@@ -16,7 +16,7 @@ proc judge {db spef tag} {
       set ::env(TIMING_MODE) $mode
       set ::env(TIMING_CORNER) $corner
       set ::env(TIMING_LIBS) $::env(ECO_[string toupper $corner]_LIBS)
-      set ::env(TIMING_SDC) constraints/vpu_$mode.sdc
+      set ::env(TIMING_SDC) $::env(ECO_SDC_DIR)/vpu_$mode.sdc
       set ::env(TIMING_OUT) $folder
       exec {*}$::env(OPENROAD_CMD) flow/hooks/time_stage.tcl >& $folder/$mode.$corner.log
       set summary [open $folder/$mode.$corner.summary]
@@ -162,7 +162,7 @@ proc read_mode {mode} {
   set_mode $mode
   define_scene ${mode}_slow -mode $mode -liberty $::env(ECO_SLOW_LIBS)
   define_scene ${mode}_fast -mode $mode -liberty $::env(ECO_FAST_LIBS)
-  read_sdc -mode $mode constraints/vpu_$mode.sdc
+  read_sdc -mode $mode $::env(ECO_SDC_DIR)/vpu_$mode.sdc
   set_propagated_clock [all_clocks]
   foreach name [info globals] {
     if {$name ni $globals} {

@@ -135,7 +135,18 @@ estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing_helper
+
+# the speed grade mends setup by swapping cells on its failing paths to SLVT
+# (vt_swap_proc.tcl), and the flow's repair then fixes hold alone, so that
+# it spends no area on setup
+if {[info exists ::env(VT_SWAP_CTS_PS)]} {
+  source flow/hooks/vt_swap_proc.tcl
+  vt_swap cts $::env(VT_SWAP_CTS_PS) $::env(VT_SWAP_MAX_SHARE) $::env(VT_SWAP_PATHS) $::env(VT_SWAP_ROUNDS) \
+    $::env(VT_SWAP_CTS_REPORT)
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

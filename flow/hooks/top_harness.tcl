@@ -107,7 +107,17 @@ if {$side eq "block"} {
   # block's own mode constraints source them
   set core_port_clock [dict get $port_clocks core]
   set ring_port_clock [dict get $port_clocks ring]
-  foreach line [split [read [open $constraints/vpu_$mode.sdc]] "\n"] {
+  # A speed grade's mode file sets its periods and reads release 1.0's
+  set mode_file $constraints/vpu_$mode.sdc
+  foreach line [split [read [open $mode_file]] "\n"] {
+    if {[regexp {^set (core_period_ps|crossing_bound_ps) } $line]} {
+      eval $line
+    } elseif {[regexp {^source \[file join .* (vpu_\w+\.sdc)\]$} $line -> base]} {
+      set constraints [file dirname $constraints]
+      set mode_file $constraints/$base
+    }
+  }
+  foreach line [split [read [open $mode_file]] "\n"] {
     if {[regexp {^set_case_analysis } $line]} {
       eval $line
     } elseif {[regexp {^source \$constraints/((port_\w+|environment|reset)\.sdc)$} $line -> file]} {
