@@ -8,7 +8,10 @@ mode = "shift"
 workload = "test=shift +period_ns=1.25"
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"
-# the speed grade's SRAM basis in this workload too: the macros' Liberty
-# gives each instance 2.28 mW with clk at 1.25 ns, so fakeram_256x128 gets
-# the difference to 3.94 mW added
-macro_mw.fakeram_256x128 = 1.66
+# the speed grade's SRAM basis in this workload too, taken at its most
+# severe: every SRAM as if accessed every 1.111 ns cycle. In the shift window
+# the SRAMs run on 200 MHz shift clocks and their Liberty gives each 0.666 mW
+# (sign-off's power report), so each gets the difference to its figure
+macro_mw.fakeram_256x128 = 3.28
+macro_mw.fakeram_256x64 = 1.59
+macro_mw.fakeram7_256x32 = 0.69
