@@ -261,3 +261,92 @@ to 2^19, every exponent sum from 250 to 271 and both signs, with no mismatch.
        the dead row, 152 without it), and the bound on added cells includes
        the fill cells of the split gaps.
      - run r16-release11 (161 cells added)
+
+Speed grade plan (release 2.0)
+------------------------------
+
+The plan for the 900 MHz speed grade (Speed grade document) and its limits
+were reviewed in one round before design work on the grade. The findings
+and the points that the review left to the design each have a test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The plan kept release 1.0's outline and 54% utilization but asked for
+       a new synthesis at 1.111 ns. Release 1.0 already fills the L to
+       54.20%, so the floorplan check's 54% +- 0.5 leaves about 93 um2. Hold
+       repair alone took about 70 um2 in release 1.0, and a netlist sized to
+       meet 1.111 ns without Vt swaps grows by more, so the layout would fail
+       the floorplan check only after a whole flow.
+     - high
+     - The area budget is part of the plan: about 93 um2 over release 1.0 for
+       sizing, hold buffers and netlist growth. The period is closed by Vt
+       swaps, which cost no area. The candidate netlist is judged at
+       placement against the period and the budget; the numbers of release
+       1.0's own layout asked for no new synthesis, and the flow's setup
+       repair by sizing is not used.
+     - run r21-grade-numbers (release 1.0's layout at 1.111 ns and swapped;
+       placed slack and utilization of release 1.0's synthesis; 276 um2 of
+       tree-stage sizing in a run that repaired setup); the floorplan check
+       on the final layout (``make vpu900-check-final``)
+   * - S2
+     - The locked die-area goal was a window of 37,950 to 38,650 um2 on the
+       bounding box. A netlist with 3% more cell area made the floorplan
+       generator draw a die of about 239.5 x 161.2 um, which passed the goal
+       while every edge and the notch moved out of the NPU's slot.
+     - high
+     - The outline is taken from release 1.0's floorplan, not generated
+       anew, and the locked limits hold the die's width and height and the
+       core's area instead of the window.
+     - sign-off's goals ``die_width_um``, ``die_height_um`` and
+       ``core_area_um2`` in ``vpu-900``; own comparison of the grade's final
+       DEF with release 1.0's (``make vpu900-compare-floorplan``), which
+       fails on a moved SRAM and a moved pin (``make
+       compare-floorplan-faults``, in CI on release 1.0's placed layout)
+   * - S3
+     - Point left to the design: the power check compares the workload's
+       ``clk`` period with the mode's, and the bench runs at the design
+       description's 1.25 ns unless told otherwise.
+     - \-
+     - Each configuration's workload passes its power mode's period:
+       ``+period_ns=1.111`` for the softmax workload, ``+period_ns=1.25``
+       for the shift workload (the bench reads the first ``period_ns`` on
+       its command line).
+     - sign-off's power check in ``vpu-900`` and ``vpu-900-shift``
+   * - S4
+     - Point left to the design: the 1.111 ns crossing bound holds in
+       ``shift`` too, where ``clk`` stays at 1.25 ns.
+     - \-
+     - The grade's shift SDC sets the crossing bound apart from the core
+       period (``constraints/vpu900/vpu_shift.sdc``).
+     - sign-off's sdc and constrained checks in ``vpu-900`` (every mode)
+   * - S5
+     - Point left to the design: the 256x128 banks' top-up for IR at
+       900 MHz follows from their Liberty power at the new clock.
+     - \-
+     - The top-up is 3.94 mW less the bank's power in sign-off's own power
+       report at 1.111 ns (and at 1.25 ns in the shift workload).
+     - sign-off's power report of ``vpu-900`` and ``vpu-900-shift``
+       (per-instance power of the SRAMs)
+   * - S6
+     - Point left to the design: the floorplan's early IR estimate scales
+       its power density to 900 MHz.
+     - \-
+     - ``flow/ir_estimate.tcl`` scales the cells' 800 MHz density and the
+       SRAMs' figures by 9/8 and adds the SLVT leakage of the numbers' swap.
+     - ``make vpu900-ir-estimate`` (Speed grade document, Plan from numbers)
+   * - S7
+     - Point left to the design: release 2.0 keeps release 1.0's function
+       and ``ID``, without release 1.1's saturation flag.
+     - \-
+     - The grade builds from release 1.0's sources and synthesis; release
+       1.1's patches apply only to its own copy.
+     - sign-off's bench, equiv and rtl checks in ``vpu-900`` on the design
+       description's RTL (``test=registers`` reads ``ID``)
