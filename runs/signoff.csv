@@ -17,6 +17,24 @@ vpu,softmax_fill_cycles,45
 vpu,synth_cells,53453
 vpu,timed_endpoints,43967
 vpu,wire_length_um,366731
+vpu-900,bench_lanes,8
+vpu-900,bench_shift_end_ns,4920
+vpu-900,bench_shift_start_ns,2420
+vpu-900,bench_softmax_row_cycles,237
+vpu-900,cell_area_um2,7919.8
+vpu-900,core_area_um2,36384.8
+vpu-900,die_area_um2,38085.4
+vpu-900,excepted_endpoints,526
+vpu-900,exceptions,12
+vpu-900,hold_slack_ns,0.011367
+vpu-900,max_delays_ns,1.111
+vpu-900,period_ns,1.111
+vpu-900,power_mw,45.6916
+vpu-900,setup_slack_ns,0.021115
+vpu-900,softmax_fill_cycles,45
+vpu-900,synth_cells,53453
+vpu-900,timed_endpoints,43967
+vpu-900,wire_length_um,375295
 vpu-eco1,bench_lanes,8
 vpu-eco1,bench_shift_end_ns,4920
 vpu-eco1,bench_shift_start_ns,2420
