@@ -223,6 +223,11 @@ to the placer's 60% target, its through-routes overflowed (r10), so a
 partial placement blockage holds it to 30% during global placement. The
 detailed placer treats a partial blockage as hard, so the blockage is
 dropped after global placement and its repair, before detailed placement.
+The 900 MHz speed grade (release 2.0), placed at its shorter period, pulls
+more of the lanes' logic into the strip, and holds it to 20%; it also lets
+global routing use 85% of M6's tracks in place of the platform's 75% (Speed
+grade document, section Implementation). Its outline, SRAMs, pins and grid
+are this floorplan's.
 
 The banks are found by query: the instance of the bank's master that has
 ``u_<bank>`` (``u_t0`` to ``u_o1``) as one level of its name. Rows keep

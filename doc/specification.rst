@@ -8,7 +8,9 @@ element-wise work on eight SIMD lanes with a cross-lane reduction tree,
 requantizes to int8 and hands the results to the matrix engine's operand
 buffer. The NPU carries four of these units. This document describes one
 unit, which is implemented flat as the level ``vpu`` in ASAP7 at 800 MHz,
-with full scan on four staggered shift clocks and clock gating.
+with full scan on four staggered shift clocks and clock gating. A 900 MHz
+speed grade of the same RTL, laid out anew in the same slot, is release 2.0
+(Speed grade document).
 
 The style follows two vision accelerators. *Myriad 2: "Eye of the
 Computational Vision Storm"* (Hot Chips 26, 2014, slide "SIPP Computational
@@ -49,6 +51,10 @@ The specification is split by subject:
      - the faults found in the plan, their fixes and the tests that cover them
    * - Integration
      - what the NPU top must provide and what it receives
+   * - Speed grade
+     - release 2.0, the 900 MHz grade of the same RTL in the same slot: its
+       targets, the plan from the numbers of release 1.0's layout, the SLVT
+       swap and the area and IR budgets
 
 Units
 -----
