@@ -35,6 +35,24 @@ vpu-900,softmax_fill_cycles,45
 vpu-900,synth_cells,53453
 vpu-900,timed_endpoints,43967
 vpu-900,wire_length_um,375295
+vpu-900-shift,bench_lanes,8
+vpu-900-shift,bench_shift_end_ns,4920
+vpu-900-shift,bench_shift_start_ns,2420
+vpu-900-shift,bench_softmax_row_cycles,237
+vpu-900-shift,cell_area_um2,7919.8
+vpu-900-shift,core_area_um2,36384.8
+vpu-900-shift,die_area_um2,38085.4
+vpu-900-shift,excepted_endpoints,526
+vpu-900-shift,exceptions,12
+vpu-900-shift,hold_slack_ns,0.011367
+vpu-900-shift,max_delays_ns,1.111
+vpu-900-shift,period_ns,1.111
+vpu-900-shift,power_mw,36.8738
+vpu-900-shift,setup_slack_ns,0.021115
+vpu-900-shift,softmax_fill_cycles,45
+vpu-900-shift,synth_cells,53453
+vpu-900-shift,timed_endpoints,43967
+vpu-900-shift,wire_length_um,375295
 vpu-eco1,bench_lanes,8
 vpu-eco1,bench_shift_end_ns,4920
 vpu-eco1,bench_shift_start_ns,2420
