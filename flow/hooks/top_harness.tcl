@@ -117,6 +117,17 @@ if {$side eq "block"} {
       set mode_file $constraints/$base
     }
   }
+  # release 1.0's mode files set no bound: crossing.sdc's own default holds,
+  # as in the block's constraints. reset.sdc reads the bound, and the
+  # harness does not source crossing.sdc, whose clocks are the block's
+  if {![info exists crossing_bound_ps]} {
+    foreach line [split [read [open $constraints/crossing.sdc]] "\n"] {
+      regexp {^\s*set crossing_bound_ps (\S+)$} $line -> crossing_bound_ps
+    }
+  }
+  if {![info exists crossing_bound_ps]} {
+    error "harness: no crossing bound in $mode_file or $constraints/crossing.sdc"
+  }
   foreach line [split [read [open $mode_file]] "\n"] {
     if {[regexp {^set_case_analysis } $line]} {
       eval $line
