@@ -137,6 +137,7 @@ window, where the SRAMs run on 200 MHz shift clocks. The first figure set
 ``vpu-900-shift`` rested on a wrong premise (release 1.0's comment, that
 Liberty gives 2.28 mW in both workloads), and ``vpu-900-shift`` now tops
 every SRAM up to its speed-grade figure (commit ``7e03885``). The drop with
-those top-ups is r23-release20's.
+those top-ups is r25-release20's (r23-release20, the first attempt, was
+ended by a machine restart).
 
-Not done here: ``--record`` and ``--release`` (r23-release20).
+Not done here: ``--record`` and ``--release`` (r25-release20 and r26-release20).

@@ -19,3 +19,7 @@ r17-eco1-cause,6f05faf,synthesis only: the released RTL and ten variants with re
 r18-release11-cause,12565e4,sign-off (make signoff from a clean clone: both releases' databases; vpu; vpu-shift; vpu-eco1; vpu-eco1-shift at release 1.0's patience; own and view checks of both),0.026,0.000,0.011,0 (the ECO's incremental route),0,16995,59981,"SIGNOFF PASS vpu and vpu-shift; vpu-eco1 and vpu-eco1-shift OPEN, only equiv (82 lane registers undecided, on the pending list with r17's cause); own equivalence of the patched RTL with its synthesis exit 0; release 1.1 shift switching scaled to its own 20.74 mW; figures as r16-release11"
 r19-eco1-apart,76e5215,synthesis only: the nine flag registers in a module synthesized apart and the design around it as a black box (two variants) beside r17's variants,,,,,,,,"the design's run holds no new register in either variant; clip decode in the requantizers: 472 of 531 operators alike, lanes 1 and 3 as release 1.0; clip decode in the box: 479 of 506, lanes 0,1,4,5 rebuilt as with one added register; not carried into the ECO, sign-off's equiv not run (82 stays)"
 r20-own-shift-power,d4913a1,sign-off (make signoff from a clean clone: both releases' databases; vpu; vpu-shift; vpu-eco1; vpu-eco1-shift; own checks of each release after its shift run; view checks of both),0.026,0.000,0.011,0 (the ECO's incremental route),0,16995,59981,"SIGNOFF PASS vpu and vpu-shift; vpu-eco1 and vpu-eco1-shift OPEN, only equiv (82 lane registers undecided); release 1.0 shift switching scaled to its own 20.72 mW (busiest cycle 27.48 mW staggered, 77.60 mW one clock); databases byte for byte r18-release11-cause's"
+r21-grade-numbers,f5e8375,release 1.0's routed database timed at 1.111 ns and SLVT-swapped on a copy; the grade's flow to global route in seven attempts (run 7 routed on),-0.120,-66.975,0.014,0 (run 7),not judged,,59820,"release 2.0: release 1.0's layout at 1.111 ns, func at SS, its own SPEF; swapped copy +5.7 ps with 8,999 SLVT (15.0%), hold at FF +6.2 ps; attempts: floorplan repair at the grade's period (+62 um2 placed, 928 SLVT outside the step), tree-stage setup repair without Vt swaps (+276 um2), global route 6, 6, 3, 2 and 0 edges over (strip at 20%, M6 holding back 20% then 15%)"
+r22-grade-signoff,f5e8375,"sign-off of release 2.0 (vpu-900, vpu-900-shift; no --record); own checks and view checks of the grade",0.021,0.000,0.011,0,0,17049,60330,"SIGNOFF FAIL in both only on record (no row yet), 28 checks passed each; setup func +21.1 ps, shift +170.1 ps at SS; SLVT 4.90% of the final cells; the L at 54.44% (73 um2 over release 1.0); IR 2.22% func (SRAM top-up 1.37 mW), 0.84% shift; area is sign-off's cell plus SRAM area"
+r23-release20,5c355c3,"sign-off (make signoff from a clean clone), ended by a machine restart after three of six configurations; no own or view check ran",0.021,0.000,0.011,0,0,17049,60330,"interrupted: SIGNOFF PASS vpu and vpu-900, vpu-eco1 OPEN on equiv; vpu-shift, vpu-eco1-shift and vpu-900-shift not ended; --record wrote vpu-900's rows (commit 3de7e93); databases compared byte for byte with r20's and r22's before the restart; the build and logs were lost; r24-release20 (signoff run --release of vpu-900 beside it) lost with it, no verdict"
+r25-release20,3de7e93,"sign-off (make signoff from a clean clone: three releases' databases; vpu; vpu-shift; vpu-eco1; vpu-eco1-shift; vpu-900; vpu-900-shift; own checks of each release after its shift run; view checks of each)",0.021,0.000,0.011,0,0,17049,60330,"SIGNOFF PASS vpu, vpu-shift, vpu-900 and vpu-900-shift; vpu-eco1 and vpu-eco1-shift OPEN, only equiv (82 lane registers); --record added vpu-900-shift's rows; make exit 2: releases 1.0 and 1.1 view checks stopped in the top harness on an unset crossing bound, passed after the fix 817c9cc on the same databases; release 2.0 own and view checks pass; grade: setup func +21.1 ps, shift +170.1 ps at SS, hold +11.4 ps at FF, SLVT 4.90%, L 54.44%, IR 1.71/2.22% func and 1.19/1.44% shift; release 1.0 and 1.1 databases byte for byte a rebuild of d4913a1's"
