@@ -331,10 +331,15 @@ and the points that the review left to the design each have a test or run.
      - Point left to the design: the 256x128 banks' top-up for IR at
        900 MHz follows from their Liberty power at the new clock.
      - \-
-     - The top-up is 3.94 mW less the bank's power in sign-off's own power
-       report at 1.111 ns (and at 1.25 ns in the shift workload).
+     - In the softmax workload the 256x128 banks' top-up is 3.94 mW less
+       their power in sign-off's own power report at 1.111 ns (2.562 mW),
+       and the other SRAMs' Liberty power is above their figures. In the
+       shift workload, where the SRAMs run on 200 MHz shift clocks and
+       Liberty gives each 0.666 mW, every SRAM is topped up to its
+       speed-grade figure, an estimate from above.
      - sign-off's power report of ``vpu-900`` and ``vpu-900-shift``
-       (per-instance power of the SRAMs)
+       (per-instance power of the SRAMs, r22-grade-signoff), and their ir
+       check (r25-release20)
    * - S6
      - Point left to the design: the floorplan's early IR estimate scales
        its power density to 900 MHz.

@@ -810,3 +810,94 @@ beyond their clocks, timing with several copies under one top, and whether a
 view counts the port driving cell into its arcs. The router's timing model
 gave the same file with and without the driving cell in r08, so the harness
 can't tell the two apart.
+
+Speed grade 900 MHz (release 2.0)
+---------------------------------
+
+Release 2.0 is the same RTL laid out anew in the same slot (Speed grade
+document). A top that places it provides what release 1.0 needs, with these
+differences. The figures are those of run r25-release20 (the clean sign-off
+of all three releases); the shift switching is that run's own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input or figure
+     - Release 2.0
+   * - ``clk`` in functional operation and at-speed capture
+     - 900 MHz (1.111 ns)
+   * - ``clk`` in scan shift
+     - 800 MHz (1.25 ns), so that the four shift clocks, ``clk`` divided by
+       four inside the block, run at 200 MHz as in release 1.0: the top's
+       clock source switches to the test frequency before ``scan_en`` is
+       raised and back after it falls, with the clocks stopped as the test
+       protocol gives (Clocking, section Test protocol)
+   * - ``ring_clk``
+     - 100 MHz, as release 1.0
+   * - Port budgets
+     - as release 1.0 in ns (operation 0.69, tile 0.50, result 0.56, ring
+       4.0, scan 2.0), so each port keeps 0.139 ns less of the ``clk``
+       period inside the block
+   * - Resets
+     - each bounded to one core period, 1.111 ns, in every mode
+   * - Insertion of ``clk``, ``func``, min / mean / max
+     - 91.7 / 423.4 / 452.2 ps at SS, 43.7 / 237.8 / 258.8 ps at FF
+       (release 1.0: 90.7 / 426.7 / 448.9 and 43.3 / 240.8 / 265.7)
+   * - Insertion of the shift clocks, mean at SS
+     - 436.9 to 446.0 ps
+   * - Power, softmax workload at 900 MHz (TT)
+     - 45.7 mW, 31.1 mW of it the SRAMs at the speed grade's basis
+   * - Power, shift window (TT)
+     - 36.9 mW, 27.5 mW of it the SRAMs, each topped up to its speed-grade
+       figure as if accessed every 1.111 ns cycle (the shift window's
+       Liberty power of an SRAM is 0.67 mW)
+   * - Static drop, VDD / VSS (limit 2.4% at 1.0 times)
+     - 1.71% / 2.22% in the softmax workload, 1.19% / 1.44% in shift
+
+The SRAMs of the speed grade draw 9/8 of release 1.0's accessed-every-cycle
+figures (256x64 2.25 mW, 256x128 3.94 mW, 256x32 1.35 mW), the same energy an
+access at the faster clock. The bumps, their pitch and the feed points are
+release 1.0's.
+
+Shift current: the grade's shift switching (``make vpu900-shift-current``,
+the same method as in section Shift current on release 2.0's final netlist,
+scaled to the 36.87 mW of r25-release20's ``vpu-900-shift``, 5.265 uW a
+toggle):
+
+.. list-table:: Busiest ``clk`` cycle of the shift window, release 2.0, run r25-release20
+   :header-rows: 1
+
+   * - Case
+     - Toggles, mean / peak
+     - Scaled mW, mean / peak
+     - Net mW, mean / peak
+   * - staggered
+     - 7003 / 9244
+     - 36.87 / 48.67
+     - 4.33 / 5.71
+   * - one shift clock
+     - 6264 / 26206
+     - 32.98 / 137.98
+     - 3.92 / 15.43
+
+The toggle counts are within 0.5% of release 1.0's (9244 against 9248 at the
+staggered peak, 2.83 times that with one shift clock), since the netlist is
+the same but for the grade's repairs and Vt. The scaled figures are larger
+because the power they share out is: 20.9 mW of the 36.87 mW is the top-up
+that takes every SRAM to its speed-grade figure as if accessed every cycle,
+which the SRAMs on 200 MHz shift clocks do not draw. For the package's
+test-mode budget, the net switching at the busiest staggered cycle is
+5.7 mW (release 1.0: 5.5 mW), and the scaled 48.7 mW is an estimate from
+above.
+
+Views: ``make vpu900-views`` writes the same set of views into
+``build/vpu900/views``, and ``make vpu900-view-checks`` checks them as
+release 1.0's. The timing views are those of the grade's clocks: ``func``
+and ``capture`` at 1.111 ns, ``shift`` at 1.25 ns with the shift clocks at
+5 ns, each mode at SS, TT and FF in a session of its own, from the grade's
+constraints (``constraints/vpu900``, which set the periods and read
+release 1.0's mode files) without ``set_driving_cell``. The abstract's pins,
+outline and obstructions are release 1.0's, since the floorplan is, and the
+SRAMs, ports and clock pins are where release 1.0 has them; a top built for
+release 1.0 takes release 2.0's views with its clock raised and its test
+clock source added, and rebalances its tree to the insertion above.
