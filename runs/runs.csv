@@ -23,3 +23,4 @@ r21-grade-numbers,f5e8375,release 1.0's routed database timed at 1.111 ns and SL
 r22-grade-signoff,f5e8375,"sign-off of release 2.0 (vpu-900, vpu-900-shift; no --record); own checks and view checks of the grade",0.021,0.000,0.011,0,0,17049,60330,"SIGNOFF FAIL in both only on record (no row yet), 28 checks passed each; setup func +21.1 ps, shift +170.1 ps at SS; SLVT 4.90% of the final cells; the L at 54.44% (73 um2 over release 1.0); IR 2.22% func (SRAM top-up 1.37 mW), 0.84% shift; area is sign-off's cell plus SRAM area"
 r23-release20,5c355c3,"sign-off (make signoff from a clean clone), ended by a machine restart after three of six configurations; no own or view check ran",0.021,0.000,0.011,0,0,17049,60330,"interrupted: SIGNOFF PASS vpu and vpu-900, vpu-eco1 OPEN on equiv; vpu-shift, vpu-eco1-shift and vpu-900-shift not ended; --record wrote vpu-900's rows (commit 3de7e93); databases compared byte for byte with r20's and r22's before the restart; the build and logs were lost; r24-release20 (signoff run --release of vpu-900 beside it) lost with it, no verdict"
 r25-release20,3de7e93,"sign-off (make signoff from a clean clone: three releases' databases; vpu; vpu-shift; vpu-eco1; vpu-eco1-shift; vpu-900; vpu-900-shift; own checks of each release after its shift run; view checks of each)",0.021,0.000,0.011,0,0,17049,60330,"SIGNOFF PASS vpu, vpu-shift, vpu-900 and vpu-900-shift; vpu-eco1 and vpu-eco1-shift OPEN, only equiv (82 lane registers); --record added vpu-900-shift's rows; make exit 2: releases 1.0 and 1.1 view checks stopped in the top harness on an unset crossing bound, passed after the fix 817c9cc on the same databases; release 2.0 own and view checks pass; grade: setup func +21.1 ps, shift +170.1 ps at SS, hold +11.4 ps at FF, SLVT 4.90%, L 54.44%, IR 1.71/2.22% func and 1.19/1.44% shift; release 1.0 and 1.1 databases byte for byte a rebuild of d4913a1's"
+r26-release20,1769bca,"sign-off with the release bars (signoff run --release) of vpu-900 and vpu-900-shift on r25-release20's layout, nothing rebuilt",0.021,0.000,0.011,0,0,17049,60330,"SIGNOFF PASS vpu-900 and vpu-900-shift with the release bars, record check 20 of 20 each; figures equal r25-release20's (45.69 and 36.87 mW; drop 2.22% and 1.44% on the worst rail)"

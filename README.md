@@ -7,9 +7,43 @@ element-wise work on eight SIMD lanes with a cross-lane FP32 reduction tree,
 requantizes to int8 and hands the results to the matrix engine's operand
 buffer. This repository holds one unit, implemented flat as the level `vpu` in
 ASAP7 at 800 MHz, with ten SRAMs, full scan on four staggered shift clocks and
-clock gating. The NPU top places four copies of it.
+clock gating, and its 900 MHz speed grade (release 2.0) in the same slot.
+The NPU top places four copies of it.
 
 ![Routed layout of release 1.1 (run r16-release11; r18-release11-cause drew it again byte for byte, and r20-own-shift-power gave the same final DEF): the L-shaped die, the ten SRAMs, the standard cells, and in red the cells that the release 1.1 ECO added](runs/r16-eco1-cells.png)
+
+## Release 2.0
+
+Release 2.0 is the 900 MHz speed grade of release 1.0: the same RTL,
+function and `ID` (without release 1.1's saturation flag), laid out anew in
+release 1.0's slot of the NPU floorplan for NPUs whose matrix-engine
+clusters run at 900 MHz (Speed grade document). `clk` runs at 1.111 ns in
+`func` and `capture` and at 1.25 ns in `shift`, so that the shift clocks
+keep 200 MHz; every crossing and asynchronous reset is bounded to 1.111 ns.
+The layout takes release 1.0's synthesis and floorplan (die, core, notch,
+pins and SRAMs equal to release 1.0's). Release 1.0's routed layout timed at
+1.111 ns misses by 119.9 ps on logic depth, so the grade closes the period
+by Vt: a scripted step swaps the cells of failing paths to their SLVT
+twins, which cost no area, within a budget under the specification's 25%,
+and the flow's own repairs use no SLVT and mend no setup. The final layout
+has 4.90% SLVT cells and fills the L to 54.44%, 73 um2 over release 1.0.
+It is built by `make GRADE=900` in `build/vpu900`; the configurations are
+`vpu-900` and `vpu-900-shift`.
+
+**Status: release 2.0 is signed off.** Run r25-release20, a clean `make
+signoff` of commit `3de7e93`, ended SIGNOFF PASS for `vpu-900` and
+`vpu-900-shift` and recorded their figures, with every own check and view
+check of the grade passing, and r26-release20 ran `signoff run --release`
+on both configurations from a clean checkout of `1769bca`: SIGNOFF PASS
+for each with the release bars, the record check 20 of 20. Release 1.0
+keeps SIGNOFF PASS in the same run, its synthesis and final DEF byte for
+byte those of a rebuild of r20-own-shift-power's commit; release 1.1 stays
+OPEN on equiv alone. That `make signoff` ended with status 2 on the view
+checks of releases 1.0 and 1.1, whose harness lacked the crossing bound;
+after the fix (`817c9cc`) they passed on the same databases, outside the
+clean run (Closed and open).
+
+![Routed layout of release 2.0 (run r22-grade-signoff; r25-release20's final DEF draws the same picture byte for byte): release 1.0's L-shaped die, SRAMs and pins, the standard cells placed and routed at 900 MHz](runs/r22-grade-layout.png)
 
 ## Release 1.1
 
@@ -24,7 +58,8 @@ document; review findings in the Design review document).
 
 **Status: release 1.1 is not signed off; release 1.0 is.** Run
 r20-own-shift-power, a clean `make signoff` of commit `d4913a1`, ended
-SIGNOFF PASS for release 1.0's configurations (`vpu`, `vpu-shift`). Release
+SIGNOFF PASS for release 1.0's configurations (`vpu`, `vpu-shift`), and
+r25-release20 gave the same verdicts and figures again. Release
 1.1's configurations (`vpu-eco1`, `vpu-eco1-shift`) passed every check but
 equivalence and end SIGNOFF OPEN: sign-off's equiv leaves 82 lane registers
 undecided between the ECO's netlist and the synthesis of the patched RTL,
@@ -38,60 +73,84 @@ registers apart from the design, with the design around them as a black
 box; that run still rebuilt four or six lanes, so it was not carried into
 the ECO. The five attempts are listed in `signoff/pending`. The patched RTL
 is proved equal to its own synthesis. Every own check and view check of
-both releases passed. `signoff run --release` was not run on release 1.1,
+both releases passed (r20-own-shift-power; in r25-release20 the view
+checks passed after the harness fix). `signoff run --release` was not run on release 1.1,
 because its bars allow no open item.
 
 | Release | Commit | Runs | Status |
 |---|---|---|---|
+| 2.0 | `1769bca` (the sources, layout and checks of `3de7e93`, which r25 built, and `vpu-900-shift`'s row in `runs/signoff.csv`) | r25-release20 (`make signoff` of `3de7e93`), r26-release20 (`signoff run --release` of `1769bca`), r22-grade-signoff, r21-grade-numbers | signed off: SIGNOFF PASS for `vpu-900` and `vpu-900-shift` in r25-release20 and with the release bars in r26-release20 |
 | 1.1 | `d4913a1` (sources, layout and checks; the RTL and patches are those of `2497199`, and the final databases are byte for byte those of r16 and r18) | r20-own-shift-power (`make signoff` of `d4913a1`), r19-eco1-apart, r18-release11-cause, r17-eco1-cause, r16-release11 | not signed off: equiv open (82 of 6,742 registers undecided, cause found, five attempts); every other check of `vpu-eco1` and `vpu-eco1-shift` passes |
 | 1.0 | `7802e1c` | r13-closure (`make signoff` of `131fd92`), r14-release (`signoff run --release`) | signed off: SIGNOFF PASS for `vpu` and `vpu-shift` with the release bars |
 
 ## Targets and results
 
-Figures of release 1.1 come from run r20-own-shift-power, a clean
-`make signoff THREADS=10 SIGNOFF_ARGS=--record` of commit `d4913a1`: release
-1.0's database rebuilt, the ECO applied, the four sign-off configurations
-(`vpu`, `vpu-shift`, `vpu-eco1`, `vpu-eco1-shift`), the project's own
-checks of both releases and the checks of both releases' hand-off views.
-Its figures are those of r18-release11-cause and r16-release11 but for
-release 1.0's shift switching, which is now scaled to release 1.0's own
-shift power. Release 1.0's figures, where they differ, follow in brackets;
-they are those of r13-closure and r14-release, which these runs gave again.
-Records are in `runs/r20-own-shift-power.rst`,
-`runs/r18-release11-cause.rst`, `runs/r16-release11.rst` and
-`runs/r14-release.rst`, and sign-off's figures of all four configurations
-in `runs/signoff.csv`.
+Figures come from run r25-release20, a clean `make signoff THREADS=10
+SIGNOFF_JOBS=5 SIGNOFF_ARGS=--record` of commit `3de7e93`: the three
+releases' databases built, the six sign-off configurations (`vpu`,
+`vpu-shift`, `vpu-eco1`, `vpu-eco1-shift`, `vpu-900`, `vpu-900-shift`), the
+project's own checks of each release and the checks of each release's
+hand-off views (those of releases 1.0 and 1.1 again after a fix of the
+harness, see Closed and open). Release 1.0's synthesis and final DEF and
+release 1.1's final DEF are byte for byte those of a rebuild of
+r20-own-shift-power's commit, and their figures are r20's (and r18's,
+r16's, r13's and r14's before it); release 1.0's figures, where they differ
+from release 1.1's, follow in brackets. Release 2.0's sign-off figures and
+layout picture equal those of r22-grade-signoff. Records
+are in `runs/r25-release20.rst`, `runs/r26-release20.rst`,
+`runs/r22-grade-signoff.rst`,
+`runs/r21-grade-numbers.rst`, `runs/r20-own-shift-power.rst`,
+`runs/r16-release11.rst` and `runs/r14-release.rst`, and sign-off's
+figures of all six configurations in `runs/signoff.csv`.
 
-| Target | Specification | Release 1.1 (r20-own-shift-power) [release 1.0] |
-|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 35 ps uncertainty, 5% OCV | 1.25 ns, slack >= 0 | +26.4 ps func, +41.8 ps shift, +26.4 ps capture [+26.4, +41.7, +26.4] |
-| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +11.0 ps at FF in func (the ECO's path from the core reset's last synchronizer stage into the saturation flag), +13.6 ps in shift and capture; +38.0 ps at SS [+13.6 ps at FF in every mode] |
-| Ring clock, shift clocks | 10 ns; 5 ns, staggered one `clk` cycle | timed in every mode and corner, slack check passes |
-| Slew, capacitance, fanout; port budgets, port skew, clock slew at TT | Liberty and SDC limits; locked limits; 5% of the period; 60 ps | electrical, sdc and clocks checks pass; port skew on `clk` 36.5 ps at SS (limit 62.5), 101.0 ps on `shift_clk2` in shift (limit 250); clock slew 34.6 ps [36.3, 100.9, 34.6] |
-| The ECO (release 1.1's own targets) | no placed cell moved; cells added and nets rerouted within the plan's 1,000 and 2,000; every frozen item kept | 0 moved, 161 added (9 flip-flops, 152 gates), 0 removed, 0 resized, 456 nets rerouted; ports, placement, clock trees (9 new sinks), pins, pin order, outline, M8 and M9 unchanged |
-| The new path, requantizers to the register block | one cycle, registered where needed | +522 ps setup at SS and +157 ps hold at FF in func, no register added |
-| Softmax, 512-element row, steady state | at most 256 cycles (64 of fill) | 237 cycles (45 of fill) |
-| Size | about 50,000 cells, lanes 6 to 8 | 8 lanes; release 1.0's 53,453 synthesized cells plus the ECO's 161; 59,981 placed with taps, trees and repair [59,820] |
-| Memories | 10 SRAMs | 10 |
-| Outline | L, 1.5:1, notch a third of the width and 40% of the height; die box 37,950 to 38,650 um2 | 237.870 x 160.110 um (38,085 um2), core 1.499:1, notch 77.868 x 62.370 um, as release 1.0 |
-| Utilization | 54% of the L-shaped core | 54.26% after the ECO [54.20%] (sign-off's 47.0% is over the core's bounding box) |
-| Static IR drop, functional workload | 3% at 1.25 x (2.4% at 1.0 x) per rail | VDD 1.53%, VSS 1.83% [1.53%, 1.84%] |
-| Static IR drop, shift workload | 2.4% at 1.0 x per rail | VDD 0.86%, VSS 0.78% [0.86%, 0.78%] |
-| Power | | 40.3 mW in the functional workload, 20.7 mW in the shift window [40.6, 20.7] |
-| DRC, LVS, routing | no marker beyond a stock block's classes; every pin on its net | drc, lvs and routing pass; no router marker |
-| Equivalence, RTL match, crossings, gate simulation | pass | **equiv open** (82 registers undecided); the patched RTL equals its own synthesis; rtl, crossings and gate simulation pass [all pass] |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.05% and 98.26%; 30 of 30 and 19 of 20 [98.0%, 98.2%; the same] |
-| Pin edges, macro orientation, channels, keep-outs, layers | as planned | floorplan check passes |
-| SLVT share | at most 25% of cells | 0% |
-| Clock gating | at least 85% of flops behind a gate | 89.2% (6,016 of 6,742; the clip flags sit behind their requantizers' gates) |
-| Scan | 16 chains, 4 per shift clock, within 5% | 16 chains of 419 to 422 flops [417 to 422] |
-| Shift simulation through every chain | passes on the final netlist | passes on the ECO's netlist with its chain definition |
-| Tile-bank read to row sum; loops | at most 20 cycles; 1 and 2 cycles | 20 cycles; 1 and 2 register stages |
-| Shift switching, busiest core cycle | | 9,324 toggles staggered, 26,701 with one shift clock (2.86 times); 27.4 and 78.5 mW scaled to release 1.1's own 20.74 mW [9,248, 26,119, 2.82; 27.5 and 77.6 mW scaled to release 1.0's own 20.72 mW] |
-| The ECO's incremental global route | no overflow | 0 |
-| Insertion delay, `clk` at SS / FF | | not measured again; the ECO adds sinks to existing leaf nets only [427 ps / 241 ps mean] |
+| Target | Specification | Release 1.1 (r25-release20) [release 1.0] | Release 2.0 (r25-release20) |
+|---|---|---|---|
+| Core clock, setup at SS (0.63 V, 100 C), 35 ps uncertainty, 5% OCV | 1.25 ns, slack >= 0 [2.0: 1.111 ns in func and capture, 1.25 ns in shift] | +26.4 ps func, +41.8 ps shift, +26.4 ps capture [+26.4, +41.7, +26.4] | +21.1 ps func, +170.1 ps shift, +21.1 ps capture |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +11.0 ps at FF in func (the ECO's path from the core reset's last synchronizer stage into the saturation flag), +13.6 ps in shift and capture; +38.0 ps at SS [+13.6 ps at FF in every mode] | +11.4 ps at FF in every mode, with the SLVT cells in place; +28.5 ps at SS |
+| Ring clock, shift clocks | 10 ns; 5 ns, staggered one `clk` cycle | timed in every mode and corner, slack check passes | timed in every mode and corner, slack check passes |
+| Slew, capacitance, fanout; port budgets, port skew, clock slew at TT | Liberty and SDC limits; locked limits; 5% of the period; 60 ps | electrical, sdc and clocks checks pass; port skew on `clk` 36.5 ps at SS (limit 62.5), 101.0 ps on `shift_clk2` in shift (limit 250); clock slew 34.6 ps [36.3, 100.9, 34.6] | electrical, sdc and clocks checks pass; port skew 109.6 ps on `shift_clk2` in shift (limit 250); clock slew 36.8 ps |
+| The ECO (release 1.1's own targets) | no placed cell moved; cells added and nets rerouted within the plan's 1,000 and 2,000; every frozen item kept | 0 moved, 161 added (9 flip-flops, 152 gates), 0 removed, 0 resized, 456 nets rerouted; ports, placement, clock trees (9 new sinks), pins, pin order, outline, M8 and M9 unchanged | - |
+| The new path, requantizers to the register block | one cycle, registered where needed | +522 ps setup at SS and +157 ps hold at FF in func, no register added | - |
+| Softmax, 512-element row, steady state | at most 256 cycles (64 of fill) | 237 cycles (45 of fill) | 237 cycles (45 of fill), 263 ns |
+| Size | about 50,000 cells, lanes 6 to 8 | 8 lanes; release 1.0's 53,453 synthesized cells plus the ECO's 161; 59,981 placed with taps, trees and repair [59,820] | release 1.0's 53,453 synthesized cells; 60,330 placed with taps, trees and repair |
+| Memories | 10 SRAMs | 10 | 10 |
+| Outline | L, 1.5:1, notch a third of the width and 40% of the height; die box 37,950 to 38,650 um2 [2.0: release 1.0's die 237.870 x 160.110 um and core box 36,384.8 um2] | 237.870 x 160.110 um (38,085 um2), core 1.499:1, notch 77.868 x 62.370 um, as release 1.0 | release 1.0's: die, core box 36,384.75 um2, notch, pins and SRAMs equal to release 1.0's final DEF |
+| Utilization | 54% of the L-shaped core [2.0: 54% +- 0.5, about 93 um2 over release 1.0] | 54.26% after the ECO [54.20%] (sign-off's 47.0% is over the core's bounding box) | 54.44%, 73 um2 of cells over release 1.0 |
+| Static IR drop, functional workload | 3% at 1.25 x (2.4% at 1.0 x) per rail [2.0: at 900 MHz, SRAMs at 9/8 of their figures] | VDD 1.53%, VSS 1.83% [1.53%, 1.84%] | VDD 1.71%, VSS 2.22% |
+| Static IR drop, shift workload | 2.4% at 1.0 x per rail | VDD 0.86%, VSS 0.78% [0.86%, 0.78%] | VDD 1.19%, VSS 1.44% (every SRAM topped up to its speed-grade figure) |
+| Power | | 40.3 mW in the functional workload, 20.7 mW in the shift window [40.6, 20.7] | 45.7 mW in the functional workload, 36.9 mW in the shift window (27.5 mW of it the SRAMs, 20.9 mW of those the top-up) |
+| DRC, LVS, routing | no marker beyond a stock block's classes; every pin on its net | drc, lvs and routing pass; no router marker | drc, lvs and routing pass; no router marker |
+| Equivalence, RTL match, crossings, gate simulation | pass | **equiv open** (82 registers undecided); the patched RTL equals its own synthesis; rtl, crossings and gate simulation pass [all pass] | all pass |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.05% and 98.26%; 30 of 30 and 19 of 20 [98.0%, 98.2%; the same] | 98.02% and 98.23%; 30 of 30 and 19 of 20 |
+| Pin edges, macro orientation, channels, keep-outs, layers | as planned | floorplan check passes | floorplan check passes |
+| SLVT share | at most 25% of cells | 0% | 4.90% (2,955 of 60,330 cells; RVT 35,461, LVT 21,914) |
+| Clock gating | at least 85% of flops behind a gate | 89.2% (6,016 of 6,742; the clip flags sit behind their requantizers' gates) | 89.2% (6,008 of 6,733) |
+| Scan | 16 chains, 4 per shift clock, within 5% | 16 chains of 419 to 422 flops [417 to 422] | 16 chains of 417 to 422 flops |
+| Shift simulation through every chain | passes on the final netlist | passes on the ECO's netlist with its chain definition | passes on the final netlist with its chain definition |
+| Tile-bank read to row sum; loops | at most 20 cycles; 1 and 2 cycles | 20 cycles; 1 and 2 register stages | 20 cycles; 1 and 2 register stages |
+| Shift switching, busiest core cycle | | 9,324 toggles staggered, 26,701 with one shift clock (2.86 times); 27.4 and 78.5 mW scaled to release 1.1's own 20.74 mW [9,248, 26,119, 2.82; 27.5 and 77.6 mW scaled to release 1.0's own 20.72 mW] | 9,244 toggles staggered, 26,206 with one shift clock (2.83 times); 48.7 and 138.0 mW scaled to the grade's own 36.87 mW, 20.9 mW of which is the SRAM top-up; net switching 5.7 and 15.4 mW |
+| The ECO's incremental global route | no overflow [2.0: the flow's global route] | 0 | 0 |
+| Insertion delay, `clk` at SS / FF | | not measured again; the ECO adds sinks to existing leaf nets only [427 ps / 241 ps mean] | 423 ps / 238 ps mean |
 
 ## Closed and open
+
+Closed in release 2.0 (r22-grade-signoff, again in r25-release20): the
+900 MHz grade of release 1.0's RTL in release 1.0's slot, with setup, hold,
+slew, capacitance, fanout, port skew and clock slew in every mode and
+corner, hold at FF with the SLVT cells in place (66 of them flip-flops);
+SLVT at 4.90%, by the budgeted swap step alone; the outline, SRAMs and pins
+equal to release 1.0's and the L at 54.44%, within the area budget; static
+IR drop in both workloads on the speed grade's SRAM basis; drc, lvs and
+routing; the bench, coverage, mutants, equivalence, the RTL match,
+crossings and gate simulation; the own checks (latency and loops, shares,
+floorplan check and comparison, reset simulations, the shift simulation
+through the 16 chains, shift switching, clock insertion and skew) and the
+hand-off views and their checks. Release 1.0's synthesis and final DEF in
+r25-release20 are byte for byte those of a rebuild of r20-own-shift-power's
+commit `d4913a1`, and release 1.1's ECO too. The top-level harness of the
+view checks takes `crossing.sdc`'s default bound when a mode file sets
+none (commit `817c9cc`), so release 1.0's and 1.1's view checks run again
+after the crossing bound became a variable.
 
 Closed in release 1.1 (r16-release11, again in r18-release11-cause): the saturation flag and the new
 `ID` as an ECO on release 1.0's frozen database, with no release 1.0 cell
@@ -114,6 +173,56 @@ run's power, as the Integration document's tables do.
 
 Open items, each with its figure and cause:
 
+- r25-release20's `make signoff` ended with status 2: the view checks of
+  releases 1.0 and 1.1 stopped in the top-level harness on the crossing
+  bound, unset since it became a variable of the constraints for the
+  speed grade (`make ci` runs no view check, and the grade's mode files set
+  the bound). After the fix (`817c9cc`), both view checks ran again on the
+  same databases and passed, but outside a clean `make signoff`; no whole
+  `make signoff` of a commit with the fix has run. The grade's own and
+  view checks and all six sign-off runs passed or stayed as planned inside
+  the clean run.
+- The build folders of r20-own-shift-power and r22-grade-signoff were lost
+  with a machine restart (r23-release20). Release 1.0's byte-for-byte
+  comparison in r25-release20 is against a rebuild of r20's commit at the
+  same thread count; release 2.0's layout is compared with r22's by every
+  sign-off figure and by its picture, equal byte for byte, not by its DEF.
+  r25-release20's record gives the files' SHA-256 sums for the next
+  comparison.
+
+- Release 2.0's static drop in the softmax workload is 2.22% on VSS against
+  the 2.4% limit at 1.0 times (r22-grade-signoff, r25-release20), the closest margin of
+  the grade; the grid is release 1.0's and was not changed.
+- Release 2.0's hold is +11.4 ps at FF, on adjacent registers with no cell
+  between them; a top's flat timing can read a block's hold 4 to 6 ps
+  worse. Its setup is +21.1 ps at SS, and the flow's own timing reads it
+  10 ps lower.
+- Release 2.0's shift-workload IR takes every SRAM at its speed-grade figure
+  as if accessed every 1.111 ns cycle, although the SRAMs run on 200 MHz
+  shift clocks then: an estimate from above, which also inflates the
+  scaled shift switching (20.9 mW of the 36.9 mW shift power is that
+  top-up).
+- The grade's floorplan differs from release 1.0's in one placement
+  setting: the strip between S1, O0 and the notch takes cells at 20%, not
+  30%, and global routing uses 85% of M6's tracks, not 75%. The floorplan
+  comparison checks die, rows, pins and SRAMs only, not blockages, tracks,
+  tap cells or the grid.
+- No second candidate netlist (a synthesis at 1.111 ns) was placed: the
+  numbers of release 1.0's own layout showed it closes with 15% SLVT and
+  no area, so the plan's judgement at placement covered one candidate.
+- The flow's repairs in the grade keep SLVT out by their dont-use list and
+  by switching their Vt swaps off: in a first run, a repair's Vt swap put
+  928 SLVT cells in although SLVT was on the dont-use list, so the list
+  alone does not hold them out.
+- Incremental builds: a floorplan stage redone with an identical result
+  removes the later stages' databases while their stamps stay current, and
+  the next stage then stops on a missing input. A clean build is not
+  affected; delete the placement stamp after such a rerun.
+- Release 1.0's shift configuration said that the SRAMs' Liberty gives 2.28
+  mW in both workloads; in the shift window it gives 0.666 mW. With the
+  256x128 banks' top-up that is still above the same energy an access at
+  200 MHz (0.3 to 0.875 mW), and release 1.0's figures are unchanged; the
+  comment was corrected.
 - Release 1.1: sign-off's equiv leaves 82 of 6,742 registers undecided, all
   in the stage-1 product registers (`u_lane.s1_wide`) of lanes 2 to 7. The
   ECO's netlist keeps release 1.0's lane products, and the synthesis of the
@@ -212,8 +321,9 @@ Open items, each with its figure and cause:
 | `doc/clocking.rst` | clocks, shift clocks, insertion delay, resets, crossings, the register handshake |
 | `doc/floorplan.rst` | outline, macros, pins, power grid, IR budget, the floorplan checks |
 | `doc/eco.rst` | release 1.1's change and its ECO plan: RTL change, clip table, layout steps, frozen table and targets, tests |
-| `doc/design_review.rst` | review findings of the plan and of release 1.1's change, fixes and the tests that cover them |
-| `doc/integration.rst` | what the NPU top provides and receives: clocks, ring, test, power, bumps, pins, shift current and the hand-off views of both releases |
+| `doc/design_review.rst` | review findings of the plan, of release 1.1's change and of the speed grade's plan, fixes and the tests that cover them |
+| `doc/integration.rst` | what the NPU top provides and receives: clocks, ring, test, power, bumps, pins, shift current and the hand-off views of both releases, and what the 900 MHz grade changes |
+| `doc/speed_grade.rst` | release 2.0, the 900 MHz grade: targets, the plan from the numbers of release 1.0's layout, the SLVT swap, the area and IR budgets and how the grade is built |
 | `runs/` | the runs table (columns in `runs/README.rst`) and a record of each run that decided something |
 | `tools/README.rst` | the tools behind each step, with their versions |
 
@@ -226,7 +336,7 @@ ASAP7 platform, Verilator, Yosys, KLayout's Python module and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, synthesis, the flow through placement with the scan chains, the flow's own checks, equivalence of the placed netlist with the RTL, sign-off's early run on the placed DEF, and the floorplan and scan check; beside them, sign-off's lock, design and bench checks and the unit tests of release 1.1's patched copy; then the patched synthesis and its equivalence with the patched RTL |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, synthesis, the flow through placement with the scan chains, the flow's own checks, equivalence of the placed netlist with the RTL, sign-off's early run on the placed DEF, and the floorplan and scan check; release 2.0's two configurations read, and its floorplan comparison failing on a moved SRAM and a moved pin of release 1.0's placed layout; beside them, sign-off's lock, design and bench checks and the unit tests of release 1.1's patched copy; then the patched synthesis and its equivalence with the patched RTL |
 | `make unit` | the unit testbenches (datapath against the model, ring and clock control, SRAM models, quarter balance) |
 | `make gds` | release 1.0's whole flow to GDS: synthesis, floorplan, placement, clock trees, routing (stopped if global routing leaves overflow), the post-route repair stage, the final report |
 | `make eco` | the post-route repair stage alone, with its report in `build/vpu/eco` |
@@ -239,7 +349,8 @@ ASAP7 platform, Verilator, Yosys, KLayout's Python module and Python 3.
 | `make paths clock-report` | the worst paths of each mode and the insertion delay and skew of every clock |
 | `make picture unit-picture eco1-picture` | the layout picture, the cells by unit, and release 1.1's layout with the ECO's cells marked |
 | `make own-checks eco1-own-checks` | latency and loops, SLVT and clock-gating shares, the final floorplan check, the reset simulations, the scan shift simulation and the shift switching, of either release |
-| `make signoff` | everything from a clean checkout: both releases' databases, the four sign-off configurations, the own checks and the view checks of both |
+| `make GRADE=900 TARGET`, `make vpu900-TARGET` | release 2.0's targets in `build/vpu900`: `gds`, `views`, `view-checks`, `own-checks`, `paths`, `clock-report`, `picture`, `check-final`, `compare-floorplan` (the final DEF against release 1.0's), `numbers` (release 1.0's layout at 1.111 ns and swapped to SLVT), `ir-estimate` (the early drop at 900 MHz), `grade-signoff` (both configurations, own checks, view checks) |
+| `make signoff` | everything from a clean checkout: the three releases' databases, the six sign-off configurations, the own checks and the view checks of each |
 
 CI runs `.ci/run`, which calls `make ci`.
 
