@@ -134,7 +134,8 @@ figures of all six configurations in `runs/signoff.csv`.
 
 ## Closed and open
 
-Closed in release 2.0 (r22-grade-signoff, again in r25-release20): the
+Closed in release 2.0 (r22-grade-signoff, again in r25-release20, and with
+the release bars in r26-release20): the
 900 MHz grade of release 1.0's RTL in release 1.0's slot, with setup, hold,
 slew, capacitance, fanout, port skew and clock slew in every mode and
 corner, hold at FF with the SLVT cells in place (66 of them flip-flops);
@@ -189,10 +190,9 @@ Open items, each with its figure and cause:
   sign-off figure and by its picture, equal byte for byte, not by its DEF.
   r25-release20's record gives the files' SHA-256 sums for the next
   comparison.
-
 - Release 2.0's static drop in the softmax workload is 2.22% on VSS against
-  the 2.4% limit at 1.0 times (r22-grade-signoff, r25-release20), the closest margin of
-  the grade; the grid is release 1.0's and was not changed.
+  the 2.4% limit at 1.0 times (r22-grade-signoff, r25-release20), the
+  closest margin of the grade; the grid is release 1.0's and was not changed.
 - Release 2.0's hold is +11.4 ps at FF, on adjacent registers with no cell
   between them; a top's flat timing can read a block's hold 4 to 6 ps
   worse. Its setup is +21.1 ps at SS, and the flow's own timing reads it
