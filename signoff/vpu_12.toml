@@ -1,0 +1,2 @@
+include = "signoff/vpu_12_common.toml"
+name = "vpu-12"
