@@ -240,6 +240,7 @@ def main():
     # cells and macros
     macros = {}
     cell_area = 0.0
+    spare_area = 0.0
     tap_area = 0.0
     unplaced = []
     for name, (master, status, x, y, orient) in design["components"].items():
@@ -256,6 +257,8 @@ def main():
             tap_area += width * height
         elif not master.startswith(("FILLER", "DECAP")):
             cell_area += width * height
+            if name.startswith("spare_"):
+                spare_area += width * height
     report.check("placed", not unplaced, f"{len(unplaced)} unplaced instances {unplaced[:3]}")
 
     # utilization of the L-shaped core
@@ -273,6 +276,10 @@ def main():
                  f"{projected:.2%} {how}, target {target:.0%} +-{tolerance:.1%}; cells {cell_area:.0f}, "
                  f"taps {tap_area:.0f}, macros {macro_area:.0f} um2 on the {l_area:.0f} um2 L core "
                  f"({(cell_area + tap_area + macro_area) / bbox_area:.1%} over its bounding box)")
+    if spare_area:
+        print(f"INFO utilization with spare cells {placed_util:.2%}, without "
+              f"{(cell_area - spare_area + tap_area + macro_area) / l_area:.2%} ({spare_area:.1f} um2 of spare_* cells, "
+              f"measured, no growth allowance)")
 
     # macros: found by master and bank name, R0 or MY, where the plan has them
     found = {}

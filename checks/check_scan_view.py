@@ -182,7 +182,9 @@ def main():
         if len(flops) != len(chain["flops"]):
             faults.append(f"chain {index}: {len(flops)} flops in the netlist, {len(chain['flops'])} in the view")
 
-    scan_flops = sum(1 for instance in design.instances.values() if instance.master.startswith("SDFH"))
+    # spare flops stay off the chains until an ECO stitches them
+    scan_flops = sum(1 for name, instance in design.instances.items()
+                     if instance.master.startswith("SDFH") and not name.startswith("spare_"))
     if traced_flops != scan_flops:
         faults.append(f"{traced_flops} flops on the traced chains, {scan_flops} scan flops in the netlist")
     print(f"  {len(chains)} chains, {traced_flops} flops traced from scan_in to scan_out, {scan_flops} scan flops")

@@ -74,10 +74,15 @@ def main():
         print(f"FAIL SLVT share {100.0 * slvt:.2f}% is above {100.0 * SLVT_LIMIT:.0f}%")
         failed = True
 
+    # spare flops have their clock tied and clock no register
     flops = []
+    spare_flops = 0
     for name, instance in design.instances.items():
         cell = design.cell(instance)
         if cell is not None and cell.ff is not None:
+            if name.startswith("spare_"):
+                spare_flops += 1
+                continue
             flops.append(name)
     if not flops:
         print("FAIL no flops found")
@@ -99,6 +104,8 @@ def main():
     print(f"FIGURE clock_gated_share_pct {100.0 * share:.2f}")
     print(f"  flops {len(flops)}, behind a clock gate {gated}; not gated by unit: "
           + ", ".join(f"{unit} {count}" for unit, count in ungated.most_common()))
+    if spare_flops:
+        print(f"  spare flops not counted: {spare_flops}")
     if share < GATED_TARGET:
         print(f"FAIL clock-gated share {100.0 * share:.2f}% is below {100.0 * GATED_TARGET:.0f}%")
         failed = True
