@@ -4,7 +4,8 @@ TOP     := vpu
 THREADS ?= 6
 
 # the speed grade: empty for release 1.0; GRADE=900 builds release 2.0, the
-# 900 MHz grade of release 1.0's RTL, in build/vpu900 (or make vpu900-TARGET)
+# 900 MHz grade of release 1.0's RTL, in build/vpu900 (or make vpu900-TARGET),
+# and GRADE=12 release 1.2, the respin with spare cells, in build/vpu12
 GRADE      ?=
 R10_BUILD  := $(ROOT)/build/vpu
 BUILD      := $(ROOT)/build/vpu$(GRADE)
@@ -24,7 +25,7 @@ SIGNOFF_HELPERS := /opt/signoff
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 VT_FLAVOURS  := RVT LVT
-FLOW_VT      := $(VT_FLAVOURS) $(if $(GRADE),SLVT)
+FLOW_VT      := $(VT_FLAVOURS) $(if $(filter 900,$(GRADE)),SLVT)
 cell_libs = $(foreach vt,$(or $(2),$(VT_FLAVOURS)), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -40,7 +41,7 @@ MACRO_LIBS      := $(MACROS:%=$(LIB_DIR)/%.lib)
 # only from the scan step and from the RTL
 SYNTH_DONT_USE := DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 FLOW_DONT_USE  := DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
-ifneq ($(GRADE),)
+ifeq ($(GRADE),900)
 FLOW_DONT_USE  += *_ASAP7_75t_SL
 endif
 
@@ -80,7 +81,7 @@ $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS))
 
 $(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sha
-	$(if $(GRADE_TAKES_R10_NETLIST),$(grade_netlist),$(call run_synthesis,$(SYNTH_DIR),$(firstword $(FLOW_SDC))))
+	$(if $(GRADE_SYNTH),$(GRADE_SYNTH),$(if $(GRADE_TAKES_R10_NETLIST),$(grade_netlist),$(call run_synthesis,$(SYNTH_DIR),$(firstword $(FLOW_SDC)))))
 
 synth: $(SYNTH_DIR)/synth.v
 
@@ -237,6 +238,7 @@ ci:
 	$(MAKE) --no-print-directory eco1-ci > $(ROOT)/build/eco1_ci.log 2>&1 & eco1=$$!; \
 	$(MAKE) --no-print-directory $(CI_STEPS) || status=1; \
 	$(MAKE) --no-print-directory grade-ci || status=1; \
+	$(MAKE) --no-print-directory respin-ci || status=1; \
 	wait $$eco1 || { echo "eco1-ci: failed"; status=1; }; \
 	cat $(ROOT)/build/eco1_ci.log; \
 	$(MAKE) --no-print-directory eco1-equivalence || status=1; \

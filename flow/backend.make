@@ -57,7 +57,7 @@ $(ORFS_RESULTS)/5_3_fillcell.odb: $(ORFS_RESULTS)/5_1_grt.odb
 
 route: $(ORFS_RESULTS)/5_3_fillcell.odb
 
-ifneq ($(GRADE),)
+ifeq ($(GRADE),900)
 $(ECO_START): $(ORFS_RESULTS)/5_3_fillcell.odb flow/hooks/vt_swap.tcl flow/hooks/vt_swap_proc.tcl
 	$(call vt_swap_step,$<,$@.new,routed,1,extract,$(VT_SWAP_ROUTED_PS))
 	mv $@.new $@
@@ -158,14 +158,15 @@ final-timing: $(ORFS_RESULTS)/6_final.odb
 	$(foreach mode,$(MODES),$(call time_stage,$<,$(mode),fast,$(FAST_LIBS),$(ORFS_RESULTS)/6_final_fast.spef,$(FINAL_TIMING))$(newline))
 	cat $(FINAL_TIMING)/*.summary
 
-# sign-off of the three releases, each for the functional and the shift
+# sign-off of the four releases, each for the functional and the shift
 # workload: the releases' runs go side by side, each release's own checks
-# after its shift run, and the view checks after all of them (release 2.0's
-# in its own stream). Under --record every stream writes runs/signoff.csv, so
-# the second starts two minutes later and the third four, to keep their
-# writes apart; the file is checked for all six configurations' rows before
+# after its shift run, and the view checks after all of them (releases 2.0's
+# and 1.2's in their own streams). Under --record every stream writes
+# runs/signoff.csv, so the streams start two minutes apart to keep their
+# writes apart; the file is checked for all eight configurations' rows before
 # it is committed. Every step runs, and the target fails if any of them fails.
-# Release 2.0, the 900 MHz grade, is built first by its own make (GRADE=900)
+# Release 2.0, the 900 MHz grade (GRADE=900), and release 1.2, the respin
+# (GRADE=12), are laid out first by their own makes, side by side
 SIGNOFF_OUT    := $(ROOT)/build/signoff
 SIGNOFF_BUILD   = $(patsubst $(ROOT)/%,%,$(BUILD))
 SIGNOFF_ARGS   ?=
@@ -217,19 +218,30 @@ signoff: $(BUILD)/final.def views $(ECO1)/final.def $(ECO1)/synth/synth.v grade-
 	  $(MAKE) --no-print-directory eco1-own-checks SHIFT_RUN=$(RUN_NAME) > $(SIGNOFF_OUT)/eco1_own_checks.log 2>&1 || failed=1; \
 	  exit $$failed ) > $(SIGNOFF_OUT)/release_1_1.log 2>&1 & second=$$!; \
 	( sleep 240; $(MAKE) --no-print-directory GRADE=900 grade-signoff ) > $(SIGNOFF_OUT)/release_2_0.log 2>&1 & third=$$!; \
+	( sleep 360; $(MAKE) --no-print-directory GRADE=12 respin-signoff ) > $(SIGNOFF_OUT)/release_1_2.log 2>&1 & fourth=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	wait $$third || status=1; \
+	wait $$fourth || status=1; \
 	cat $(SIGNOFF_OUT)/release_1_0.log $(SIGNOFF_OUT)/release_1_1.log $(SIGNOFF_OUT)/own_checks.log \
 	  $(SIGNOFF_OUT)/eco1_own_checks.log; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-view-checks || status=1; \
-	cat $(SIGNOFF_OUT)/release_2_0.log; \
+	cat $(SIGNOFF_OUT)/release_2_0.log $(SIGNOFF_OUT)/release_1_2.log; \
 	exit $$status
 
-# release 2.0's layout and views, from its own make
-grade-layout:
-	$(MAKE) --no-print-directory GRADE=900 gds views
+# the layouts and views of releases 2.0 and 1.2, from their own makes, side
+# by side once release 1.0, whose floorplan both copy, is built. Both makes
+# first check release 1.0's stamps, so the second starts a minute later
+grade-layout: $(BUILD)/final.def
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(MAKE) --no-print-directory GRADE=900 gds views > $(SIGNOFF_OUT)/layout_2_0.log 2>&1 & grade=$$!; \
+	sleep 60; \
+	$(MAKE) --no-print-directory GRADE=12 gds views > $(SIGNOFF_OUT)/layout_1_2.log 2>&1 || \
+	  { tail -40 $(SIGNOFF_OUT)/layout_1_2.log; status=1; }; \
+	wait $$grade || { tail -40 $(SIGNOFF_OUT)/layout_2_0.log; status=1; }; \
+	exit $$status
 
 # the project's own checks of release 1.0. They follow its shift sign-off,
 # whose power the shift current is scaled to, as those of release 1.1 do

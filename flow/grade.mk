@@ -10,6 +10,19 @@ MODE_SDC_DIR := constraints
 vpu900-%: FORCE
 	$(MAKE) --no-print-directory GRADE=900 $*
 
+# release 1.2's targets: vpu12-TARGET is make GRADE=12 TARGET
+vpu12-%: FORCE
+	$(MAKE) --no-print-directory GRADE=12 $*
+
+# what CI checks of release 1.2 without laying it out: its two
+# configurations read, the bottom-up synthesis, the lanes against the variant
+# with a register added outside them, and the comparison failing on a
+# resized lane cell
+respin-ci:
+	signoff validate signoff/vpu_12.toml
+	signoff validate signoff/vpu_12_shift.toml
+	$(MAKE) --no-print-directory GRADE=12 lane-variant lane-compare-faults
+
 # what CI checks of the grade without laying it out: its two configurations
 # read, and the floorplan comparison failing on a moved macro and a moved
 # pin of release 1.0's placed layout
@@ -18,7 +31,10 @@ grade-ci: $(BUILD)/placed.def
 	signoff validate signoff/vpu_900_shift.toml
 	$(MAKE) --no-print-directory compare-floorplan-faults FLOORPLAN_REFERENCE=$(BUILD)/placed.def
 
-.PHONY: grade-ci
+.PHONY: grade-ci respin-ci
+
+else ifeq ($(GRADE),12)
+include flow/respin.mk
 
 else
 MODE_SDC_DIR    := constraints/vpu$(GRADE)
