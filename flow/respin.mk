@@ -90,6 +90,9 @@ FLOORPLAN_SDC := constraints/vpu_flow.sdc
 # spare cells, inserted after the scan stitch at the first global placement.
 # SPARES=0 lays the netlist out without them, for the area that sets their
 # budget
+#
+# The minimum cluster alone: with an XOR2 and a buffer in every cluster the
+# layout filled the L to 54.52% (r28-respin-layout)
 SPARES           ?= 1
 SPARE_PITCH_UM   := 30
 SPARE_FLOP_EVERY := 2
@@ -118,6 +121,17 @@ OWN_CHECKS       := check-latency check-shares check-final compare-floorplan res
   clock-report check-spares check-spares-faults
 
 include flow/spares.make
+
+# the routed layout with the spare cells marked
+SPARE_NAMES := $(BUILD)/spares/names.txt
+
+respin-picture: $(BUILD)/final.def
+	awk '$$1 ~ /^spare_/ {print $$1}' $(SPARE_REPORT) > $(SPARE_NAMES)
+	$(PICTURE) --def $< --mark $(SPARE_NAMES) --mark-label "spare cells" --png $(BUILD)/final_spares.png \
+	  > $(BUILD)/spare_picture.log 2>&1 || { tail -20 $(BUILD)/spare_picture.log; exit 1; }
+	cat $(BUILD)/spare_picture.log
+
+.PHONY: respin-picture
 
 # sign-off in both configurations, then the own checks after the shift run,
 # whose power the shift current is scaled to, and the checks of the views
