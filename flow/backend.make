@@ -72,12 +72,12 @@ ECO_START   ?= $(ORFS_RESULTS)/5_3_fillcell.odb
 ECO_SOURCES  = $(BACKEND_SETTINGS) flow/hooks/eco.tcl flow/hooks/time_stage.tcl flow/hooks/pre_global_route.tcl
 ECO_REPORT_SECTIONS := cells "router markers" "worst slack"
 $(STAMPS)/eco.sha: $(ECO_START) FORCE
-	$(call stamp,$(ECO_START) $(ECO_SOURCES) $(wildcard constraints/*.sdc) $(GRADE_SDC_FILES),$(MODES) $(TIMING_LIBS) $(FAST_LIBS))
+	$(call stamp,$(ECO_START) $(ECO_SOURCES) $(wildcard constraints/*.sdc) $(GRADE_SDC_FILES),$(MODES) $(TIMING_LIBS) $(FAST_LIBS) $(GRADE_ECO_VARS))
 
 $(ORFS_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	rm -rf $(ORFS_RESULTS)/5_4_* $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/6_* $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
-	$(ORFS_STAGE) run RUN_SCRIPT=$(ROOT)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(ORFS_STAGE) run RUN_SCRIPT=$(ROOT)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(GRADE_ECO_VARS) \
 	  ECO_INPUT=$(ECO_START) ECO_OUTPUT=$(ORFS_RESULTS)/5_4_eco.odb ECO_DIR=$(ECO_DIR) ECO_SDC_DIR=$(MODE_SDC_DIR) \
 	  ECO_MODES="$(MODES)" ECO_SLOW_LIBS="$(TIMING_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" \
 	  > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }

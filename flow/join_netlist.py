@@ -1,7 +1,9 @@
 """Joins the netlist of the design around the lanes with the lanes' own
 netlist into one flat netlist, by Yosys's flatten, and checks that every cell
 of both comes through: the rest's cells, less the lane instances, plus each
-lane instance's cells."""
+lane instance's cells. The lanes' port wires are merged into the nets that
+they join and every inner wire is split into bits, so that the joined
+netlist, as a flat synthesis's, holds no assign and no inner bus."""
 import argparse
 import re
 import subprocess
@@ -52,12 +54,18 @@ def main():
     with tempfile.TemporaryDirectory() as work:
         joined = Path(work) / "joined.v"
         script = (f"read_verilog {args.rest} {' '.join(args.blocks)}; hierarchy -top {args.top}; "
-                  f"flatten; write_verilog -noattr {joined}")
+                  f"flatten; opt_clean -purge; splitnets; opt_clean -purge; write_verilog -noattr {joined}")
         run = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
         if run.returncode != 0 or not joined.exists():
             sys.exit(f"FAIL yosys: {run.stdout[-2000:]}{run.stderr[-2000:]}")
         text = joined.read_text()
 
+    ports = set(re.findall(r"^\s*(?:input|output|inout)\s+\[[^]]+\]\s+(\S+);", text, re.M))
+    buses = [name for name in re.findall(r"^\s*wire\s+\[[^]]+\]\s+(\S+)\s*;", text, re.M) if name not in ports]
+    assigns = re.findall(r"^\s*assign\s", text, re.M)
+    if buses or assigns:
+        sys.exit(f"FAIL the joined netlist holds {len(assigns)} assigns and {len(buses)} inner buses, such as "
+                 f"{(buses or ['-'])[0]}")
     flat = modules(text)
     if list(flat) != [args.top]:
         sys.exit(f"FAIL the joined netlist holds the modules {', '.join(flat)}, not {args.top} alone")

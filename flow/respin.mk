@@ -55,7 +55,8 @@ lane-variant: $(SYNTH_DIR)/synth.v
 	patch -p1 --quiet --no-backup-if-mismatch -d $(LANE_VARIANT)/src < $(LANE_VARIANT_PATCH)
 	$(MAKE) --no-print-directory lane-variant-synthesis
 	python3 flow/join_netlist.py --top $(TOP) --out $(LANE_VARIANT)/synth.v $(LANE_VARIANT)/rest/synth.v $(LANE_VARIANT)/lane/synth.v
-	python3 flow/compare_lanes.py --lanes 8 $(SYNTH_DIR)/synth.v $(LANE_VARIANT)/synth.v > $(LANE_VARIANT)/lanes.txt; \
+	python3 flow/compare_lanes.py --lanes 8 --rest $(REST_DIR)/synth.v $(LANE_VARIANT)/rest/synth.v \
+	  $(SYNTH_DIR)/synth.v $(LANE_VARIANT)/synth.v > $(LANE_VARIANT)/lanes.txt; \
 	  status=$$?; cat $(LANE_VARIANT)/lanes.txt; exit $$status
 
 lane-variant-synthesis: RTL_FILES = $(patsubst $(patsubst $(ROOT)/%,%,$(RESPIN_SRC))/%,$(LANE_VARIANT)/src/%,$(RESPIN_RTL))
@@ -68,7 +69,8 @@ lane-compare-faults: $(SYNTH_DIR)/synth.v
 	mkdir -p $(LANE_VARIANT)
 	sed '0,/^  DFFHQNx1_ASAP7_75t_R \\g_lane\[5\]/s//  DFFHQNx2_ASAP7_75t_R \\g_lane[5]/' $< > $(LANE_VARIANT)/resized.v
 	! cmp -s $< $(LANE_VARIANT)/resized.v || { echo "lane-compare-faults: no cell of lane 5 resized"; exit 1; }
-	if python3 flow/compare_lanes.py --lanes 8 $< $(LANE_VARIANT)/resized.v > $(LANE_VARIANT)/resized.txt; then \
+	if python3 flow/compare_lanes.py --lanes 8 --rest $(REST_DIR)/synth.v $(REST_DIR)/synth.v \
+	  $< $(LANE_VARIANT)/resized.v > $(LANE_VARIANT)/resized.txt; then \
 	  echo "FAIL the lane comparison passed a resized cell"; exit 1; fi
 	grep -q 'DIFFERENT' $(LANE_VARIANT)/resized.txt && echo "lane-compare-faults: a resized cell of lane 5 fails the comparison"
 
@@ -112,6 +114,12 @@ GRADE_STAMP_VARS    = $(SPARE_VARS)
 GRADE_FLOORPLAN_VARS = STRIP_DENSITY=20
 GRADE_FLOW_VARS      = $(SPARE_VARS) $(GRADE_FLOORPLAN_VARS) GRT_M6_ADJUSTMENT=0.15
 GRADE_ROUTE_STAMP    = $(GRADE_FLOW_VARS)
+
+# the post-route ECO lifts every hold endpoint under its margin. At release
+# 1.0's 10 ps it added 1,256 cells (97 um2) to a routed layout whose worst
+# hold was already 9.2 ps, which took the L over 54.5% (r28-respin-layout);
+# 5 ps keeps room for sign-off's timing, 1.8 ps below the router's there
+GRADE_ECO_VARS = ECO_HOLD_MARGIN=5
 
 # the project's own checks of release 1.2: those of release 2.0, and the spares
 SHARES_NETLISTS  := $(SYNTH_DIR)/synth.v $(BUILD)/placed.v $(BUILD)/final.v
