@@ -355,3 +355,100 @@ and the points that the review left to the design each have a test or run.
        1.1's patches apply only to its own copy.
      - sign-off's bench, equiv and rtl checks in ``vpu-900`` on the design
        description's RTL (``test=registers`` reads ``ID``)
+
+Review of the base-layer respin plan (release 1.2)
+--------------------------------------------------
+
+One reviewer read the requirements and the whole plan of release 1.2 with
+the project as built, and looked for faults in ordinary operation, at
+limits and mode changes, and against the budgets. The runs are described in
+the Release 1.2 document and their records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - Release 1.3 adds a register through a spare flop. Sign-off's equiv
+       compares its netlist with a new synthesis of its RTL, which in a flat
+       run rebuilds the products of lanes 2 to 7 whenever the run holds
+       another register; a metal-only ECO can't rebuild them.
+     - high
+     - Bottom-up synthesis: the lane module in a run of its own, joined as
+       a fixed netlist into the run of the rest.
+     - ``make vpu12-lane-variant``: a variant with one register outside the
+       lanes, all eight lanes the same statement by statement; the
+       comparison fails on a resized lane cell (r27-respin-numbers)
+   * - P2
+     - ``dont_touch`` binds only the resizer, so detailed placement,
+       legalization and the tree builder move the spares, the flop
+       included.
+     - high
+     - Every spare on a legal site with status LOCKED; the gates, tie cells
+       and tie nets also under ``dont_touch``, the flop not.
+     - the spare check's comparison of every stage's DEF with the insertion
+       (r28-respin-layout)
+   * - P3
+     - With the channels kept free, the cells below the notch, in the result
+       channel and at the north ends of the tile channels are 30 to 60 um
+       from the nearest cluster.
+     - high
+     - Clusters in the result channel and the tile channels (their mouths
+       and their middles); only the strip and the first rows along the SRAMs
+       stay free.
+     - the spare check's largest distance from a placed cell to a whole
+       cluster, at most 20 um (r28-respin-layout)
+   * - P4
+     - 54.5% of the L leaves about 77 um2 over release 1.0 and release 1.1's
+       function, and a netlist that grows as release 2.0's did would use it
+       all, with the miss seen only at the final floorplan check.
+     - high
+     - The netlist is laid out without spares first, and its area sets the
+       spare budget, which sets the pitch and the cluster contents.
+     - r27-respin-numbers (layouts without spares, budget); the final
+       floorplan check (r28-respin-layout)
+   * - P5
+     - Most leaves of ``clk``'s tree are clock gates' outputs, so a spare
+       flop clocked from the nearest leaf would load only with an unrelated
+       register group, and the leaf also fixes its shift clock.
+     - high
+     - An ECO clocks a spare flop from an ungated leaf of a named quarter
+       and stitches it into that quarter's chain.
+     - the spare check's distances from each cluster to the nearest ungated
+       leaf of each quarter; ``doc/release_1_2_spares.csv``
+   * - P6
+     - Point left to the design: scan flops and fractional drives are on the
+       flow's dont-use list, so the repair can't insert them.
+     - \-
+     - The spare step instantiates its cells itself, as the scan swap does.
+     - the spare check's cluster contents on every stage (r28-respin-layout)
+   * - P7
+     - Point left to the design: spares inserted before the stitch would be
+       stitched into chains, and the chain and scan checks would count them.
+     - \-
+     - The spare step runs after the scan stitch, and the chain, scan-view
+       and share checks leave out ``spare_*`` by name.
+     - the floorplan check's chain checks, the scan view check and the share
+       check on release 1.2's final layout (r28-respin-layout)
+   * - P8
+     - Point left to the design: the spare step stays off in the builds of
+       releases 1.0 and 2.0, whose DEFs stay as they are.
+     - \-
+     - The step runs only from release 1.2's hook, which only ``GRADE=12``
+       sets; release 1.0's and 2.0's hooks and settings are unchanged.
+     - release 1.0's synthesis and final DEF compared byte for byte with
+       r20-own-shift-power's in the release's clean ``make signoff``
+       (not yet run)
+   * - P9
+     - Point left to the design: with a fourth layout ``make signoff`` takes
+       about 4.5 to 5 hours unless the grade's and the respin's layouts run
+       side by side.
+     - \-
+     - ``grade-layout`` builds releases 2.0 and 1.2 side by side, and
+       release 1.2's sign-off is a fourth stream of ``make signoff``.
+     - the release's clean ``make signoff`` (not yet run)

@@ -901,3 +901,33 @@ outline and obstructions are release 1.0's, since the floorplan is, and the
 SRAMs, ports and clock pins are where release 1.0 has them; a top built for
 release 1.0 takes release 2.0's views with its clock raised and its test
 clock source added, and rebalances its tree to the insertion above.
+
+Respin with spare cells (release 1.2)
+-------------------------------------
+
+Release 1.2 is release 1.1's function laid out anew in the same slot at
+800 MHz (Release 1.2 document). A top that places it provides what release
+1.0 needs, with the same pins, outline, clocks, port budgets, bumps and
+feed points; the floorplan comparison with release 1.0's final layout
+finds the die, rows, notch, all 385 pins and the ten SRAMs equal. What
+changes for the top is the function of release 1.1: ``STATUS`` bit 2 is the
+saturation flag and ``ID`` reads version 0x02 (Interface,
+section Registers). Software that reads ``ID`` can tell the releases apart.
+
+The figures of the respin's first signed-off layout (run
+r28-respin-layout, the layout of commit ``45e0e2a``) are within release
+1.0's: 40.5 mW in the softmax workload and 20.7 mW in the shift window at
+TT, static drop 1.53% / 1.58% (VDD / VSS) and 0.71% / 0.75%, port skew of
+``clk`` 20.0 ps at SS. The released layout's figures are those of its
+clean sign-off.
+
+The block carries 37 clusters of spare cells for fixes in metal alone.
+``doc/release_1_2_spares.csv`` lists each spare cell with its kit cell,
+place and cluster, and for each quarter the distance to the nearest ungated
+leaf of that quarter's clock and the leaf's net; it is generated from the
+final layout by ``checks/spare_table.py`` (``make vpu12-spare-table``). A
+spare flip-flop is clocked from such a leaf, not from a clock gate's
+output, and stitched into that quarter's chain, which changes the chain
+definition view; its clock, scan enable and inputs are tied until then.
+Views: ``make vpu12-views`` writes the same set as release 1.0's into
+``build/vpu12/views``, and ``make vpu12-view-checks`` checks them.

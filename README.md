@@ -7,10 +7,47 @@ element-wise work on eight SIMD lanes with a cross-lane FP32 reduction tree,
 requantizes to int8 and hands the results to the matrix engine's operand
 buffer. This repository holds one unit, implemented flat as the level `vpu` in
 ASAP7 at 800 MHz, with ten SRAMs, full scan on four staggered shift clocks and
-clock gating, and its 900 MHz speed grade (release 2.0) in the same slot.
+clock gating, its 900 MHz speed grade (release 2.0) and its respin with
+spare cells (release 1.2) in the same slot.
 The NPU top places four copies of it.
 
 ![Routed layout of release 1.1 (run r16-release11; r18-release11-cause drew it again byte for byte, and r20-own-shift-power gave the same final DEF): the L-shaped die, the ten SRAMs, the standard cells, and in red the cells that the release 1.1 ECO added](runs/r16-eco1-cells.png)
+
+## Release 1.2
+
+Release 1.2 is release 1.1's function (the saturation flag, `ID` version
+0x02) synthesized and laid out anew at 800 MHz in release 1.0's slot, with
+spare cells across the block for later fixes in metal alone (Release 1.2
+document). It replaces release 1.1's ECO, which stays open on equivalence.
+The synthesis is bottom-up: the lane module in a run of its own, joined as
+a fixed netlist into the run of the rest, so that a change outside the
+lanes leaves their cells as they are; a variant with one register added
+outside the lanes brought all eight lanes back statement by statement
+(r27-respin-numbers). 37 clusters of spare gates (two NAND2, two NOR2, two
+inverters, an AOI22 and an OAI22 with their own tie cell), with a scan
+flip-flop in every second cluster, stand on a staggered 30 um grid, LOCKED,
+inputs tied and outputs open; every placed cell is within 19.72 um of a
+whole cluster, and the L is 54.23% full (54.12% without the 35.5 um2 of
+spares). It is built by `make GRADE=12` in `build/vpu12`; the configurations
+are `vpu-12` and `vpu-12-shift`, and `doc/release_1_2_spares.csv` lists the
+spares for ECO work.
+
+**Status: release 1.2 is not yet signed off.** In r28-respin-layout, the
+layout of commit `45e0e2a`'s files passed every sign-off check of `vpu-12`
+and `vpu-12-shift` but `record`, which fails until a run with `--record`
+has written the configurations' rows into `runs/signoff.csv`; its view
+checks passed, and so did its own checks but three that could not read the
+joined netlist's assigns and buses. Commit `be6e868` joins the netlist
+without them and lets release 1.2's post-route ECO repair hold to 5 ps
+instead of 10 (at 10 ps it added 97 um2 to a layout that met hold, and the
+L went over 54.5%); its layout fills the L to 54.30% and passes the spare,
+floorplan, latency and share checks. The clean `make signoff` with
+`--record` of `be6e868`, which builds all four releases and signs off all
+eight configurations, is r29-release12, started and not ended when this
+README was written; `signoff run --release` of both configurations follows
+it.
+
+![Routed layout of release 1.2 (run r28-respin-layout): release 1.0's L-shaped die, SRAMs and pins, the standard cells, and in red the 352 spare cells in 37 clusters](runs/r28-respin-spares.png)
 
 ## Release 2.0
 
@@ -79,6 +116,7 @@ because its bars allow no open item.
 
 | Release | Commit | Runs | Status |
 |---|---|---|---|
+| 1.2 | `be6e868` (sources, layout and checks; the records and documents follow it) | r28-respin-layout (layouts; sign-off of both configurations, own and view checks of the layout of `45e0e2a`), r27-respin-numbers | not signed off: every check of `vpu-12` and `vpu-12-shift` on `45e0e2a`'s layout passes but `record`; the clean `make signoff` with `--record` (r29-release12) and the release run have not ended |
 | 2.0 | `1769bca` (the sources, layout and checks of `3de7e93`, which r25 built, and `vpu-900-shift`'s row in `runs/signoff.csv`) | r25-release20 (`make signoff` of `3de7e93`), r26-release20 (`signoff run --release` of `1769bca`), r22-grade-signoff, r21-grade-numbers | signed off: SIGNOFF PASS for `vpu-900` and `vpu-900-shift` in r25-release20 and with the release bars in r26-release20 |
 | 1.1 | `d4913a1` (sources, layout and checks; the RTL and patches are those of `2497199`, and the final databases are byte for byte those of r16 and r18) | r20-own-shift-power (`make signoff` of `d4913a1`), r19-eco1-apart, r18-release11-cause, r17-eco1-cause, r16-release11 | not signed off: equiv open (82 of 6,742 registers undecided, cause found, five attempts); every other check of `vpu-eco1` and `vpu-eco1-shift` passes |
 | 1.0 | `7802e1c` | r13-closure (`make signoff` of `131fd92`), r14-release (`signoff run --release`) | signed off: SIGNOFF PASS for `vpu` and `vpu-shift` with the release bars |
@@ -103,34 +141,39 @@ are in `runs/r25-release20.rst`, `runs/r26-release20.rst`,
 `runs/r16-release11.rst` and `runs/r14-release.rst`, and sign-off's
 figures of all six configurations in `runs/signoff.csv`.
 
-| Target | Specification | Release 1.1 (r25-release20) [release 1.0] | Release 2.0 (r25-release20) |
-|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 35 ps uncertainty, 5% OCV | 1.25 ns, slack >= 0 [2.0: 1.111 ns in func and capture, 1.25 ns in shift] | +26.4 ps func, +41.8 ps shift, +26.4 ps capture [+26.4, +41.7, +26.4] | +21.1 ps func, +170.1 ps shift, +21.1 ps capture |
-| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +11.0 ps at FF in func (the ECO's path from the core reset's last synchronizer stage into the saturation flag), +13.6 ps in shift and capture; +38.0 ps at SS [+13.6 ps at FF in every mode] | +11.4 ps at FF in every mode, with the SLVT cells in place; +28.5 ps at SS |
-| Ring clock, shift clocks | 10 ns; 5 ns, staggered one `clk` cycle | timed in every mode and corner, slack check passes | timed in every mode and corner, slack check passes |
-| Slew, capacitance, fanout; port budgets, port skew, clock slew at TT | Liberty and SDC limits; locked limits; 5% of the period; 60 ps | electrical, sdc and clocks checks pass; port skew on `clk` 36.5 ps at SS (limit 62.5), 101.0 ps on `shift_clk2` in shift (limit 250); clock slew 34.6 ps [36.3, 100.9, 34.6] | electrical, sdc and clocks checks pass; port skew 109.6 ps on `shift_clk2` in shift (limit 250); clock slew 36.8 ps |
-| The ECO (release 1.1's own targets) | no placed cell moved; cells added and nets rerouted within the plan's 1,000 and 2,000; every frozen item kept | 0 moved, 161 added (9 flip-flops, 152 gates), 0 removed, 0 resized, 456 nets rerouted; ports, placement, clock trees (9 new sinks), pins, pin order, outline, M8 and M9 unchanged | - |
-| The new path, requantizers to the register block | one cycle, registered where needed | +522 ps setup at SS and +157 ps hold at FF in func, no register added | - |
-| Softmax, 512-element row, steady state | at most 256 cycles (64 of fill) | 237 cycles (45 of fill) | 237 cycles (45 of fill), 263 ns |
-| Size | about 50,000 cells, lanes 6 to 8 | 8 lanes; release 1.0's 53,453 synthesized cells plus the ECO's 161; 59,981 placed with taps, trees and repair [59,820] | release 1.0's 53,453 synthesized cells; 60,330 placed with taps, trees and repair |
-| Memories | 10 SRAMs | 10 | 10 |
-| Outline | L, 1.5:1, notch a third of the width and 40% of the height; die box 37,950 to 38,650 um2 [2.0: release 1.0's die 237.870 x 160.110 um and core box 36,384.8 um2] | 237.870 x 160.110 um (38,085 um2), core 1.499:1, notch 77.868 x 62.370 um, as release 1.0 | release 1.0's: die, core box 36,384.75 um2, notch, pins and SRAMs equal to release 1.0's final DEF |
-| Utilization | 54% of the L-shaped core [2.0: 54% +- 0.5, about 93 um2 over release 1.0] | 54.26% after the ECO [54.20%] (sign-off's 47.0% is over the core's bounding box) | 54.44%, 73 um2 of cells over release 1.0 |
-| Static IR drop, functional workload | 3% at 1.25 x (2.4% at 1.0 x) per rail [2.0: at 900 MHz, SRAMs at 9/8 of their figures] | VDD 1.53%, VSS 1.83% [1.53%, 1.84%] | VDD 1.71%, VSS 2.22% |
-| Static IR drop, shift workload | 2.4% at 1.0 x per rail | VDD 0.86%, VSS 0.78% [0.86%, 0.78%] | VDD 1.19%, VSS 1.44% (every SRAM topped up to its speed-grade figure) |
-| Power | | 40.3 mW in the functional workload, 20.7 mW in the shift window [40.6, 20.7] | 45.7 mW in the functional workload, 36.9 mW in the shift window (27.5 mW of it the SRAMs, 20.9 mW of those the top-up) |
-| DRC, LVS, routing | no marker beyond a stock block's classes; every pin on its net | drc, lvs and routing pass; no router marker | drc, lvs and routing pass; no router marker |
-| Equivalence, RTL match, crossings, gate simulation | pass | **equiv open** (82 registers undecided); the patched RTL equals its own synthesis; rtl, crossings and gate simulation pass [all pass] | all pass |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.05% and 98.26%; 30 of 30 and 19 of 20 [98.0%, 98.2%; the same] | 98.02% and 98.23%; 30 of 30 and 19 of 20 |
-| Pin edges, macro orientation, channels, keep-outs, layers | as planned | floorplan check passes | floorplan check passes |
-| SLVT share | at most 25% of cells | 0% | 4.90% (2,955 of 60,330 cells; RVT 35,461, LVT 21,914) |
-| Clock gating | at least 85% of flops behind a gate | 89.2% (6,016 of 6,742; the clip flags sit behind their requantizers' gates) | 89.2% (6,008 of 6,733) |
-| Scan | 16 chains, 4 per shift clock, within 5% | 16 chains of 419 to 422 flops [417 to 422] | 16 chains of 417 to 422 flops |
-| Shift simulation through every chain | passes on the final netlist | passes on the ECO's netlist with its chain definition | passes on the final netlist with its chain definition |
-| Tile-bank read to row sum; loops | at most 20 cycles; 1 and 2 cycles | 20 cycles; 1 and 2 register stages | 20 cycles; 1 and 2 register stages |
-| Shift switching, busiest core cycle | | 9,324 toggles staggered, 26,701 with one shift clock (2.86 times); 27.4 and 78.5 mW scaled to release 1.1's own 20.74 mW [9,248, 26,119, 2.82; 27.5 and 77.6 mW scaled to release 1.0's own 20.72 mW] | 9,244 toggles staggered, 26,206 with one shift clock (2.83 times); 48.7 and 138.0 mW scaled to the grade's own 36.87 mW, 20.9 mW of which is the SRAM top-up; net switching 5.7 and 15.4 mW |
-| The ECO's incremental global route | no overflow [2.0: the flow's global route] | 0 | 0 |
-| Insertion delay, `clk` at SS / FF | | not measured again; the ECO adds sinks to existing leaf nets only [427 ps / 241 ps mean] | 423 ps / 238 ps mean |
+Release 1.2's column comes from r28-respin-layout, the sign-off, own
+checks and view checks of the layout of commit `45e0e2a`; the layout of
+`be6e868`, which differs in how the lanes are joined and in the post-route
+ECO's hold margin, is signed off in r29-release12.
+
+| Target | Specification | Release 1.1 (r25-release20) [release 1.0] | Release 2.0 (r25-release20) | Release 1.2 (r28-respin-layout, the layout of `45e0e2a`) |
+|---|---|---|---| --- |
+| Core clock, setup at SS (0.63 V, 100 C), 35 ps uncertainty, 5% OCV | 1.25 ns, slack >= 0 [2.0: 1.111 ns in func and capture, 1.25 ns in shift] | +26.4 ps func, +41.8 ps shift, +26.4 ps capture [+26.4, +41.7, +26.4] | +21.1 ps func, +170.1 ps shift, +21.1 ps capture | +45.6 ps func, +46.6 ps shift, +45.6 ps capture |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +11.0 ps at FF in func (the ECO's path from the core reset's last synchronizer stage into the saturation flag), +13.6 ps in shift and capture; +38.0 ps at SS [+13.6 ps at FF in every mode] | +11.4 ps at FF in every mode, with the SLVT cells in place; +28.5 ps at SS | +8.4 ps at FF in func and capture (a ring input into `u_ring_node`), +10.8 ps in shift; +30.7 ps at SS |
+| Ring clock, shift clocks | 10 ns; 5 ns, staggered one `clk` cycle | timed in every mode and corner, slack check passes | timed in every mode and corner, slack check passes | timed in every mode and corner, slack check passes |
+| Slew, capacitance, fanout; port budgets, port skew, clock slew at TT | Liberty and SDC limits; locked limits; 5% of the period; 60 ps | electrical, sdc and clocks checks pass; port skew on `clk` 36.5 ps at SS (limit 62.5), 101.0 ps on `shift_clk2` in shift (limit 250); clock slew 34.6 ps [36.3, 100.9, 34.6] | electrical, sdc and clocks checks pass; port skew 109.6 ps on `shift_clk2` in shift (limit 250); clock slew 36.8 ps | electrical, sdc and clocks checks pass; port skew on `clk` 20.0 ps at SS, 95.3 ps on `shift_clk2` in shift; clock slew 33.9 ps |
+| The ECO (release 1.1's own targets) | no placed cell moved; cells added and nets rerouted within the plan's 1,000 and 2,000; every frozen item kept | 0 moved, 161 added (9 flip-flops, 152 gates), 0 removed, 0 resized, 456 nets rerouted; ports, placement, clock trees (9 new sinks), pins, pin order, outline, M8 and M9 unchanged | - | - |
+| The new path, requantizers to the register block | one cycle, registered where needed | +522 ps setup at SS and +157 ps hold at FF in func, no register added | - | timed with the whole layout, not reported apart |
+| Softmax, 512-element row, steady state | at most 256 cycles (64 of fill) | 237 cycles (45 of fill) | 237 cycles (45 of fill), 263 ns | 237 cycles (45 of fill) |
+| Size | about 50,000 cells, lanes 6 to 8 | 8 lanes; release 1.0's 53,453 synthesized cells plus the ECO's 161; 59,981 placed with taps, trees and repair [59,820] | release 1.0's 53,453 synthesized cells; 60,330 placed with taps, trees and repair | 8 lanes; 53,782 cells in the joined synthesis; 60,065 placed with taps, trees, repair and 352 spare cells |
+| Memories | 10 SRAMs | 10 | 10 | 10 |
+| Outline | L, 1.5:1, notch a third of the width and 40% of the height; die box 37,950 to 38,650 um2 [2.0: release 1.0's die 237.870 x 160.110 um and core box 36,384.8 um2] | 237.870 x 160.110 um (38,085 um2), core 1.499:1, notch 77.868 x 62.370 um, as release 1.0 | release 1.0's: die, core box 36,384.75 um2, notch, pins and SRAMs equal to release 1.0's final DEF | release 1.0's: die, rows, notch, pins and SRAMs equal to release 1.0's final DEF |
+| Utilization | 54% of the L-shaped core [2.0: 54% +- 0.5, about 93 um2 over release 1.0] | 54.26% after the ECO [54.20%] (sign-off's 47.0% is over the core's bounding box) | 54.44%, 73 um2 of cells over release 1.0 | 54.23% with 35.5 um2 of spares, 54.12% without (`be6e868`: 54.30%, 54.18%) |
+| Static IR drop, functional workload | 3% at 1.25 x (2.4% at 1.0 x) per rail [2.0: at 900 MHz, SRAMs at 9/8 of their figures] | VDD 1.53%, VSS 1.83% [1.53%, 1.84%] | VDD 1.71%, VSS 2.22% | VDD 1.53%, VSS 1.58% |
+| Static IR drop, shift workload | 2.4% at 1.0 x per rail | VDD 0.86%, VSS 0.78% [0.86%, 0.78%] | VDD 1.19%, VSS 1.44% (every SRAM topped up to its speed-grade figure) | VDD 0.71%, VSS 0.75% |
+| Power | | 40.3 mW in the functional workload, 20.7 mW in the shift window [40.6, 20.7] | 45.7 mW in the functional workload, 36.9 mW in the shift window (27.5 mW of it the SRAMs, 20.9 mW of those the top-up) | 40.5 mW in the functional workload, 20.7 mW in the shift window |
+| DRC, LVS, routing | no marker beyond a stock block's classes; every pin on its net | drc, lvs and routing pass; no router marker | drc, lvs and routing pass; no router marker | drc, lvs and routing pass; no router marker |
+| Equivalence, RTL match, crossings, gate simulation | pass | **equiv open** (82 registers undecided); the patched RTL equals its own synthesis; rtl, crossings and gate simulation pass [all pass] | all pass | all pass, with the spare cells in the final netlist |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.05% and 98.26%; 30 of 30 and 19 of 20 [98.0%, 98.2%; the same] | 98.02% and 98.23%; 30 of 30 and 19 of 20 | 98.05% and 98.26%; 30 of 30 and 19 of 20 (release 1.1's patched copy) |
+| Pin edges, macro orientation, channels, keep-outs, layers | as planned | floorplan check passes | floorplan check passes | floorplan check passes |
+| SLVT share | at most 25% of cells | 0% | 4.90% (2,955 of 60,330 cells; RVT 35,461, LVT 21,914) | 0% |
+| Clock gating | at least 85% of flops behind a gate | 89.2% (6,016 of 6,742; the clip flags sit behind their requantizers' gates) | 89.2% (6,008 of 6,733) | 89.2% (the 19 spare flip-flops, on no clock, not counted) |
+| Scan | 16 chains, 4 per shift clock, within 5% | 16 chains of 419 to 422 flops [417 to 422] | 16 chains of 417 to 422 flops | 16 chains of 419 to 422 flops; the spare flip-flops on none |
+| Shift simulation through every chain | passes on the final netlist | passes on the ECO's netlist with its chain definition | passes on the final netlist with its chain definition | passes on the final netlist with its chain definition |
+| Tile-bank read to row sum; loops | at most 20 cycles; 1 and 2 cycles | 20 cycles; 1 and 2 register stages | 20 cycles; 1 and 2 register stages | 20 cycles; 1 and 2 register stages |
+| Shift switching, busiest core cycle | | 9,324 toggles staggered, 26,701 with one shift clock (2.86 times); 27.4 and 78.5 mW scaled to release 1.1's own 20.74 mW [9,248, 26,119, 2.82; 27.5 and 77.6 mW scaled to release 1.0's own 20.72 mW] | 9,244 toggles staggered, 26,206 with one shift clock (2.83 times); 48.7 and 138.0 mW scaled to the grade's own 36.87 mW, 20.9 mW of which is the SRAM top-up; net switching 5.7 and 15.4 mW | not measured on this layout (the check could not read its netlist); r29-release12 |
+| The ECO's incremental global route | no overflow [2.0: the flow's global route] | 0 | 0 | - (global routing of the whole layout: no overflow) |
+| Insertion delay, `clk` at SS / FF | | not measured again; the ECO adds sinks to existing leaf nets only [427 ps / 241 ps mean] | 423 ps / 238 ps mean | in r29-release12's clock report |
 
 ## Closed and open
 
@@ -174,6 +217,34 @@ run's power, as the Integration document's tables do.
 
 Open items, each with its figure and cause:
 
+- Release 1.2 is not signed off: the clean `make signoff` with `--record`
+  of `be6e868` (r29-release12) had not ended when this README was written,
+  and `signoff run --release` of `vpu-12` and `vpu-12-shift` has not run.
+  Until r29-release12, the layout of `be6e868` has passed only the spare,
+  floorplan, latency and share checks; sign-off, views and the other own
+  checks passed on the layout of `45e0e2a` (r28-respin-layout), whose
+  netlist differs only in how the lanes were joined, and whose own checks
+  failed on that join in three places. This is also the first whole `make
+  signoff` with the view-check harness fix of `817c9cc`.
+- Release 1.2's spare budget: the L takes 54.30% with the spares, and the
+  layouts' growth in repairs varies by some 30 um2 from one layout to the
+  next with the same settings (r28-respin-layout), so the XOR2 and the
+  buffer that the plan adds where the budget allows were left out, and the
+  post-route ECO repairs hold to 5 ps, not release 1.0's 10 ps. Sign-off
+  read hold 1.8 ps below the router at FF on the layout of `45e0e2a`.
+- Release 1.2's farthest cell from a whole cluster is 19.67 um against the
+  check's 20 um: cells in the row below T3 and P1 sit between the grid's
+  rows. A cluster centre moved by 3 um in a channel's mouth took one cell
+  to 21.72 um (r28-respin-layout).
+- Release 1.2's placed timing at SS with ideal clocks was -72.7 ps
+  (r27-respin-numbers), 5.8% of the period against the plan's about 5%, on
+  one path inside lane 4 whose twin in lane 2 met; the routed layouts meet
+  setup with 37 to 46 ps.
+- Release 1.2's own equivalence of the joined netlist with the RTL (the
+  project's `equivalence`, with the synthesis stages) is not defined for a
+  bottom-up synthesis, whose two runs each have stages of their own;
+  sign-off's equiv and rtl checks cover the final netlist against the
+  joined synthesis and the RTL.
 - r25-release20's `make signoff` ended with status 2: the view checks of
   releases 1.0 and 1.1 stopped in the top-level harness on the crossing
   bound, unset since it became a variable of the constraints for the
@@ -321,8 +392,10 @@ Open items, each with its figure and cause:
 | `doc/clocking.rst` | clocks, shift clocks, insertion delay, resets, crossings, the register handshake |
 | `doc/floorplan.rst` | outline, macros, pins, power grid, IR budget, the floorplan checks |
 | `doc/eco.rst` | release 1.1's change and its ECO plan: RTL change, clip table, layout steps, frozen table and targets, tests |
-| `doc/design_review.rst` | review findings of the plan, of release 1.1's change and of the speed grade's plan, fixes and the tests that cover them |
-| `doc/integration.rst` | what the NPU top provides and receives: clocks, ring, test, power, bumps, pins, shift current and the hand-off views of both releases, and what the 900 MHz grade changes |
+| `doc/design_review.rst` | review findings of the plan, of release 1.1's change, of the speed grade's plan and of the respin's plan, fixes and the tests that cover them |
+| `doc/integration.rst` | what the NPU top provides and receives: clocks, ring, test, power, bumps, pins, shift current and the hand-off views of both releases, and what the 900 MHz grade and the respin change |
+| `doc/release_1_2.rst` | release 1.2, the respin with spare cells: targets, the bottom-up synthesis and its lane comparison, the spare cells, their budget and use in an ECO, the checks |
+| `doc/release_1_2_spares.csv` | the spare cells of release 1.2's final layout for ECO work, generated by `checks/spare_table.py` |
 | `doc/speed_grade.rst` | release 2.0, the 900 MHz grade: targets, the plan from the numbers of release 1.0's layout, the SLVT swap, the area and IR budgets and how the grade is built |
 | `runs/` | the runs table (columns in `runs/README.rst`) and a record of each run that decided something |
 | `tools/README.rst` | the tools behind each step, with their versions |
@@ -336,7 +409,7 @@ ASAP7 platform, Verilator, Yosys, KLayout's Python module and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, synthesis, the flow through placement with the scan chains, the flow's own checks, equivalence of the placed netlist with the RTL, sign-off's early run on the placed DEF, and the floorplan and scan check; release 2.0's two configurations read, and its floorplan comparison failing on a moved SRAM and a moved pin of release 1.0's placed layout; beside them, sign-off's lock, design and bench checks and the unit tests of release 1.1's patched copy; then the patched synthesis and its equivalence with the patched RTL |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, synthesis, the flow through placement with the scan chains, the flow's own checks, equivalence of the placed netlist with the RTL, sign-off's early run on the placed DEF, and the floorplan and scan check; release 2.0's two configurations read, and its floorplan comparison failing on a moved SRAM and a moved pin of release 1.0's placed layout; release 1.2's two configurations read, its bottom-up synthesis, the lane comparison against the variant and its failing on a resized lane cell; beside them, sign-off's lock, design and bench checks and the unit tests of release 1.1's patched copy; then the patched synthesis and its equivalence with the patched RTL |
 | `make unit` | the unit testbenches (datapath against the model, ring and clock control, SRAM models, quarter balance) |
 | `make gds` | release 1.0's whole flow to GDS: synthesis, floorplan, placement, clock trees, routing (stopped if global routing leaves overflow), the post-route repair stage, the final report |
 | `make eco` | the post-route repair stage alone, with its report in `build/vpu/eco` |
@@ -350,7 +423,8 @@ ASAP7 platform, Verilator, Yosys, KLayout's Python module and Python 3.
 | `make picture unit-picture eco1-picture` | the layout picture, the cells by unit, and release 1.1's layout with the ECO's cells marked |
 | `make own-checks eco1-own-checks` | latency and loops, SLVT and clock-gating shares, the final floorplan check, the reset simulations, the scan shift simulation and the shift switching, of either release |
 | `make GRADE=900 TARGET`, `make vpu900-TARGET` | release 2.0's targets in `build/vpu900`: `gds`, `views`, `view-checks`, `own-checks`, `paths`, `clock-report`, `picture`, `check-final`, `compare-floorplan` (the final DEF against release 1.0's), `numbers` (release 1.0's layout at 1.111 ns and swapped to SLVT), `ir-estimate` (the early drop at 900 MHz), `grade-signoff` (both configurations, own checks, view checks) |
-| `make signoff` | everything from a clean checkout: the three releases' databases, the six sign-off configurations, the own checks and the view checks of each |
+| `make GRADE=12 TARGET`, `make vpu12-TARGET` | release 1.2's targets in `build/vpu12`: `synth` (the lane run, the rest's run and the joined netlist), `lane-variant` and `lane-compare-faults` (the lanes against a variant with a register outside them, and the comparison failing on a resized lane cell), `gds` (with `SPARES=0` the layout without spares), `views`, `view-checks`, `check-spares`, `check-spares-faults`, `spare-table`, `respin-picture`, `check-final`, `compare-floorplan`, `respin-signoff` (both configurations, own checks, view checks) |
+| `make signoff` | everything from a clean checkout: the four releases' databases (releases 2.0 and 1.2 laid out side by side), the eight sign-off configurations, the own checks and the view checks of each |
 
 CI runs `.ci/run`, which calls `make ci`.
 
