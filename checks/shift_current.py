@@ -367,6 +367,8 @@ def read_header(handle, path):
             scope.pop()
         elif keyword == "$var" and scope[1:] == ["dut"]:
             width, code, name = int(words[2]), words[3], words[4]
+            # an escaped name keeps its backslash in the dump but not in the netlist's names
+            name = name.removeprefix("\\")
             if len(words) > 6:
                 select = re.fullmatch(r"\[(\d+):(\d+)\]", words[5])
                 if not select:
