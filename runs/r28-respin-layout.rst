@@ -8,8 +8,8 @@ held back (r27-respin-numbers) and the spare step at a pitch of 30 um with
 a scan flop in every second cluster. The attempts below are the steps by
 which the committed files were reached; each is named by what it changed.
 Spare 5 is the layout of commit ``45e0e2a``'s files, signed off here; spare
-6 is that of commit ``be6e868``, whose sign-off is the clean ``make
-signoff`` r29-release12.
+6 is that of commits ``be6e868`` and ``9b32de6``, whose sign-off is the
+clean ``make signoff`` r29-release12.
 
 Attempts
 --------
@@ -148,7 +148,15 @@ the joined netlist's form: the latency and share checks stopped on its
 assign statements, and the shift switching found 27,195 nets that the
 simulator dumps as buses (``g_lane[0].u_lane.y``), which the router's
 final netlist had kept from the joined one. Spare 6 joins without either.
+On spare 6 the shift switching then missed 26,882 lane nets with escaped
+names (``g_lane[0].u_lane._0257_``), which the dump writes with their
+backslash and the netlist's names without it; the check now drops the
+backslash (commit ``9b32de6``) and passes on spare 6's final netlist and
+dumps, in a trial scaled to spare 5's 20.71 mW: 9,279 toggles at the
+busiest staggered cycle and 26,171 with one shift clock (2.82 times). The
+shift simulation through the 16 chains passed on spare 6's final netlist
+in the same trial.
 
 Not run on spare 6 here: sign-off, views and the own checks but the
-floorplan, spare, latency and share checks, which r29-release12 runs on the
-same files.
+floorplan, spare, latency, share, shift simulation and shift switching
+checks, which r29-release12 runs on the files of ``9b32de6``.

@@ -41,11 +41,12 @@ joined netlist's assigns and buses. Commit `be6e868` joins the netlist
 without them and lets release 1.2's post-route ECO repair hold to 5 ps
 instead of 10 (at 10 ps it added 97 um2 to a layout that met hold, and the
 L went over 54.5%); its layout fills the L to 54.30% and passes the spare,
-floorplan, latency and share checks. The clean `make signoff` with
-`--record` of `be6e868`, which builds all four releases and signs off all
-eight configurations, is r29-release12, started and not ended when this
-README was written; `signoff run --release` of both configurations follows
-it.
+floorplan, latency, share and shift simulation checks, and the shift
+switching after a fix of that check's reading of escaped names (`9b32de6`).
+The clean `make signoff` with `--record` of `9b32de6`, which builds all
+four releases and signs off all eight configurations, is r29-release12,
+started and not ended when this README was written; `signoff run
+--release` of both configurations follows it.
 
 ![Routed layout of release 1.2 (run r28-respin-layout): release 1.0's L-shaped die, SRAMs and pins, the standard cells, and in red the 352 spare cells in 37 clusters](runs/r28-respin-spares.png)
 
@@ -116,7 +117,7 @@ because its bars allow no open item.
 
 | Release | Commit | Runs | Status |
 |---|---|---|---|
-| 1.2 | `be6e868` (sources, layout and checks; the records and documents follow it) | r28-respin-layout (layouts; sign-off of both configurations, own and view checks of the layout of `45e0e2a`), r27-respin-numbers | not signed off: every check of `vpu-12` and `vpu-12-shift` on `45e0e2a`'s layout passes but `record`; the clean `make signoff` with `--record` (r29-release12) and the release run have not ended |
+| 1.2 | `9b32de6` (sources, layout and checks; the records and documents follow it) | r28-respin-layout (layouts; sign-off of both configurations, own and view checks of the layout of `45e0e2a`), r27-respin-numbers | not signed off: every check of `vpu-12` and `vpu-12-shift` on `45e0e2a`'s layout passes but `record`; the clean `make signoff` with `--record` of `9b32de6` (r29-release12) and the release run have not ended |
 | 2.0 | `1769bca` (the sources, layout and checks of `3de7e93`, which r25 built, and `vpu-900-shift`'s row in `runs/signoff.csv`) | r25-release20 (`make signoff` of `3de7e93`), r26-release20 (`signoff run --release` of `1769bca`), r22-grade-signoff, r21-grade-numbers | signed off: SIGNOFF PASS for `vpu-900` and `vpu-900-shift` in r25-release20 and with the release bars in r26-release20 |
 | 1.1 | `d4913a1` (sources, layout and checks; the RTL and patches are those of `2497199`, and the final databases are byte for byte those of r16 and r18) | r20-own-shift-power (`make signoff` of `d4913a1`), r19-eco1-apart, r18-release11-cause, r17-eco1-cause, r16-release11 | not signed off: equiv open (82 of 6,742 registers undecided, cause found, five attempts); every other check of `vpu-eco1` and `vpu-eco1-shift` passes |
 | 1.0 | `7802e1c` | r13-closure (`make signoff` of `131fd92`), r14-release (`signoff run --release`) | signed off: SIGNOFF PASS for `vpu` and `vpu-shift` with the release bars |
@@ -143,8 +144,8 @@ figures of all six configurations in `runs/signoff.csv`.
 
 Release 1.2's column comes from r28-respin-layout, the sign-off, own
 checks and view checks of the layout of commit `45e0e2a`; the layout of
-`be6e868`, which differs in how the lanes are joined and in the post-route
-ECO's hold margin, is signed off in r29-release12.
+`be6e868` (and `9b32de6`), which differs in how the lanes are joined and
+in the post-route ECO's hold margin, is signed off in r29-release12.
 
 | Target | Specification | Release 1.1 (r25-release20) [release 1.0] | Release 2.0 (r25-release20) | Release 1.2 (r28-respin-layout, the layout of `45e0e2a`) |
 |---|---|---|---| --- |
@@ -218,10 +219,10 @@ run's power, as the Integration document's tables do.
 Open items, each with its figure and cause:
 
 - Release 1.2 is not signed off: the clean `make signoff` with `--record`
-  of `be6e868` (r29-release12) had not ended when this README was written,
+  of `9b32de6` (r29-release12) had not ended when this README was written,
   and `signoff run --release` of `vpu-12` and `vpu-12-shift` has not run.
   Until r29-release12, the layout of `be6e868` has passed only the spare,
-  floorplan, latency and share checks; sign-off, views and the other own
+  floorplan, latency, share, shift simulation and shift switching checks; sign-off, views and the other own
   checks passed on the layout of `45e0e2a` (r28-respin-layout), whose
   netlist differs only in how the lanes were joined, and whose own checks
   failed on that join in three places. This is also the first whole `make
