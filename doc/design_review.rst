@@ -392,7 +392,7 @@ the Release 1.2 document and their records.
      - Every spare on a legal site with status LOCKED; the gates, tie cells
        and tie nets also under ``dont_touch``, the flop not.
      - the spare check's comparison of every stage's DEF with the insertion
-       (r28-respin-layout)
+       (r28-respin-layout, r29-release12)
    * - P3
      - With the channels kept free, the cells below the notch, in the result
        channel and at the north ends of the tile channels are 30 to 60 um
@@ -441,9 +441,9 @@ the Release 1.2 document and their records.
      - \-
      - The step runs only from release 1.2's hook, which only ``GRADE=12``
        sets; release 1.0's and 2.0's hooks and settings are unchanged.
-     - release 1.0's synthesis and final DEF compared byte for byte with
-       r20-own-shift-power's in the release's clean ``make signoff``
-       (not yet run)
+     - release 1.0's synthesis and final DEF byte for byte those of
+       r25-release20 (and so of a rebuild of r20-own-shift-power's commit)
+       in the release's clean ``make signoff`` (r29-release12)
    * - P9
      - Point left to the design: with a fourth layout ``make signoff`` takes
        about 4.5 to 5 hours unless the grade's and the respin's layouts run
@@ -451,4 +451,5 @@ the Release 1.2 document and their records.
      - \-
      - ``grade-layout`` builds releases 2.0 and 1.2 side by side, and
        release 1.2's sign-off is a fourth stream of ``make signoff``.
-     - the release's clean ``make signoff`` (not yet run)
+     - the release's clean ``make signoff`` (r29-release12: 3 h 21 min,
+       status 0)

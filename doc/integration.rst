@@ -914,12 +914,14 @@ changes for the top is the function of release 1.1: ``STATUS`` bit 2 is the
 saturation flag and ``ID`` reads version 0x02 (Interface,
 section Registers). Software that reads ``ID`` can tell the releases apart.
 
-The figures of the respin's first signed-off layout (run
-r28-respin-layout, the layout of commit ``45e0e2a``) are within release
-1.0's: 40.5 mW in the softmax workload and 20.7 mW in the shift window at
-TT, static drop 1.53% / 1.58% (VDD / VSS) and 0.71% / 0.75%, port skew of
-``clk`` 20.0 ps at SS. The released layout's figures are those of its
-clean sign-off.
+The figures of run r29-release12 (the clean sign-off of the layout) are
+within release 1.0's: 40.3 mW in the softmax workload and 20.7 mW in the
+shift window at TT, static drop 1.52% / 1.58% (VDD / VSS) and 0.63% /
+0.75%, port skew of ``clk`` 17.4 ps at SS, insertion of ``clk`` 411.9 ps
+mean at SS and 235.8 ps at FF (release 1.0: 426.7 and 240.8). The shift
+switching at the busiest staggered cycle is 9,279 toggles (26,171 with one
+shift clock), 27.1 mW scaled to the release's own 20.66 mW and 5.8 mW of
+net switching.
 
 The block carries 37 clusters of spare cells for fixes in metal alone.
 ``doc/release_1_2_spares.csv`` lists each spare cell with its kit cell,

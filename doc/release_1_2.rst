@@ -167,3 +167,15 @@ reset runs of the RTL and every netlist, the shift simulation through the
 16 chains on the final netlist, the shift switching scaled to release 1.2's
 own shift power, insertion delay and skew) with the two spare checks, run by
 ``make vpu12-respin-signoff`` after sign-off of both configurations.
+
+Result
+------
+
+Run r29-release12, a clean ``make signoff`` of commit ``9b32de6``, signed
+off ``vpu-12`` and ``vpu-12-shift`` (SIGNOFF PASS) with every own check and
+view check of the release passing: setup +44.4 ps at SS, hold +9.5 ps at
+FF, static drop 1.52% and 1.58% (softmax) and 0.63% and 0.75% (shift),
+40.3 mW and 20.7 mW, the L at 54.30% with the spares (54.18% without), no
+SLVT cell, 89.2% of the flip-flops behind clock gates, 16 chains of 419 to
+422 flops, 237 cycles a softmax row. r28-respin-layout records the layouts
+before it.

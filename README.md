@@ -32,23 +32,19 @@ spares). It is built by `make GRADE=12` in `build/vpu12`; the configurations
 are `vpu-12` and `vpu-12-shift`, and `doc/release_1_2_spares.csv` lists the
 spares for ECO work.
 
-**Status: release 1.2 is not yet signed off.** In r28-respin-layout, the
-layout of commit `45e0e2a`'s files passed every sign-off check of `vpu-12`
-and `vpu-12-shift` but `record`, which fails until a run with `--record`
-has written the configurations' rows into `runs/signoff.csv`; its view
-checks passed, and so did its own checks but three that could not read the
-joined netlist's assigns and buses. Commit `be6e868` joins the netlist
-without them and lets release 1.2's post-route ECO repair hold to 5 ps
-instead of 10 (at 10 ps it added 97 um2 to a layout that met hold, and the
-L went over 54.5%); its layout fills the L to 54.30% and passes the spare,
-floorplan, latency, share and shift simulation checks, and the shift
-switching after a fix of that check's reading of escaped names (`9b32de6`).
-The clean `make signoff` with `--record` of `9b32de6`, which builds all
-four releases and signs off all eight configurations, is r29-release12,
-started and not ended when this README was written; `signoff run
---release` of both configurations follows it.
+**Status: release 1.2 passes sign-off in a clean `make signoff`, and is
+not yet signed off with the release bars.** Run r29-release12, a clean
+`make signoff` with `--record` of commit `9b32de6`, built all four
+releases, ended with status 0, and gave SIGNOFF PASS for `vpu-12` and
+`vpu-12-shift` with every own check and view check of the release passing
+(and releases 1.0 and 2.0 PASS, release 1.1 OPEN on equiv alone, as
+before). Its record rows are in `runs/signoff.csv` (`8093429`).
+`signoff run --release` of both configurations on a clean checkout of
+`8093429` had not ended when this README was written. The layouts before
+it, and why the ECO's hold margin and the join changed on the way, are in
+r28-respin-layout.
 
-![Routed layout of release 1.2 (run r28-respin-layout): release 1.0's L-shaped die, SRAMs and pins, the standard cells, and in red the 352 spare cells in 37 clusters](runs/r28-respin-spares.png)
+![Routed layout of release 1.2 (run r29-release12, the same final DEF as r28-respin-layout's spare 6): release 1.0's L-shaped die, SRAMs and pins, the standard cells, and in red the 352 spare cells in 37 clusters](runs/r29-release12-spares.png)
 
 ## Release 2.0
 
@@ -117,7 +113,7 @@ because its bars allow no open item.
 
 | Release | Commit | Runs | Status |
 |---|---|---|---|
-| 1.2 | `9b32de6` (sources, layout and checks; the records and documents follow it) | r28-respin-layout (layouts; sign-off of both configurations, own and view checks of the layout of `45e0e2a`), r27-respin-numbers | not signed off: every check of `vpu-12` and `vpu-12-shift` on `45e0e2a`'s layout passes but `record`; the clean `make signoff` with `--record` of `9b32de6` (r29-release12) and the release run have not ended |
+| 1.2 | `9b32de6` (sources, layout and checks), `8093429` (its rows in `runs/signoff.csv`) | r29-release12 (`make signoff` of `9b32de6`), r28-respin-layout, r27-respin-numbers | not yet signed off: SIGNOFF PASS for `vpu-12` and `vpu-12-shift` in r29-release12; `signoff run --release` not ended |
 | 2.0 | `1769bca` (the sources, layout and checks of `3de7e93`, which r25 built, and `vpu-900-shift`'s row in `runs/signoff.csv`) | r25-release20 (`make signoff` of `3de7e93`), r26-release20 (`signoff run --release` of `1769bca`), r22-grade-signoff, r21-grade-numbers | signed off: SIGNOFF PASS for `vpu-900` and `vpu-900-shift` in r25-release20 and with the release bars in r26-release20 |
 | 1.1 | `d4913a1` (sources, layout and checks; the RTL and patches are those of `2497199`, and the final databases are byte for byte those of r16 and r18) | r20-own-shift-power (`make signoff` of `d4913a1`), r19-eco1-apart, r18-release11-cause, r17-eco1-cause, r16-release11 | not signed off: equiv open (82 of 6,742 registers undecided, cause found, five attempts); every other check of `vpu-eco1` and `vpu-eco1-shift` passes |
 | 1.0 | `7802e1c` | r13-closure (`make signoff` of `131fd92`), r14-release (`signoff run --release`) | signed off: SIGNOFF PASS for `vpu` and `vpu-shift` with the release bars |
@@ -142,41 +138,56 @@ are in `runs/r25-release20.rst`, `runs/r26-release20.rst`,
 `runs/r16-release11.rst` and `runs/r14-release.rst`, and sign-off's
 figures of all six configurations in `runs/signoff.csv`.
 
-Release 1.2's column comes from r28-respin-layout, the sign-off, own
-checks and view checks of the layout of commit `45e0e2a`; the layout of
-`be6e868` (and `9b32de6`), which differs in how the lanes are joined and
-in the post-route ECO's hold margin, is signed off in r29-release12.
+Release 1.2's column comes from r29-release12, the clean `make signoff`
+of commit `9b32de6`, with its own checks and view checks; r28-respin-layout
+has the figures of the layouts before it.
 
-| Target | Specification | Release 1.1 (r25-release20) [release 1.0] | Release 2.0 (r25-release20) | Release 1.2 (r28-respin-layout, the layout of `45e0e2a`) |
+| Target | Specification | Release 1.1 (r25-release20) [release 1.0] | Release 2.0 (r25-release20) | Release 1.2 (r29-release12) |
 |---|---|---|---| --- |
-| Core clock, setup at SS (0.63 V, 100 C), 35 ps uncertainty, 5% OCV | 1.25 ns, slack >= 0 [2.0: 1.111 ns in func and capture, 1.25 ns in shift] | +26.4 ps func, +41.8 ps shift, +26.4 ps capture [+26.4, +41.7, +26.4] | +21.1 ps func, +170.1 ps shift, +21.1 ps capture | +45.6 ps func, +46.6 ps shift, +45.6 ps capture |
-| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +11.0 ps at FF in func (the ECO's path from the core reset's last synchronizer stage into the saturation flag), +13.6 ps in shift and capture; +38.0 ps at SS [+13.6 ps at FF in every mode] | +11.4 ps at FF in every mode, with the SLVT cells in place; +28.5 ps at SS | +8.4 ps at FF in func and capture (a ring input into `u_ring_node`), +10.8 ps in shift; +30.7 ps at SS |
+| Core clock, setup at SS (0.63 V, 100 C), 35 ps uncertainty, 5% OCV | 1.25 ns, slack >= 0 [2.0: 1.111 ns in func and capture, 1.25 ns in shift] | +26.4 ps func, +41.8 ps shift, +26.4 ps capture [+26.4, +41.7, +26.4] | +21.1 ps func, +170.1 ps shift, +21.1 ps capture | +44.4 ps func, +60.7 ps shift, +44.4 ps capture |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +11.0 ps at FF in func (the ECO's path from the core reset's last synchronizer stage into the saturation flag), +13.6 ps in shift and capture; +38.0 ps at SS [+13.6 ps at FF in every mode] | +11.4 ps at FF in every mode, with the SLVT cells in place; +28.5 ps at SS | +9.5 ps at FF in every mode (`u_config.core_error` into a scan input); +28.3 ps at SS |
 | Ring clock, shift clocks | 10 ns; 5 ns, staggered one `clk` cycle | timed in every mode and corner, slack check passes | timed in every mode and corner, slack check passes | timed in every mode and corner, slack check passes |
-| Slew, capacitance, fanout; port budgets, port skew, clock slew at TT | Liberty and SDC limits; locked limits; 5% of the period; 60 ps | electrical, sdc and clocks checks pass; port skew on `clk` 36.5 ps at SS (limit 62.5), 101.0 ps on `shift_clk2` in shift (limit 250); clock slew 34.6 ps [36.3, 100.9, 34.6] | electrical, sdc and clocks checks pass; port skew 109.6 ps on `shift_clk2` in shift (limit 250); clock slew 36.8 ps | electrical, sdc and clocks checks pass; port skew on `clk` 20.0 ps at SS, 95.3 ps on `shift_clk2` in shift; clock slew 33.9 ps |
+| Slew, capacitance, fanout; port budgets, port skew, clock slew at TT | Liberty and SDC limits; locked limits; 5% of the period; 60 ps | electrical, sdc and clocks checks pass; port skew on `clk` 36.5 ps at SS (limit 62.5), 101.0 ps on `shift_clk2` in shift (limit 250); clock slew 34.6 ps [36.3, 100.9, 34.6] | electrical, sdc and clocks checks pass; port skew 109.6 ps on `shift_clk2` in shift (limit 250); clock slew 36.8 ps | electrical, sdc and clocks checks pass; port skew on `clk` 17.4 ps at SS, 99.9 ps on `shift_clk2` in shift; clock slew 35.0 ps |
 | The ECO (release 1.1's own targets) | no placed cell moved; cells added and nets rerouted within the plan's 1,000 and 2,000; every frozen item kept | 0 moved, 161 added (9 flip-flops, 152 gates), 0 removed, 0 resized, 456 nets rerouted; ports, placement, clock trees (9 new sinks), pins, pin order, outline, M8 and M9 unchanged | - | - |
 | The new path, requantizers to the register block | one cycle, registered where needed | +522 ps setup at SS and +157 ps hold at FF in func, no register added | - | timed with the whole layout, not reported apart |
 | Softmax, 512-element row, steady state | at most 256 cycles (64 of fill) | 237 cycles (45 of fill) | 237 cycles (45 of fill), 263 ns | 237 cycles (45 of fill) |
-| Size | about 50,000 cells, lanes 6 to 8 | 8 lanes; release 1.0's 53,453 synthesized cells plus the ECO's 161; 59,981 placed with taps, trees and repair [59,820] | release 1.0's 53,453 synthesized cells; 60,330 placed with taps, trees and repair | 8 lanes; 53,782 cells in the joined synthesis; 60,065 placed with taps, trees, repair and 352 spare cells |
+| Size | about 50,000 cells, lanes 6 to 8 | 8 lanes; release 1.0's 53,453 synthesized cells plus the ECO's 161; 59,981 placed with taps, trees and repair [59,820] | release 1.0's 53,453 synthesized cells; 60,330 placed with taps, trees and repair | 8 lanes; 53,782 cells in the joined synthesis; 60,247 in the final netlist with trees, repair and 352 spare cells |
 | Memories | 10 SRAMs | 10 | 10 | 10 |
 | Outline | L, 1.5:1, notch a third of the width and 40% of the height; die box 37,950 to 38,650 um2 [2.0: release 1.0's die 237.870 x 160.110 um and core box 36,384.8 um2] | 237.870 x 160.110 um (38,085 um2), core 1.499:1, notch 77.868 x 62.370 um, as release 1.0 | release 1.0's: die, core box 36,384.75 um2, notch, pins and SRAMs equal to release 1.0's final DEF | release 1.0's: die, rows, notch, pins and SRAMs equal to release 1.0's final DEF |
-| Utilization | 54% of the L-shaped core [2.0: 54% +- 0.5, about 93 um2 over release 1.0] | 54.26% after the ECO [54.20%] (sign-off's 47.0% is over the core's bounding box) | 54.44%, 73 um2 of cells over release 1.0 | 54.23% with 35.5 um2 of spares, 54.12% without (`be6e868`: 54.30%, 54.18%) |
-| Static IR drop, functional workload | 3% at 1.25 x (2.4% at 1.0 x) per rail [2.0: at 900 MHz, SRAMs at 9/8 of their figures] | VDD 1.53%, VSS 1.83% [1.53%, 1.84%] | VDD 1.71%, VSS 2.22% | VDD 1.53%, VSS 1.58% |
-| Static IR drop, shift workload | 2.4% at 1.0 x per rail | VDD 0.86%, VSS 0.78% [0.86%, 0.78%] | VDD 1.19%, VSS 1.44% (every SRAM topped up to its speed-grade figure) | VDD 0.71%, VSS 0.75% |
-| Power | | 40.3 mW in the functional workload, 20.7 mW in the shift window [40.6, 20.7] | 45.7 mW in the functional workload, 36.9 mW in the shift window (27.5 mW of it the SRAMs, 20.9 mW of those the top-up) | 40.5 mW in the functional workload, 20.7 mW in the shift window |
+| Utilization | 54% of the L-shaped core [2.0: 54% +- 0.5, about 93 um2 over release 1.0] | 54.26% after the ECO [54.20%] (sign-off's 47.0% is over the core's bounding box) | 54.44%, 73 um2 of cells over release 1.0 | 54.30% with 35.5 um2 of spares, 54.18% without |
+| Static IR drop, functional workload | 3% at 1.25 x (2.4% at 1.0 x) per rail [2.0: at 900 MHz, SRAMs at 9/8 of their figures] | VDD 1.53%, VSS 1.83% [1.53%, 1.84%] | VDD 1.71%, VSS 2.22% | VDD 1.52%, VSS 1.58% |
+| Static IR drop, shift workload | 2.4% at 1.0 x per rail | VDD 0.86%, VSS 0.78% [0.86%, 0.78%] | VDD 1.19%, VSS 1.44% (every SRAM topped up to its speed-grade figure) | VDD 0.63%, VSS 0.75% |
+| Power | | 40.3 mW in the functional workload, 20.7 mW in the shift window [40.6, 20.7] | 45.7 mW in the functional workload, 36.9 mW in the shift window (27.5 mW of it the SRAMs, 20.9 mW of those the top-up) | 40.3 mW in the functional workload, 20.7 mW in the shift window |
 | DRC, LVS, routing | no marker beyond a stock block's classes; every pin on its net | drc, lvs and routing pass; no router marker | drc, lvs and routing pass; no router marker | drc, lvs and routing pass; no router marker |
 | Equivalence, RTL match, crossings, gate simulation | pass | **equiv open** (82 registers undecided); the patched RTL equals its own synthesis; rtl, crossings and gate simulation pass [all pass] | all pass | all pass, with the spare cells in the final netlist |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 98.05% and 98.26%; 30 of 30 and 19 of 20 [98.0%, 98.2%; the same] | 98.02% and 98.23%; 30 of 30 and 19 of 20 | 98.05% and 98.26%; 30 of 30 and 19 of 20 (release 1.1's patched copy) |
 | Pin edges, macro orientation, channels, keep-outs, layers | as planned | floorplan check passes | floorplan check passes | floorplan check passes |
-| SLVT share | at most 25% of cells | 0% | 4.90% (2,955 of 60,330 cells; RVT 35,461, LVT 21,914) | 0% |
-| Clock gating | at least 85% of flops behind a gate | 89.2% (6,016 of 6,742; the clip flags sit behind their requantizers' gates) | 89.2% (6,008 of 6,733) | 89.2% (the 19 spare flip-flops, on no clock, not counted) |
+| SLVT share | at most 25% of cells | 0% | 4.90% (2,955 of 60,330 cells; RVT 35,461, LVT 21,914) | 0% (RVT 45,557, LVT 14,690) |
+| Clock gating | at least 85% of flops behind a gate | 89.2% (6,016 of 6,742; the clip flags sit behind their requantizers' gates) | 89.2% (6,008 of 6,733) | 89.2% (6,016 of 6,742; the 19 spare flip-flops, on no clock, not counted) |
 | Scan | 16 chains, 4 per shift clock, within 5% | 16 chains of 419 to 422 flops [417 to 422] | 16 chains of 417 to 422 flops | 16 chains of 419 to 422 flops; the spare flip-flops on none |
 | Shift simulation through every chain | passes on the final netlist | passes on the ECO's netlist with its chain definition | passes on the final netlist with its chain definition | passes on the final netlist with its chain definition |
 | Tile-bank read to row sum; loops | at most 20 cycles; 1 and 2 cycles | 20 cycles; 1 and 2 register stages | 20 cycles; 1 and 2 register stages | 20 cycles; 1 and 2 register stages |
-| Shift switching, busiest core cycle | | 9,324 toggles staggered, 26,701 with one shift clock (2.86 times); 27.4 and 78.5 mW scaled to release 1.1's own 20.74 mW [9,248, 26,119, 2.82; 27.5 and 77.6 mW scaled to release 1.0's own 20.72 mW] | 9,244 toggles staggered, 26,206 with one shift clock (2.83 times); 48.7 and 138.0 mW scaled to the grade's own 36.87 mW, 20.9 mW of which is the SRAM top-up; net switching 5.7 and 15.4 mW | not measured on this layout (the check could not read its netlist); r29-release12 |
-| The ECO's incremental global route | no overflow [2.0: the flow's global route] | 0 | 0 | - (global routing of the whole layout: no overflow) |
-| Insertion delay, `clk` at SS / FF | | not measured again; the ECO adds sinks to existing leaf nets only [427 ps / 241 ps mean] | 423 ps / 238 ps mean | in r29-release12's clock report |
+| Shift switching, busiest core cycle | | 9,324 toggles staggered, 26,701 with one shift clock (2.86 times); 27.4 and 78.5 mW scaled to release 1.1's own 20.74 mW [9,248, 26,119, 2.82; 27.5 and 77.6 mW scaled to release 1.0's own 20.72 mW] | 9,244 toggles staggered, 26,206 with one shift clock (2.83 times); 48.7 and 138.0 mW scaled to the grade's own 36.87 mW, 20.9 mW of which is the SRAM top-up; net switching 5.7 and 15.4 mW | 9,279 toggles staggered, 26,171 with one shift clock (2.82 times); 27.1 and 76.5 mW scaled to release 1.2's own 20.66 mW; net switching 5.8 and 15.6 mW |
+| The ECO's incremental global route | no overflow [2.0: the flow's global route] | 0 | 0 | - (the layout's own global route: no overflow) |
+| Insertion delay, `clk` at SS / FF | | not measured again; the ECO adds sinks to existing leaf nets only [427 ps / 241 ps mean] | 423 ps / 238 ps mean | 412 ps / 236 ps mean |
 
 ## Closed and open
+
+Closed in release 1.2 (r29-release12, a clean `make signoff` of `9b32de6`
+that ended with status 0): release 1.1's function synthesized bottom-up and
+laid out anew in release 1.0's slot, with the eight lanes of the joined
+netlist unchanged by a register added outside them; 37 clusters of spare
+cells, LOCKED and unmoved from the insertion to the final layout, tied,
+open, within 19.67 um of every placed cell; setup, hold, slew, capacitance,
+fanout, port skew and clock slew in every mode and corner; static IR drop
+in both workloads; drc, lvs and routing; the bench of the patched copy,
+coverage, mutants, equivalence and the RTL match with the spares in the
+netlist, crossings and gate simulation; the L at 54.30% with the spares;
+the own checks and the hand-off views and their checks. The same run is
+the first whole `make signoff` with the view-check harness fix of
+`817c9cc`: the view checks of all four releases passed in it, release 1.0's
+synthesis and final DEF and release 1.1's final DEF came out byte for byte
+as in r25-release20, and release 2.0's figures equal r25-release20's.
 
 Closed in release 2.0 (r22-grade-signoff, again in r25-release20, and with
 the release bars in r26-release20): the
@@ -218,15 +229,9 @@ run's power, as the Integration document's tables do.
 
 Open items, each with its figure and cause:
 
-- Release 1.2 is not signed off: the clean `make signoff` with `--record`
-  of `9b32de6` (r29-release12) had not ended when this README was written,
-  and `signoff run --release` of `vpu-12` and `vpu-12-shift` has not run.
-  Until r29-release12, the layout of `be6e868` has passed only the spare,
-  floorplan, latency, share, shift simulation and shift switching checks; sign-off, views and the other own
-  checks passed on the layout of `45e0e2a` (r28-respin-layout), whose
-  netlist differs only in how the lanes were joined, and whose own checks
-  failed on that join in three places. This is also the first whole `make
-  signoff` with the view-check harness fix of `817c9cc`.
+- Release 1.2 is not signed off with the release bars: `signoff run
+  --release` of `vpu-12` and `vpu-12-shift` on a clean checkout of
+  `8093429` had not ended when this README was written.
 - Release 1.2's spare budget: the L takes 54.30% with the spares, and the
   layouts' growth in repairs varies by some 30 um2 from one layout to the
   next with the same settings (r28-respin-layout), so the XOR2 and the
@@ -246,15 +251,6 @@ Open items, each with its figure and cause:
   bottom-up synthesis, whose two runs each have stages of their own;
   sign-off's equiv and rtl checks cover the final netlist against the
   joined synthesis and the RTL.
-- r25-release20's `make signoff` ended with status 2: the view checks of
-  releases 1.0 and 1.1 stopped in the top-level harness on the crossing
-  bound, unset since it became a variable of the constraints for the
-  speed grade (`make ci` runs no view check, and the grade's mode files set
-  the bound). After the fix (`817c9cc`), both view checks ran again on the
-  same databases and passed, but outside a clean `make signoff`; no whole
-  `make signoff` of a commit with the fix has run. The grade's own and
-  view checks and all six sign-off runs passed or stayed as planned inside
-  the clean run.
 - The build folders of r20-own-shift-power and r22-grade-signoff were lost
   with a machine restart (r23-release20). Release 1.0's byte-for-byte
   comparison in r25-release20 is against a rebuild of r20's commit at the
