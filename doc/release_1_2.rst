@@ -177,5 +177,7 @@ view check of the release passing: setup +44.4 ps at SS, hold +9.5 ps at
 FF, static drop 1.52% and 1.58% (softmax) and 0.63% and 0.75% (shift),
 40.3 mW and 20.7 mW, the L at 54.30% with the spares (54.18% without), no
 SLVT cell, 89.2% of the flip-flops behind clock gates, 16 chains of 419 to
-422 flops, 237 cycles a softmax row. r28-respin-layout records the layouts
-before it.
+422 flops, 237 cycles a softmax row. Run r30-release12 ran sign-off of
+both configurations with the release bars on the same layout: SIGNOFF
+PASS for each, the record check 20 of 20. r28-respin-layout records the
+layouts before it.

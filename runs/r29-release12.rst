@@ -117,4 +117,5 @@ simulation through the 16 chains on the final netlist (0 misses, 6,726 of
 The layout picture with the spares marked is ``runs/r29-release12-spares.png``.
 
 Not run here: ``signoff run --release`` of ``vpu-12`` and
-``vpu-12-shift``, which follows on a clean checkout of ``8093429``.
+``vpu-12-shift``, which followed on a clean checkout of ``8093429``
+(r30-release12).

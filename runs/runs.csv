@@ -27,3 +27,4 @@ r26-release20,1769bca,"sign-off with the release bars (signoff run --release) of
 r27-respin-numbers,45e0e2a,"release 1.2: bottom-up synthesis and the lane comparison with a variant; two layouts without spares (SPARES=0) to global routing, stopped there",-0.0727,-0.0809,,1,,17033,,"lanes byte for byte against the variant with a register outside them; placed setup at SS -72.7 ps on one lane-4 path (5.8% of the period); global routing 6 edges over with release 1.0's settings, 1 with the strip at 20% and M6 at 0.15; L 54.02% after the routing stage's hold repair; spare budget about 55 um2"
 r28-respin-layout,45e0e2a,"release 1.2 with spares: layouts spare 1 to 6; sign-off of vpu-12 and vpu-12-shift, own and view checks on spare 5 (45e0e2a); spare 6 (be6e868) to GDS",0.046,0.000,0.008,0,0,17099,60065,"spare 5: every sign-off check passes but record (no --record run yet); IR 1.53/1.58% softmax, 0.71/0.75% shift; 40.5 and 20.7 mW; L 54.23% with 35.5 um2 of spares; own checks pass but latency, shares and shift switching, which could not read the joined netlist's assigns and buses; spare 6 (join without them, ECO hold margin 5 ps) L 54.30%, spare and floorplan checks pass"
 r29-release12,9b32de6,"sign-off (make signoff from a clean clone: four releases' databases, releases 2.0 and 1.2 laid out side by side; vpu; vpu-shift; vpu-eco1; vpu-eco1-shift; vpu-900; vpu-900-shift; vpu-12; vpu-12-shift; own checks of each release after its shift run; view checks of each)",0.044,0.000,0.009,0,0,17119,60247,"make exit 0 in 3 h 21 min; SIGNOFF PASS vpu, vpu-shift, vpu-900, vpu-900-shift, vpu-12 and vpu-12-shift; vpu-eco1 and vpu-eco1-shift OPEN, only equiv; --record added vpu-12's and vpu-12-shift's rows (8093429); release 1.2: setup +44.4 ps at SS, hold +9.5 ps at FF, L 54.30% with 35.5 um2 of spares, IR 1.52/1.58% softmax and 0.63/0.75% shift, 40.3 and 20.7 mW; every own and view check of the four releases passes; releases 1.0 and 1.1 byte for byte r25's, release 2.0's figures r25's"
+r30-release12,8093429,"sign-off with the release bars (signoff run --release) of vpu-12 and vpu-12-shift on r29-release12's layout, nothing rebuilt",0.044,0.000,0.009,0,0,17119,60247,"SIGNOFF PASS vpu-12 and vpu-12-shift with the release bars, record check 20 of 20 each; figures equal r29-release12's (40.29 and 20.66 mW; drop 1.58% and 0.75% on the worst rail)"

@@ -32,15 +32,14 @@ spares). It is built by `make GRADE=12` in `build/vpu12`; the configurations
 are `vpu-12` and `vpu-12-shift`, and `doc/release_1_2_spares.csv` lists the
 spares for ECO work.
 
-**Status: release 1.2 passes sign-off in a clean `make signoff`, and is
-not yet signed off with the release bars.** Run r29-release12, a clean
-`make signoff` with `--record` of commit `9b32de6`, built all four
-releases, ended with status 0, and gave SIGNOFF PASS for `vpu-12` and
-`vpu-12-shift` with every own check and view check of the release passing
-(and releases 1.0 and 2.0 PASS, release 1.1 OPEN on equiv alone, as
-before). Its record rows are in `runs/signoff.csv` (`8093429`).
-`signoff run --release` of both configurations on a clean checkout of
-`8093429` had not ended when this README was written. The layouts before
+**Status: release 1.2 is signed off.** Run r29-release12, a clean `make
+signoff` with `--record` of commit `9b32de6`, built all four releases,
+ended with status 0, and gave SIGNOFF PASS for `vpu-12` and `vpu-12-shift`
+with every own check and view check of the release passing (releases 1.0
+and 2.0 PASS, release 1.1 OPEN on equiv alone, as before); r30-release12
+ran `signoff run --release` of both configurations on a clean checkout of
+`8093429`, which adds their rows to `runs/signoff.csv`: SIGNOFF PASS for
+each with the release bars, the record check 20 of 20. The layouts before
 it, and why the ECO's hold margin and the join changed on the way, are in
 r28-respin-layout.
 
@@ -113,7 +112,7 @@ because its bars allow no open item.
 
 | Release | Commit | Runs | Status |
 |---|---|---|---|
-| 1.2 | `9b32de6` (sources, layout and checks), `8093429` (its rows in `runs/signoff.csv`) | r29-release12 (`make signoff` of `9b32de6`), r28-respin-layout, r27-respin-numbers | not yet signed off: SIGNOFF PASS for `vpu-12` and `vpu-12-shift` in r29-release12; `signoff run --release` not ended |
+| 1.2 | `8093429` (the sources, layout and checks of `9b32de6`, which r29 built, and release 1.2's rows in `runs/signoff.csv`) | r29-release12 (`make signoff` of `9b32de6`), r30-release12 (`signoff run --release` of `8093429`), r28-respin-layout, r27-respin-numbers | signed off: SIGNOFF PASS for `vpu-12` and `vpu-12-shift` in r29-release12 and with the release bars in r30-release12 |
 | 2.0 | `1769bca` (the sources, layout and checks of `3de7e93`, which r25 built, and `vpu-900-shift`'s row in `runs/signoff.csv`) | r25-release20 (`make signoff` of `3de7e93`), r26-release20 (`signoff run --release` of `1769bca`), r22-grade-signoff, r21-grade-numbers | signed off: SIGNOFF PASS for `vpu-900` and `vpu-900-shift` in r25-release20 and with the release bars in r26-release20 |
 | 1.1 | `d4913a1` (sources, layout and checks; the RTL and patches are those of `2497199`, and the final databases are byte for byte those of r16 and r18) | r20-own-shift-power (`make signoff` of `d4913a1`), r19-eco1-apart, r18-release11-cause, r17-eco1-cause, r16-release11 | not signed off: equiv open (82 of 6,742 registers undecided, cause found, five attempts); every other check of `vpu-eco1` and `vpu-eco1-shift` passes |
 | 1.0 | `7802e1c` | r13-closure (`make signoff` of `131fd92`), r14-release (`signoff run --release`) | signed off: SIGNOFF PASS for `vpu` and `vpu-shift` with the release bars |
@@ -174,7 +173,7 @@ has the figures of the layouts before it.
 ## Closed and open
 
 Closed in release 1.2 (r29-release12, a clean `make signoff` of `9b32de6`
-that ended with status 0): release 1.1's function synthesized bottom-up and
+that ended with status 0, and with the release bars in r30-release12): release 1.1's function synthesized bottom-up and
 laid out anew in release 1.0's slot, with the eight lanes of the joined
 netlist unchanged by a register added outside them; 37 clusters of spare
 cells, LOCKED and unmoved from the insertion to the final layout, tied,
@@ -229,9 +228,6 @@ run's power, as the Integration document's tables do.
 
 Open items, each with its figure and cause:
 
-- Release 1.2 is not signed off with the release bars: `signoff run
-  --release` of `vpu-12` and `vpu-12-shift` on a clean checkout of
-  `8093429` had not ended when this README was written.
 - Release 1.2's spare budget: the L takes 54.30% with the spares, and the
   layouts' growth in repairs varies by some 30 um2 from one layout to the
   next with the same settings (r28-respin-layout), so the XOR2 and the
