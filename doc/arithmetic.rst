@@ -115,8 +115,9 @@ of a group with zero point zp (signed int8) and scale s (BF16) gives
 on the exact product, so (q - zp) is never rounded on its own. x is then
 widened to F19 (``dequant``, and ``dequant_fmt`` for the stored pattern). A
 scale with a zero exponent field gives x = +0, and a scale with an all-ones
-exponent field reads as 0x7F7F. A scratch element, or a scalar or a second
-row's element, is read in ``fmt`` and widened to F19 unchanged.
+exponent field reads as 0x7F7F or 0xFF7F, by its sign. A scratch element, or
+a scalar or a second row's element, is read in ``fmt`` and widened to F19
+unchanged.
 
 Lane operations
 ---------------
@@ -262,8 +263,9 @@ Tree sum
 The tree sums the ``LANES`` stored values y_fmt of one element group. Each is
 widened exactly to FP32, the list is padded with +0 to eight entries, and the
 sum is taken pairwise: (v0 + v1), (v2 + v3), (v4 + v5), (v6 + v7) on the first
-level, then the pairs of those, then the last pair (``tree_sum``). Adding +0
-leaves a value unchanged, so the padding has no effect on the result.
+level, then the pairs of those, then the last pair (``tree_sum``). Entry v_j
+is element 8g + j of group g, held by lane j. Adding +0 leaves a value
+unchanged, so the padding has no effect on the result.
 
 Row sum
 ~~~~~~~
@@ -287,9 +289,9 @@ maximum (``row_max``) is the largest of the groups' maxima. Both are exact.
 Broadcast value
 ~~~~~~~~~~~~~~~
 
-After a sum pass the broadcast register holds R(round_F19(row sum))
-(``sum_recip``). After a maximum pass it holds the row maximum, or R of it
-where the pass asks for the reciprocal.
+The broadcast register holds F19 values, with R rounded to F19. After a sum
+pass it holds R(round_F19(row sum)) (``sum_recip``). After a maximum pass it
+holds the row maximum, or R of it where the pass asks for the reciprocal.
 
 Requantizer
 -----------

@@ -433,8 +433,8 @@ to see ``core_hold``, one to answer), and the core sees the answer within
 three core cycles. Once it has, ``core_hold`` falls one core cycle after
 ``rst``, and the node sees it low within three ring cycles. A frame takes
 seven ring cycles to arrive, so a frame whose first byte arrives on the first
-ring cycle after a core reset of at least 45 ns ends is carried out without
-error.
+ring cycle after ``rst_n`` rises, having been low for at least 45 ns, is
+carried out without error.
 
 Ring node
 ---------

@@ -104,7 +104,8 @@ run by one of three engines: the load engine (``LOAD``), the drain engine
 operation of each kind runs at a time, so a load, a drain and a compute can
 overlap. An operation that cannot start yet holds back every later one.
 
-Bits 63 to 60 hold the opcode.
+Bits 63 to 60 hold the opcode. Bits outside an operation's fields are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -185,9 +186,9 @@ that transfer, apart from a first beat that the port may have taken before.
 A ``LOAD`` of a parameter bank takes ``count`` + 1 beats and writes bits
 32j+31:32j of beat i to parameter word ``base`` + 4i + j, for j from 0 to 3.
 The bank is written one word a cycle, so such a load of n beats takes at
-least 4n cycles. The tile port's skid buffer can take up to two beats ahead
-of the writes, so ``tile_ready`` may stay high for two beats before it
-falls to one beat in four cycles.
+least 4n cycles. A beat that no running pair load owes is taken only into
+an empty skid buffer, so the beats of a parameter load are at least four
+cycles apart.
 
 A ``DRAIN`` sends output words ``dst_base`` to ``dst_base`` + ``count`` in
 order, one word per transfer.
@@ -332,14 +333,15 @@ error flag and code are set, when:
    * - 3
      - a field combination that the unit cannot run: ``group`` outside 4 to 9;
        ``dst`` equal to the source's bank or to the second row's bank; a second
-       row in the source's bank or in a tile pair; ``int8`` with a scratch
-       ``dst``; ``func`` 5 to 7; ``int8`` with ``ELTWISE``; ``SOFTMAX`` from
+       row in the source's bank; ``int8`` with a scratch ``dst``; ``func`` 5
+       to 7 with ``ELTWISE``; ``int8`` with ``ELTWISE``; ``SOFTMAX`` from
        scratch or to scratch; ``REQUANT`` without ``int8``; ``DRAIN`` from
        scratch
 
 Where several causes apply, code 1 is reported before code 3 and code 3
-before code 2. ``group``, ``qfmt`` and ``param_base`` are checked only for a
-tile source, and are ignored otherwise.
+before code 2. The second row of an ``ELTWISE`` with ``operand`` 1 is checked
+for every ``func``. ``group``, ``qfmt`` and ``param_base`` are checked only
+for a tile source, and are ignored otherwise.
 
 Bank ownership and order
 ------------------------
@@ -450,10 +452,11 @@ Registers
 
 An operation is finished when its last word has been written, read out to
 the result port's queue, or, for a dropped operation or a ``NOP``, when it
-leaves the decoder. ``STATUS`` bits 7:4 read 0 while the error bit is 0. An
-error in the same cycle as a write that clears the error bit leaves the bit
-set, with the new code. Register bits that the table does not name are
-reserved: software writes them as 0 and must not rely on their value.
+leaves the decoder. A write to ``STATUS`` changes only bits 1 and 2. Bits 7:4
+read 0 while the error bit is 0. An error in the same cycle as a write that
+clears the error bit leaves the bit set, with the new code. Register bits
+that the table does not name are reserved: software writes them as 0 and must
+not rely on their value.
 
 A frame that comes back with its error bit set carries its data bytes as they
 were sent.
