@@ -459,6 +459,13 @@ frame that is under way when the node returns to idle is ignored up to its
 end, since only a rising edge of the strobe starts a frame. The master sends a
 frame only after the previous one has come back, so none is lost this way.
 
+The strobe's port registers sample on every ring cycle, reset or not, and
+the sampled strobe of the cycle before reads high while the ring node's
+reset acts. A frame whose byte 0 is sampled while the reset acts, or that is
+under way when the reset ends, is therefore dropped, and its tail is ignored
+until the strobe falls. A frame whose byte 0 is sampled on the first ring
+cycle after the reset ends is carried out.
+
 The next node samples byte 0 ten ring cycles after this node sampled it,
 when this node is not addressed: one cycle in the input port register, seven
 to receive, one to decide and one in the output port register. An addressed

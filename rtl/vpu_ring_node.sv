@@ -78,14 +78,14 @@ module vpu_ring_node (
     in_data_q <= ring_in_data;
   end
 
+  // the strobe registers sample on every cycle, reset or not, and the
+  // previous strobe reads high while the reset acts, so a strobe that is
+  // already high when the reset ends, or that rises while it still acts, is no
+  // rising edge: a frame under way is ignored up to its end (Clocking, Ring
+  // node)
   always_ff @(posedge clk) begin
-    if (rst) begin
-      in_frame_q <= 1'b0;
-      in_frame_prev <= 1'b0;
-    end else begin
-      in_frame_q <= ring_in_frame;
-      in_frame_prev <= in_frame_q;
-    end
+    in_frame_q <= ring_in_frame;
+    in_frame_prev <= in_frame_q | rst;
   end
 
   // frame decode

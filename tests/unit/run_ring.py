@@ -35,6 +35,8 @@ BENCHES = {
         "ring_reset_one_write",
         "ring_reset_two_writes",
         "ring_reset_mid_transfer",
+        "ring_reset_pulse_in_frame",
+        "frame_at_ring_reset_end",
         "core_reset_one_write",
         "core_reset_two_writes",
         "write_during_core_reset",

@@ -544,6 +544,222 @@ module tb_ring;
     activity = 1'b0;
   endtask
 
+  // ring edge log of unit 0: pin, ring_rst and input strobe as each ring edge samples them
+  logic edge_log_on = 1'b0;
+  logic edge_pin [$];
+  logic edge_rst [$];
+  logic edge_frame [$];
+
+  always @(posedge ring_clk) begin
+    if (edge_log_on) begin
+      edge_pin.push_back(ring_rst_n[0]);
+      edge_rst.push_back(ring_rst[0]);
+      edge_frame.push_back(link_frame[0]);
+    end
+  end
+
+  task automatic edge_log_start();
+    edge_pin.delete();
+    edge_rst.delete();
+    edge_frame.delete();
+    @(negedge ring_clk);
+    edge_log_on = 1'b1;
+  endtask
+
+  function automatic int first_level(ref logic q [$], input logic level, input int from);
+    for (int i = from; i < q.size(); i++) begin
+      if (q[i] === level) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int last_high(ref logic q [$]);
+    for (int i = q.size() - 1; i >= 0; i--) begin
+      if (q[i] === 1'b1) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string rel(input string base, input int n);
+    return (n < 0) ? $sformatf("%s-%0d", base, -n) : $sformatf("%s+%0d", base, n);
+  endfunction
+
+  function automatic string frames_out();
+    string text = "";
+    foreach (received[i]) begin
+      text = {text, $sformatf(" [%0d bytes:", received[i].length)};
+      for (int b = 0; b < received[i].length && b < 8; b++) begin
+        text = {text, $sformatf(" %h", received[i].bytes[b])};
+      end
+      text = {text, "]"};
+    end
+    return text;
+  endfunction
+
+  // write frame to unit 0 with a pulse on its ring reset pin: the pin falls at
+  // offset ps after ring edge R+after, R the edge that samples byte 0, and rises
+  // 1.3 ns later, or one ring cycle later if long
+  task automatic pulse_trial(input int after, input bit long_pulse, input int offset, input logic [31:0] value,
+                             input bit note, input string label);
+    frame_t request;
+    logic [31:0] old_value;
+    int r;
+    int rst_first;
+    int rst_last;
+    int pin_low;
+    string hit;
+    string outcome;
+
+    old_value = scratch[0];
+    make_frame(0, 1'b1, REG_SCRATCH, value, request);
+    check(received.size() == 0, $sformatf("%s: frames left over before the trial:%s", label, frames_out()));
+    received.delete();
+    edge_log_start();
+    @(posedge ring_clk);
+    fork
+      begin
+        repeat (4) @(posedge ring_clk);
+        send_frame(request);
+      end
+      begin
+        repeat (5 + after) @(posedge ring_clk);
+        #(offset);
+        ring_rst_n[0] = 1'b0;
+        if (long_pulse) begin
+          @(posedge ring_clk);
+          #(offset);
+        end else begin
+          #1300;
+        end
+        ring_rst_n[0] = 1'b1;
+      end
+    join
+    repeat (60) @(posedge ring_clk);
+    edge_log_on = 1'b0;
+
+    r = first_level(edge_frame, 1'b1, 0);
+    rst_first = first_level(edge_rst, 1'b1, 0);
+    rst_last = last_high(edge_rst);
+    pin_low = first_level(edge_pin, 1'b0, 0);
+    hit = $sformatf("byte 0 at edge R, pin low at %s, ring_rst high at %s..%s",
+                    (pin_low < 0) ? "no edge" : rel("R", pin_low - r), rel("R", rst_first - r), rel("R", rst_last - r));
+    check(r >= 0 && rst_first - r == after + 3 && rst_last - r == after + 4 + int'(long_pulse)
+          && first_level(edge_rst, 1'b0, rst_first) == rst_last + 1,
+          $sformatf("%s: edges missed: %s", label, hit));
+    check(long_pulse ? (pin_low - r == after + 1) : (pin_low < 0), $sformatf("%s: pin %s", label, hit));
+    check(received.size() == 0, $sformatf("%s: frames came out of the ring:%s", label, frames_out()));
+    check(scratch[0] == old_value, $sformatf("%s: SCRATCH %h, expected %h", label, scratch[0], old_value));
+    outcome = (scratch[0] == old_value) ? "kept" : "written";
+    if (note) begin
+      $display("NOTE %s: %s; %0d frames out, SCRATCH %s", label, hit, received.size(), outcome);
+    end
+    received.delete();
+
+    // the next accesses work
+    write_expect(0, REG_SCRATCH, ~value, 1'b0);
+    read_expect(0, REG_SCRATCH, ~value, 1'b0);
+    read_expect(1, REG_ID, ID_VALUE, 1'b0);
+  endtask
+
+  // ring reset pulses while a write frame to unit 0 is received
+  task automatic test_ring_reset_pulse_in_frame();
+    int trials = 0;
+    activity = 1'b1;
+    write_expect(0, REG_SCRATCH, 32'h600D_0000, 1'b0);
+    pulse_trial(0, 1'b0, 1000, 32'h4149_9D2A, 1'b1, "pulse after byte 0");
+    pulse_trial(1, 1'b0, 1000, 32'h4149_9D2A, 1'b1, "pulse after byte 1");
+    pulse_trial(0, 1'b1, 1000, 32'h4149_9D2A, 1'b1, "pin low one cycle after byte 0");
+    // sweep: the reset acts first on ring edge R-1 (long pulses only) to R+8
+    for (int after = -4; after <= 5; after++) begin
+      for (int offset = 1000; offset <= 8500; offset += 7500) begin
+        for (int long_pulse = 0; long_pulse < 2; long_pulse++) begin
+          if (after == -4 && long_pulse == 0) begin
+            continue;
+          end
+          pulse_trial(after, 1'(long_pulse), offset, 32'hB000_0000 | 32'(trials), 1'b0,
+                      $sformatf("sweep after %s width %0d offset %0d", rel("R", after), long_pulse, offset));
+          trials++;
+        end
+      end
+    end
+    $display("NOTE sweep: %0d pulses, ring_rst first high on R-1 (long) and R to R+8", trials);
+    activity = 1'b0;
+  endtask
+
+  // pin of unit 0 low, released 1 ns after ring edge Q; byte 0 of a write
+  // frame is sampled on edge Q+k, or with k = 0 on the first edge after ring_rst fell
+  task automatic release_trial(input int k, input logic [31:0] value, input bit expect_whole, input string label);
+    frame_t request;
+    logic [31:0] old_value;
+    int r;
+    int rise;
+    int rst_last;
+    string hit;
+    string outcome;
+
+    old_value = scratch[0];
+    make_frame(0, 1'b1, REG_SCRATCH, value, request);
+    check(received.size() == 0, $sformatf("%s: frames left over before the trial:%s", label, frames_out()));
+    received.delete();
+    edge_log_start();
+    ring_rst_n[0] = 1'b0;
+    wait (ring_rst[0] == 1'b1);
+    repeat (2) @(posedge ring_clk);
+    #1000;
+    ring_rst_n[0] = 1'b1;
+    if (k == 0) begin
+      wait (ring_rst[0] == 1'b0);
+      write_expect(0, REG_SCRATCH, value, 1'b0);
+    end else begin
+      repeat (k - 1) @(posedge ring_clk);
+      send_frame(request);
+    end
+    repeat (60) @(posedge ring_clk);
+    edge_log_on = 1'b0;
+
+    r = first_level(edge_frame, 1'b1, 0);
+    rise = first_level(edge_pin, 1'b1, first_level(edge_pin, 1'b0, 0));
+    rst_last = last_high(edge_rst);
+    hit = $sformatf("pin high from edge Q+1, ring_rst high up to %s, byte 0 at %s", rel("Q", rst_last - rise + 1), rel("Q", r - rise + 1));
+    check(r >= 0 && rise >= 0 && rst_last - rise + 1 == 4, $sformatf("%s: ring_rst missed: %s", label, hit));
+    check(r - rise + 1 == ((k == 0) ? 5 : k), $sformatf("%s: byte 0 edge missed: %s", label, hit));
+    if (expect_whole) begin
+      check(scratch[0] == value, $sformatf("%s: SCRATCH %h, expected %h", label, scratch[0], value));
+      check(received.size() == 0, $sformatf("%s: more frames came out:%s", label, frames_out()));
+    end else begin
+      check(received.size() == 0, $sformatf("%s: frames came out of the ring:%s", label, frames_out()));
+      check(scratch[0] == old_value, $sformatf("%s: SCRATCH %h, expected %h", label, scratch[0], old_value));
+    end
+    outcome = expect_whole ? "reply checked" : $sformatf("%0d frames out", received.size());
+    if (scratch[0] == value) begin
+      outcome = {outcome, ", SCRATCH written"};
+    end else begin
+      outcome = {outcome, (scratch[0] == old_value) ? ", SCRATCH kept" : ", SCRATCH changed"};
+    end
+    $display("NOTE %s: %s; %s", label, hit, outcome);
+    received.delete();
+
+    // the next accesses work
+    write_expect(0, REG_SCRATCH, ~value, 1'b0);
+    read_expect(0, REG_SCRATCH, ~value, 1'b0);
+    read_expect(1, REG_ID, ID_VALUE, 1'b0);
+  endtask
+
+  // a write frame to unit 0 that starts while its ring reset still acts
+  task automatic test_frame_at_ring_reset_end();
+    activity = 1'b1;
+    write_expect(0, REG_SCRATCH, 32'h600D_0000, 1'b0);
+    for (int k = 1; k <= 4; k++) begin
+      release_trial(k, 32'h4149_9D2A + 32'(k), 1'b0, $sformatf("byte 0 on edge %0d after the rise", k));
+    end
+    release_trial(0, 32'h4149_9D2A, 1'b1, "byte 0 on the first edge after ring_rst fell");
+    activity = 1'b0;
+  endtask
+
   // core reset after writes, with the core busy: defaults, and no reload later
   task automatic test_core_reset(input int writes);
     activity = 1'b1;
@@ -691,6 +907,8 @@ module tb_ring;
       "ring_reset_one_write": test_ring_reset(1);
       "ring_reset_two_writes": test_ring_reset(2);
       "ring_reset_mid_transfer": test_ring_reset_mid_transfer();
+      "ring_reset_pulse_in_frame": test_ring_reset_pulse_in_frame();
+      "frame_at_ring_reset_end": test_frame_at_ring_reset_end();
       "core_reset_one_write": test_core_reset(1);
       "core_reset_two_writes": test_core_reset(2);
       "write_during_core_reset": test_write_during_core_reset();
