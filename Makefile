@@ -220,6 +220,7 @@ unit:
 	mkdir -p $(UNIT_DIR)
 	python3 tests/unit/run_datapath.py --build $(UNIT_DIR)/datapath --threads $(THREADS)
 	python3 tests/unit/run_ring.py --build $(UNIT_DIR)/ring
+	python3 tests/shift_mode/run_shift_mode.py --build $(UNIT_DIR)/shift_mode --threads $(THREADS)
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(UNIT_DIR)/sram \
 	  --top-module sram_model_tb tests/unit/sram_model_tb.sv sim/fakeram_256x128.sv > $(UNIT_DIR)/sram_build.log 2>&1
 	$(UNIT_DIR)/sram/Vsram_model_tb > $(UNIT_DIR)/sram.log 2>&1; cat $(UNIT_DIR)/sram.log; grep -q '^PASS sram_model_tb' $(UNIT_DIR)/sram.log

@@ -665,11 +665,16 @@ module vpu
 
 `ifndef SYNTHESIS
   // a random start can leave a pulse of up to three cycles in the reset
-  // synchronizer, so the checks start after four cycles of reset in a row
+  // synchronizer, so the checks start after four cycles of reset in a row.
+  // In test mode the quarters shift on staggered clocks and the valids need
+  // not be in step, so test mode clears the count: the checks start again
+  // after the resets that follow test mode
   int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
-    if (rst)
+    if (test_mode !== 1'b0)
+      reset_cycles <= 0;
+    else if (rst)
       reset_cycles <= (reset_cycles < 4) ? reset_cycles + 1 : 4;
     else if (reset_cycles < 4)
       reset_cycles <= 0;
@@ -677,7 +682,7 @@ module vpu
 
   // the control pipe's valid must meet each datapath unit's output
   always_ff @(posedge clk) begin
-    if (!rst && reset_cycles == 4) begin
+    if (test_mode === 1'b0 && !rst && reset_cycles == 4) begin
       assert (dequant_out_valid == lane_valid)
         else $error("dequantizer output out of step with cycle %0d", STAGE_LANE);
       assert (lane_out_valid == {LANES{tree_valid}})

@@ -197,11 +197,15 @@ module vpu_bank_xbar
 
 `ifndef SYNTHESIS
   // a random start can leave a pulse of up to three cycles in the reset
-  // synchronizer, so the checks start after four cycles of reset in a row
+  // synchronizer, so the checks start after four cycles of reset in a row.
+  // Scan shift loads any state, so shift clears the count: the checks start
+  // again after the resets that follow test mode
   int unsigned reset_cycles = 0;
 
   always @(posedge clk_q[0]) begin
-    if (rst)
+    if (scan_en !== 1'b0)
+      reset_cycles <= 0;
+    else if (rst)
       reset_cycles <= (reset_cycles < 4) ? reset_cycles + 1 : 4;
     else if (reset_cycles < 4)
       reset_cycles <= 0;
@@ -209,7 +213,7 @@ module vpu_bank_xbar
 
   // one user a bank a cycle
   always_ff @(posedge clk_q[0]) begin
-    if (!rst && reset_cycles == 4) begin
+    if (scan_en === 1'b0 && !rst && reset_cycles == 4) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!(bank_write[b] & bank_read[b]))
           else $error("bank %0d read and written in one cycle", b);

@@ -315,11 +315,15 @@ module vpu_row_accum
 
 `ifndef SYNTHESIS
   // a random start can leave a pulse of up to three cycles in the reset
-  // synchronizer, so the checks start after four cycles of reset in a row
+  // synchronizer, so the checks start after four cycles of reset in a row.
+  // Scan shift loads any state, so shift clears the count: the checks start
+  // again after the resets that follow test mode
   int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
-    if (rst)
+    if (scan_en !== 1'b0)
+      reset_cycles <= 0;
+    else if (rst)
       reset_cycles <= (reset_cycles < 4) ? reset_cycles + 1 : 4;
     else if (reset_cycles < 4)
       reset_cycles <= 0;
@@ -327,8 +331,8 @@ module vpu_row_accum
 
   // the broadcast pipeline takes one result at a time, so reduction passes
   // must end at least seven cycles apart
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_cycles != 4) !(row_sum_valid && row_max_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_cycles != 4) !(recip_round_valid && max_load));
+  assert property (@(posedge clk) disable iff (scan_en !== 1'b0 || rst !== 1'b0 || reset_cycles != 4) !(row_sum_valid && row_max_valid));
+  assert property (@(posedge clk) disable iff (scan_en !== 1'b0 || rst !== 1'b0 || reset_cycles != 4) !(recip_round_valid && max_load));
 `endif
 
 endmodule
