@@ -218,8 +218,12 @@ is a rising edge at every register of those quarters.
 2. Restart ``clk``. ``shift_clk0`` first rises on the fourth rising edge of
    ``clk``, and the others follow one ``clk`` cycle apart. ``ring_clk`` may
    stay stopped, since the ring node shifts on its quarter's shift clock.
-3. To capture, stop the clocks low, lower ``scan_en``, and pulse ``clk`` and
-   ``ring_clk``. Return to shift by step 1.
+3. To capture, stop the clocks low and lower ``scan_en``. Pulse ``clk``,
+   then pulse ``ring_clk`` once, rising at least two ``clk`` periods after
+   the last rising edge of ``clk``, and keep ``clk`` low until the return to
+   shift. The core's registers thus capture before the ring node's registers
+   launch, and the ring node's registers capture what the core launched.
+   Return to shift by step 1.
 4. To leave test mode, stop the clocks low and lower both controls. Then
    assert ``rst_n`` and ``ring_rst_n`` with the clocks running, because the
    shifted contents are not a legal state.
@@ -340,7 +344,13 @@ signal. They are scanned. No scan chain may end on a ``stage1``.
      - none
 
 Every crossing path is bounded by ``set_max_delay`` 1.25 ns with
-``-ignore_clock_latency`` and has no hold check.
+``-ignore_clock_latency``. In ``func`` and ``shift`` it has no hold check,
+because the clocks are asynchronous. In ``capture`` the hold checks stay,
+timed as the test protocol pulses the clocks: a path from ``ring_clk`` to
+``clk`` has a minimum delay of minus two ``clk`` periods, because
+``ring_clk`` rises at least that long after the ``clk`` edge that captures,
+and a path from ``clk`` to ``ring_clk`` is checked on the common edge, which
+is stricter than the protocol.
 
 Register handshake
 ------------------

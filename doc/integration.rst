@@ -159,7 +159,8 @@ view.
      - one or more pulses with ``scan_en`` low
    * - ``ring_clk``
      - may stay stopped low
-     - pulsed with ``clk``
+     - one pulse after the last ``clk`` pulse, rising at least two ``clk``
+       periods after it, with ``clk`` low from then until shift
    * - ``scan_en``, ``test_mode``
      - high
      - ``scan_en`` low, ``test_mode`` high

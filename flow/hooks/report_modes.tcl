@@ -43,6 +43,20 @@ foreach inst [$block getInsts] {
 }
 puts $summary "area_um2 [format %.0f $area]"
 puts $summary "cells $cells"
+
+# capture pulses clk and ring_clk apart, so the crossings keep their hold
+# checks there (Clocking, Test protocol). A cut check stops the flow
+if {$mode eq "capture"} {
+  foreach {launch capture} {clk ring_clk ring_clk clk} {
+    set ends [find_timing_paths -path_delay min -from [get_clocks $launch] -to [get_clocks $capture] \
+      -group_path_count 100000 -endpoint_path_count 1]
+    puts $summary "hold_paths_${launch}_to_${capture} [llength $ends]"
+    if {[llength $ends] == 0} {
+      close $summary
+      error "capture: no hold check from $launch to $capture"
+    }
+  }
+}
 close $summary
 
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack \

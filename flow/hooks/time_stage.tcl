@@ -28,6 +28,26 @@ puts $summary "hold_wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]
 puts $summary "hold_tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd min]}]]"
 puts $summary "setup_violations [sta::endpoint_violation_count max]"
 puts $summary "hold_violations [sta::endpoint_violation_count min]"
+
+# hold across the two clocks, which capture times
+if {$mode eq "capture"} {
+  foreach {launch capture} {clk ring_clk ring_clk clk} {
+    set ends [find_timing_paths -path_delay min -from [get_clocks $launch] -to [get_clocks $capture] \
+      -group_path_count 100000 -endpoint_path_count 1]
+    set worst {}
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {$worst eq {} || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq {}} {
+      puts $summary "hold_${launch}_to_${capture} paths 0"
+    } else {
+      puts $summary "hold_${launch}_to_${capture} paths [llength $ends] worst_ps [format %.1f $worst]"
+    }
+  }
+}
 close $summary
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint -digits 1 \

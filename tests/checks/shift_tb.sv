@@ -223,7 +223,7 @@ module shift_tb;
     end
     shift_phase(0);
 
-    // capture on clk and ring_clk together
+    // capture: clk, then ring_clk two clk periods after its rising edge
     #(HALF_NS);
     scan_en = 1'b0;
     op_data = capture_inputs[0][63:0];
@@ -231,9 +231,11 @@ module shift_tb;
     {ring_in_frame, ring_in_data, res_ready, tile_valid, op_valid} = capture_inputs[2][11:0];
     #(HALF_NS);
     clk = 1'b1;
-    ring_clk = 1'b1;
     #(HALF_NS);
     clk = 1'b0;
+    #(3 * HALF_NS);
+    ring_clk = 1'b1;
+    #(HALF_NS);
     ring_clk = 1'b0;
     #(HALF_NS);
     scan_en = 1'b1;
