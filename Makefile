@@ -105,7 +105,7 @@ $(BUILD)/floorplan/floorplan.mk: flow/floorplan.py $(SYNTH_DIR)/synth.v
 endif
 
 $(STAMPS)/floorplan.sha: $(SYNTH_DIR)/synth.v $(FLOORPLAN_MK) FORCE
-	$(call stamp,$(SYNTH_DIR)/synth.v $(FLOORPLAN_MK) $(FLOORPLAN_SOURCES) $(FLOW_SDC),$(FLOW_DONT_USE) $(FLOW_OVERRIDES) $(if $(GRADE),$(FLOW_VT) $(GRADE_FLOORPLAN_VARS)))
+	$(call stamp,$(SYNTH_DIR)/synth.v $(FLOORPLAN_MK) $(FLOORPLAN_SOURCES) $(FLOW_SDC),$(FLOW_DONT_USE) $(FLOW_OVERRIDES) $(if $(GRADE),$(FLOW_VT)))
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/reports $(ORFS_WORK)/objects

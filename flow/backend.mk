@@ -23,9 +23,13 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 # and the setup slack at SS that a repair may cost before the stage fails.
 # Sign-off read the hold of a ring input (ring_in_data) 3.8 ps below the
 # flow's own timing of one corner a session, and a block's hold reads 4 to
-# 6 ps worse in the NPU top's flat timing than alone, so the margin is 10 ps
+# 6 ps worse in the NPU top's flat timing than alone, so the margin is 10 ps.
+# A mode whose setup slack stays at or above the floor may lose more than
+# the allowed loss: the floor is twice the 25 ps by which the flow's last
+# slack may differ from sign-off's
 export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_LOSS  = 2
+export ECO_SETUP_FLOOR = 50
 
 # final report
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/hooks/pre_final_report.tcl

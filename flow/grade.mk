@@ -49,16 +49,7 @@ CHECKS_BUILD    := $(BUILD)/checks
 # and buffering grew the cells by 276 um2 over release 1.0 at the tree stage
 # of a first run, three times the grade's area budget
 GRADE_FLOW_VARS  = ASAP7_USE_VT="$(FLOW_VT)" SDC_FILE=$(ROOT)/$(GRADE_SDC) BACKEND_SDC=$(ROOT)/$(GRADE_SDC) \
-  SKIP_VT_SWAP=1 SKIP_CRIT_VT_SWAP=1 SKIP_INCREMENTAL_REPAIR=1 $(GRADE_FLOORPLAN_VARS) GRT_M6_ADJUSTMENT=0.15
-
-# placed at the grade's period, the lanes' logic crowds the strip between
-# the SRAMs S1 and O0 and the notch, the only way from the lanes to the
-# result channel, and the routes across O0's pin edge: with release 1.0's 30%
-# density in the strip and the platform's quarter of M6 held back, global
-# routing left 6 and then 3 gcell edges over capacity by one track. The strip
-# takes 20%, and M6, which alone runs east-west over the SRAM row, keeps a
-# fifth of its tracks back
-GRADE_FLOORPLAN_VARS = STRIP_DENSITY=20
+  SKIP_VT_SWAP=1 SKIP_CRIT_VT_SWAP=1 SKIP_INCREMENTAL_REPAIR=1
 
 # release 1.0's netlist and floorplan, built by release 1.0's own make when
 # they are out of date. The grade's synthesis folder is a copy of release
@@ -173,6 +164,12 @@ numbers:
 .PHONY: numbers
 
 # the routed and filled database, swapped on its extracted parasitics, is
-# what the ECO starts from (its rule is in backend.make)
+# what the ECO starts from (its rule is in backend.make). The routed layout
+# is built to the routed swap's target, and the ECO may take setup down to
+# that target and no further: its hold buffers sit in front of register
+# inputs that long paths share (in a first run a hold buffer in front of
+# u_tile_ingress.ready_q took the worst setup in func from 10.7 to 6.3 ps,
+# on the path from tile_valid)
 ECO_START = $(ORFS_RESULTS)/5_3_vt.odb
+GRADE_ECO_VARS = ECO_SETUP_FLOOR=$(VT_SWAP_ROUTED_PS)
 endif

@@ -106,13 +106,7 @@ SPARE_VARS        = $(if $(filter 1,$(SPARES)),POST_GLOBAL_PLACE_SKIP_IO_TCL=$(R
 GRADE_PLACE_SOURCES = $(if $(filter 1,$(SPARES)),flow/hooks/post_global_place_spares.tcl flow/spare_cells.tcl)
 GRADE_STAMP_VARS    = $(SPARE_VARS)
 
-# release 1.1's netlist, laid out without spares in release 1.0's settings,
-# left global routing one track over capacity on 6 gcell edges: in the strip
-# over S1 and O0, along O0's pin edge and along T1's. Release 2.0 met the
-# first two with the strip at 20% and a fifth of M6 held back, and M6 is also
-# the horizontal layer along T1's pin edge
-GRADE_FLOORPLAN_VARS = STRIP_DENSITY=20
-GRADE_FLOW_VARS      = $(SPARE_VARS) $(GRADE_FLOORPLAN_VARS) GRT_M6_ADJUSTMENT=0.15
+GRADE_FLOW_VARS      = $(SPARE_VARS)
 GRADE_ROUTE_STAMP    = $(GRADE_FLOW_VARS)
 
 # the post-route ECO lifts every hold endpoint under its margin. At release

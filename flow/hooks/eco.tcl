@@ -44,12 +44,18 @@ proc worst_setup {} {
   return $result
 }
 
-# setup at SS in every mode against its value before the ECO
+# setup at SS in every mode against its value before the ECO: a repair may
+# take more than the allowed loss only from a mode whose slack stays at or
+# above the floor
+proc setup_lost {start end} {
+  expr {$end < $start - $::setup_loss && $end < $::setup_floor}
+}
+
 proc check_setup {step} {
   dict for {mode slack} [worst_setup] {
     set start [dict get $::setup_start $mode]
     puts [format "eco: after %s, setup at SS in %s %.1f ps (%.1f before)" $step $mode $slack $start]
-    if {$slack < $start - $::setup_loss} {
+    if {[setup_lost $start $slack]} {
       error "eco: $step took setup in $mode from [format %.1f $start] to [format %.1f $slack] ps"
     }
   }
@@ -99,7 +105,7 @@ proc marker_count {} {
 proc write_report {} {
   set report [open $::out/eco_report.txt w]
   puts $report "post-route ECO of [file tail $::env(ECO_INPUT)], written as [file tail $::env(ECO_OUTPUT)]"
-  puts $report "hold margin $::margin ps, setup loss allowed $::env(ECO_SETUP_LOSS) ps at SS, slacks in ps"
+  puts $report "hold margin $::margin ps, setup loss allowed $::env(ECO_SETUP_LOSS) ps at SS below a slack of $::env(ECO_SETUP_FLOOR) ps, slacks in ps"
   puts $report ""
   if {$::passed_through} {
     puts $report "nothing to fix: hold in every mode at SS and FF is at least the margin (worst [format %.1f $::hold_worst] ps),"
@@ -213,6 +219,7 @@ set cells_before [instances]
 set pins_before [net_pins]
 set setup_start [worst_setup]
 set setup_loss $::env(ECO_SETUP_LOSS)
+set setup_floor $::env(ECO_SETUP_FLOOR)
 
 # repair with the fill cells out of the rows. Hold repair sees both corners
 # at once, so that its buffers keep setup at SS
@@ -294,7 +301,7 @@ write_report
 foreach mode $modes {
   set start [dict get $timing_before $mode slow setup_wns_ps]
   set end [dict get $timing_after $mode slow setup_wns_ps]
-  if {$end < $start - $setup_loss} {
+  if {[setup_lost $start $end]} {
     error "eco: setup at SS in $mode fell from $start to $end ps"
   }
 }

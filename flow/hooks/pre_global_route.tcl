@@ -1,8 +1,11 @@
 # signals on M2 to M7, clocks on M4 to M7; M8 and M9 carry the grid alone
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# a layout may hold back less of M6, the one horizontal layer across the
-# SRAM row, than the platform's quarter on every layer
-if {[info exists ::env(GRT_M6_ADJUSTMENT)]} {
-  set_global_routing_layer_adjustment M6 $::env(GRT_M6_ADJUSTMENT)
-}
+# M6 is the one horizontal layer across the SRAM row and along the pin edges
+# of O0 and T1. Lane logic on both sides of S1 and O0 is joined by wires
+# across the two SRAMs' tops, where M6 carries no pin and no landing of the
+# grid's stacks; holding back 0.15 of its tracks left 6 gcell edges there
+# one track over capacity, all with free tracks. It holds back a tenth, not
+# the platform's quarter (macro_place.tcl); GRT_M6_ADJUSTMENT sets another
+# share
+set_global_routing_layer_adjustment M6 [expr {[info exists ::env(GRT_M6_ADJUSTMENT)] ? $::env(GRT_M6_ADJUSTMENT) : 0.10}]
