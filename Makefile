@@ -229,20 +229,18 @@ unit:
 	yosys -q -p "read_liberty -lib $(UNIT_LIBS); read_slang $(RTL_FILES) --top $(TOP); proc; memory; flatten; write_json $(UNIT_DIR)/vpu.json" > $(UNIT_DIR)/elaborate.log 2>&1
 	python3 tests/unit/quarter_balance.py $(UNIT_DIR)/vpu.json --ring-quarter 2
 
-# release 1.1's sign-off checks of the patched sources run beside release
-# 1.0's steps, so that CI keeps to its time. The patched synthesis reads
-# release 1.0's record of choices, so its equivalence comes last
+# the bench and unit tests of the patched sources, which release 1.2 lays
+# out, run beside release 1.0's steps, so that CI keeps to its time
 CI_STEPS := bench unit synth place flowcheck equivalence early check
 ci:
 	mkdir -p $(ROOT)/build
 	status=0; \
-	$(MAKE) --no-print-directory eco1-ci > $(ROOT)/build/eco1_ci.log 2>&1 & eco1=$$!; \
+	$(MAKE) --no-print-directory eco1-ci ECO1_CONFIG=signoff/vpu_12.toml > $(ROOT)/build/eco1_ci.log 2>&1 & eco1=$$!; \
 	$(MAKE) --no-print-directory $(CI_STEPS) || status=1; \
 	$(MAKE) --no-print-directory grade-ci || status=1; \
 	$(MAKE) --no-print-directory respin-ci || status=1; \
 	wait $$eco1 || { echo "eco1-ci: failed"; status=1; }; \
 	cat $(ROOT)/build/eco1_ci.log; \
-	$(MAKE) --no-print-directory eco1-equivalence || status=1; \
 	exit $$status
 
 clean:

@@ -158,22 +158,23 @@ final-timing: $(ORFS_RESULTS)/6_final.odb
 	$(foreach mode,$(MODES),$(call time_stage,$<,$(mode),fast,$(FAST_LIBS),$(ORFS_RESULTS)/6_final_fast.spef,$(FINAL_TIMING))$(newline))
 	cat $(FINAL_TIMING)/*.summary
 
-# sign-off of the four releases, each for the functional and the shift
-# workload: the releases' runs go side by side, each release's own checks
-# after its shift run, and the view checks after all of them (releases 2.0's
-# and 1.2's in their own streams). Under --record every stream writes
-# runs/signoff.csv, so the streams start two minutes apart to keep their
-# writes apart; the file is checked for all eight configurations' rows before
-# it is committed. Every step runs, and the target fails if any of them fails.
-# Release 2.0, the 900 MHz grade (GRADE=900), and release 1.2, the respin
-# (GRADE=12), are laid out first by their own makes, side by side
+# sign-off of releases 1.0, 2.0 and 1.2, each for the functional and the
+# shift workload: the releases' runs go side by side, each release's own
+# checks after its shift run, and the view checks after all of them
+# (releases 2.0's and 1.2's in their own streams). Under --record every
+# stream writes runs/signoff.csv, so the streams start two minutes apart to
+# keep their writes apart; the file is checked for the six configurations'
+# rows before it is committed. Every step runs, and the target fails if any
+# of them fails. Release 2.0, the 900 MHz grade (GRADE=900), and release
+# 1.2, the respin (GRADE=12), are laid out first by their own makes, side by
+# side. Release 1.1's ECO on release 1.0's database is not built (eco/ keeps
+# its scripts)
 SIGNOFF_OUT    := $(ROOT)/build/signoff
 SIGNOFF_BUILD   = $(patsubst $(ROOT)/%,%,$(BUILD))
 SIGNOFF_ARGS   ?=
 SIGNOFF_JOBS   ?= 6
 RUN_NAME       ?= unnamed
 SIGNOFF_RUN     = signoff run -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS)
-ECO1_SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # the floorplan's early IR estimate on its grid, at 1.0 and 1.25 times the
 # estimated power. A speed grade scales the power to its clock and adds its
@@ -201,32 +202,22 @@ power-sources: $(ORFS_RESULTS)/2_floorplan.odb
 	diff -q $(BUILD)/power_sources.expected $(BUILD)/power_sources.configured || \
 	  { echo "$(SIGNOFF_COMMON): the power sources differ from the floorplan's power_sources.toml"; exit 1; }
 
-signoff: $(BUILD)/final.def views $(ECO1)/final.def $(ECO1)/synth/synth.v grade-layout
+signoff: $(BUILD)/final.def views grade-layout
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(MAKE) --no-print-directory eco1-views || status=1; \
-	$(MAKE) --no-print-directory eco1-equivalence || status=1; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
 	( failed=0; \
 	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu $(SIGNOFF_CONFIG) || failed=1; \
 	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-shift signoff/vpu_shift.toml || failed=1; \
 	  $(MAKE) --no-print-directory signoff-own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1 || failed=1; \
 	  exit $$failed ) > $(SIGNOFF_OUT)/release_1_0.log 2>&1 & first=$$!; \
-	( failed=0; sleep 120; \
-	  $(ECO1_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-eco1 signoff/vpu_eco1.toml || failed=1; \
-	  $(ECO1_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/vpu-eco1-shift signoff/vpu_eco1_shift.toml || failed=1; \
-	  $(MAKE) --no-print-directory eco1-own-checks SHIFT_RUN=$(RUN_NAME) > $(SIGNOFF_OUT)/eco1_own_checks.log 2>&1 || failed=1; \
-	  exit $$failed ) > $(SIGNOFF_OUT)/release_1_1.log 2>&1 & second=$$!; \
-	( sleep 240; $(MAKE) --no-print-directory GRADE=900 grade-signoff ) > $(SIGNOFF_OUT)/release_2_0.log 2>&1 & third=$$!; \
-	( sleep 360; $(MAKE) --no-print-directory GRADE=12 respin-signoff ) > $(SIGNOFF_OUT)/release_1_2.log 2>&1 & fourth=$$!; \
+	( sleep 120; $(MAKE) --no-print-directory GRADE=900 grade-signoff ) > $(SIGNOFF_OUT)/release_2_0.log 2>&1 & second=$$!; \
+	( sleep 240; $(MAKE) --no-print-directory GRADE=12 respin-signoff ) > $(SIGNOFF_OUT)/release_1_2.log 2>&1 & third=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	wait $$third || status=1; \
-	wait $$fourth || status=1; \
-	cat $(SIGNOFF_OUT)/release_1_0.log $(SIGNOFF_OUT)/release_1_1.log $(SIGNOFF_OUT)/own_checks.log \
-	  $(SIGNOFF_OUT)/eco1_own_checks.log; \
+	cat $(SIGNOFF_OUT)/release_1_0.log $(SIGNOFF_OUT)/own_checks.log; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-view-checks || status=1; \
 	cat $(SIGNOFF_OUT)/release_2_0.log $(SIGNOFF_OUT)/release_1_2.log; \
 	exit $$status
 
