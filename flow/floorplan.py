@@ -16,8 +16,14 @@ from pathlib import Path
 
 TOP = "vpu"
 
-# outline targets
+# outline targets. The outline was sized once, from release 1.0's netlist of
+# r13-closure at 54% utilization, and is release 1.0's slot in the NPU
+# floorplan: a core box of 233.550 x 155.790 um inside the die margin (die
+# 237.870 x 160.110 um). Every netlist laid out in the slot keeps it, and the
+# utilization is reported against it; a netlist's own size at 54% is printed
+# beside it
 UTILIZATION = 0.54
+SLOT_CORE = (233.550, 155.790)
 ASPECT = 1.5
 NOTCH_WIDTH_SHARE = 1 / 3
 NOTCH_HEIGHT_SHARE = 0.40
@@ -427,14 +433,14 @@ def main():
         fail("no TAPCELL_ASAP7_75t_R in the platform LEFs")
     tap_area_each = sizes[tap_master][0] * sizes[tap_master][1]
 
-    # outline: solve for the bounding box, then snap
+    # outline: the slot's core box; the box that this netlist alone would
+    # take at the target utilization is solved for the record
     tap_area = 0.0
     for _ in range(4):
         core_area = (final_area + tap_area + macro_area) / UTILIZATION
-        height = math.sqrt(core_area / (ASPECT * (1 - NOTCH_WIDTH_SHARE * NOTCH_HEIGHT_SHARE)))
-        width = ASPECT * height
-        height = snap_near(height, ROW)
-        width = snap_near(width, SITE)
+        own_height = snap_near(math.sqrt(core_area / (ASPECT * (1 - NOTCH_WIDTH_SHARE * NOTCH_HEIGHT_SHARE))), ROW)
+        own_width = snap_near(ASPECT * own_height, SITE)
+        width, height = SLOT_CORE
         notch_w = snap_near(width * NOTCH_WIDTH_SHARE, SITE)
         notch_h = snap_near(height * NOTCH_HEIGHT_SHARE, ROW)
         core = {"x0": DIE_MARGIN, "y0": DIE_MARGIN,
@@ -452,6 +458,8 @@ def main():
     print(f"cells {cell_count}, {cell_area:.0f} um2; {flops} flops add {scan_area:.0f} um2 of scan; "
           f"+{TREE_AND_REPAIR_GROWTH:.0%} tree and repair gives {final_area:.0f} um2; "
           f"{taps} taps {tap_area:.0f} um2; macros {macro_area:.0f} um2")
+    print(f"at {UTILIZATION:.0%} this netlist alone would take a core of {own_width:.3f} x {own_height:.3f} um; "
+          f"the slot's core is {width:.3f} x {height:.3f} um")
     print(f"die {die['x1']:.3f} x {die['y1']:.3f} um, core {width:.3f} x {height:.3f} um "
           f"(aspect {width / height:.3f}), notch {notch_w:.3f} x {notch_h:.3f} um "
           f"({notch_w / width:.3f} of the width, {notch_h / height:.3f} of the height)")
