@@ -30,6 +30,8 @@ CHAINS_PER_CLOCK = 4
 CHAIN_SPREAD = 0.05
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
+# the kit's minimum width of M5, in nm
+M5_MIN_WIDTH_NM = 24
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
 EDGE_TOLERANCE = 0.5
 
@@ -40,7 +42,8 @@ class Unreadable(Exception):
 
 def parse_def(path):
     text = Path(path).read_text(errors="replace")
-    design = {"rows": [], "components": {}, "pins": {}, "supply_layers": set(), "signal_layers": set()}
+    design = {"rows": [], "components": {}, "pins": {}, "supply_layers": set(), "signal_layers": set(),
+              "m5_even": [], "m5_shapes": 0}
     match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if not match:
         raise Unreadable(f"{path}: no UNITS")
@@ -113,6 +116,18 @@ def parse_def(path):
             if "DRCFILL" in options and length / dbu <= 2.0:
                 continue
             design["supply_layers"].add(layer)
+        # the horizontal edges of each M5 supply shape: a path's length when it
+        # runs east-west (special wires end flush at their points), its width
+        # when it runs north-south
+        path = (r"(?:ROUTED|NEW|FIXED|COVER|SHIELD) M5 (\d+)(?: \+ \w+ \w+)*"
+                r" \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)")
+        for width, x0, y0, x1, y1 in re.findall(path, section.group(1)):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            edge = abs(int(x1) - int(x0)) if y0 == y1 else int(width)
+            design["m5_shapes"] += 1
+            if edge and round(edge * 1000 / dbu) % (2 * M5_MIN_WIDTH_NM) == 0:
+                design["m5_even"].append((int(x0) / dbu, int(y0) / dbu, edge * 1000 / dbu))
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if section:
         for layer in re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (\w+)", section.group(1)):
@@ -400,6 +415,11 @@ def main():
     extra = sorted(design["supply_layers"] - SUPPLY_LAYERS)
     report.check("supply layers", design["supply_layers"] and not extra,
                  f"supply wires on {sorted(design['supply_layers'])}; off M1, M2, M8 and M9: {extra}")
+    # the kit's deck (M5.W.3): no horizontal edge of M5 as long as an even
+    # multiple of M5's minimum width
+    report.check("grid M5 widths", design["m5_shapes"] > 0 and not design["m5_even"],
+                 f"{len(design['m5_even'])} of {design['m5_shapes']} M5 supply shapes have horizontal edges of an even "
+                 f"multiple of {M5_MIN_WIDTH_NM} nm, first {design['m5_even'][:3]}")
     above = sorted(layer for layer in design["signal_layers"] if layer not in SIGNAL_LAYERS)
     report.check("signal layers", not above, f"signal wires above M7: {above}")
 

@@ -220,14 +220,15 @@ adopted.
 The strip between the tops of S1 and O0 and the notch, 8.3 um high, is the
 only way from the lane array to the result channel below the notch. Filled
 to the placer's 60% target, its through-routes overflowed (r10), so a
-partial placement blockage holds it to 30% during global placement. The
+partial placement blockage holds it to 20% during global placement. The
 detailed placer treats a partial blockage as hard, so the blockage is
 dropped after global placement and its repair, before detailed placement.
-The 900 MHz speed grade (release 2.0), placed at its shorter period, pulls
-more of the lanes' logic into the strip, and holds it to 20%; it also lets
-global routing use 85% of M6's tracks in place of the platform's 75% (Speed
-grade document, section Implementation). Its outline, SRAMs, pins and grid
-are this floorplan's.
+M6 is the one horizontal layer over the SRAM row (M2 and M4 are blocked
+there), and lane logic on both sides of S1 and O0 is joined by wires across
+their tops, where M6 carries no pin and no landing of the grid's stacks, so
+global routing uses 90% of M6's tracks in place of the platform's 75%,
+and 80% of M4's, the other horizontal layer in the strip (r31-mends).
+Every release uses these settings.
 
 The banks are found by query: the instance of the bank's master that has
 ``u_<bank>`` (``u_t0`` to ``u_o1``) as one level of its name. Rows keep

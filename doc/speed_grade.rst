@@ -208,10 +208,6 @@ Repairs
 Routing
   Placed at the grade's period, the lanes' logic crowds the strip between
   the SRAMs S1 and O0 and the notch, the only way from the lanes to the
-  result channel, and the east-west routes over O0's pin edge. Global
-  routing left 6 gcell edges over capacity by one track with release 1.0's
-  30% density in the strip, 3 with 20%, 2 with M6 holding back a fifth of
-  its tracks and none with 15%. M6 alone runs east-west over the SRAM row
-  (M2 and M4 are blocked there), and its overall use is 25%. The grade's
-  strip takes cells at 20% and M6 keeps 15% of its tracks back; release
-  1.0 keeps 30% and the platform's quarter.
+  result channel, and the east-west routes over O0's pin edge. The strip
+  takes cells at 20% and global routing holds back a tenth of M6's tracks and a fifth of M4's,
+  as in every release (Floorplan document, section Macros).

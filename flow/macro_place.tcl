@@ -40,11 +40,12 @@ puts "macro_place: placed $placed banks"
 
 # the strip between the tops of S1 and O0 and the notch is the only way from
 # the lane array to the result channel below the notch, 8.3 um high. Filled
-# to the placer's density, its through-routes overflowed; at 30%, with the
-# platform's quarter of M6 held back, global routing left a few gcell edges
-# over S1 and O0 and along O0's pin edge one track over capacity in each
-# release. It takes cells at 20% (unless STRIP_DENSITY sets it), and M6 holds
-# back less of its tracks (pre_global_route.tcl)
+# to the placer's density, its through-routes overflowed, and at 30% global
+# routing still left one track over capacity on a few gcell edges of the
+# strip and over S1 and O0 (M4 and M6, the horizontal layers there). It
+# takes cells at 20% (unless STRIP_DENSITY sets it), and M4 and M6 hold back
+# less of their tracks (pre_global_route.tcl). At 15% the tree stage's hold
+# buffers on the result port's paths left setup at -27.6 ps
 set strip_density [expr {[info exists ::env(STRIP_DENSITY)] ? $::env(STRIP_DENSITY) : 20}]
 foreach macro $floorplan_macros {
   set box([dict get $macro bank]) [list [dict get $macro x] [dict get $macro y] \

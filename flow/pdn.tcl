@@ -198,6 +198,37 @@ define_pdn_grid -existing
 add_pdn_connect -grid existing_grid -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
+# a landing patch on M5 over a stack whose M4 via is shorter (at a macro's
+# edge) is 480 nm long, and its horizontal edges, an even multiple of M5's
+# minimum width, break the kit's deck (M5.W.3). Such a patch grows by 3 nm
+# at each end: shrunk, it would leave its via's M5 sticking out, which the
+# router refuses as a shape that is no rectangle
+set m5_layer [[ord::get_db_tech] findLayer M5]
+set m5_even [expr {2 * [$m5_layer getWidth]}]
+set grow [expr {round(0.003 * $dbu)}]
+set widened 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5_layer} {
+        continue
+      }
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      if {[$box getDY] >= $x1 - $x0 || ($x1 - $x0) % $m5_even != 0} {
+        continue
+      }
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $m5_layer [expr {$x0 - $grow}] $y0 [expr {$x1 + $grow}] $y1 $type
+      incr widened
+    }
+  }
+}
+puts "pdn: $widened M5 patches widened off an even multiple of the minimum width"
+
 # every shape of each net must join the grid, since the stacks were thinned
 foreach net_name {VDD VSS} {
   if {![check_power_grid -net $net_name]} {

@@ -7,5 +7,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # grid's stacks; holding back 0.15 of its tracks left 6 gcell edges there
 # one track over capacity, all with free tracks. It holds back a tenth, not
 # the platform's quarter (macro_place.tcl); GRT_M6_ADJUSTMENT sets another
-# share
+# share. M4, the other horizontal layer in the strip over S1 and O0, left
+# one gcell edge there one track over with a quarter held back, and holds
+# back a fifth; it is a quarter used over the die
+set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M6 [expr {[info exists ::env(GRT_M6_ADJUSTMENT)] ? $::env(GRT_M6_ADJUSTMENT) : 0.10}]
