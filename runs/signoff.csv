@@ -21,38 +21,38 @@ vpu-12,bench_lanes,8
 vpu-12,bench_shift_end_ns,4920
 vpu-12,bench_shift_start_ns,2420
 vpu-12,bench_softmax_row_cycles,237
-vpu-12,cell_area_um2,7875.85
+vpu-12,cell_area_um2,7852.61
 vpu-12,core_area_um2,36384.8
 vpu-12,die_area_um2,38085.4
-vpu-12,excepted_endpoints,514
-vpu-12,exceptions,12
-vpu-12,hold_slack_ns,0.009472
+vpu-12,excepted_endpoints,478
+vpu-12,exceptions,13
+vpu-12,hold_slack_ns,0.007752
 vpu-12,max_delays_ns,1.25
 vpu-12,period_ns,1.25
-vpu-12,power_mw,40.288
-vpu-12,setup_slack_ns,0.044375
+vpu-12,power_mw,40.3445
+vpu-12,setup_slack_ns,0.043863
 vpu-12,softmax_fill_cycles,45
-vpu-12,synth_cells,53772
+vpu-12,synth_cells,53624
 vpu-12,timed_endpoints,44021
-vpu-12,wire_length_um,375931
+vpu-12,wire_length_um,369685
 vpu-12-shift,bench_lanes,8
 vpu-12-shift,bench_shift_end_ns,4920
 vpu-12-shift,bench_shift_start_ns,2420
 vpu-12-shift,bench_softmax_row_cycles,237
-vpu-12-shift,cell_area_um2,7875.85
+vpu-12-shift,cell_area_um2,7852.61
 vpu-12-shift,core_area_um2,36384.8
 vpu-12-shift,die_area_um2,38085.4
-vpu-12-shift,excepted_endpoints,514
-vpu-12-shift,exceptions,12
-vpu-12-shift,hold_slack_ns,0.009472
+vpu-12-shift,excepted_endpoints,478
+vpu-12-shift,exceptions,13
+vpu-12-shift,hold_slack_ns,0.007752
 vpu-12-shift,max_delays_ns,1.25
 vpu-12-shift,period_ns,1.25
-vpu-12-shift,power_mw,20.6562
-vpu-12-shift,setup_slack_ns,0.044375
+vpu-12-shift,power_mw,20.6679
+vpu-12-shift,setup_slack_ns,0.043863
 vpu-12-shift,softmax_fill_cycles,45
-vpu-12-shift,synth_cells,53772
+vpu-12-shift,synth_cells,53624
 vpu-12-shift,timed_endpoints,44021
-vpu-12-shift,wire_length_um,375931
+vpu-12-shift,wire_length_um,369685
 vpu-900,bench_lanes,8
 vpu-900,bench_shift_end_ns,4920
 vpu-900,bench_shift_start_ns,2420
