@@ -8,6 +8,13 @@ made as an engineering change order (ECO) on release 1.0's final routed
 database. No placed cell of release 1.0 moves or is removed, and release
 1.0 still builds from the same sources.
 
+Release 1.2 replaces this ECO (Release 1.2 document). The ECO's scripts,
+its make targets and its sign-off configurations run at commit ``f350900``,
+on release 1.0's database of that commit; the later mends of the ring node,
+the functional assertions and the capture timing are not in it, and ``make
+signoff`` and CI do not build it. The patches in ``eco/`` still make the
+sources that release 1.2 lays out.
+
 Sources
 -------
 

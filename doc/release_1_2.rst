@@ -9,8 +9,8 @@ release 1.1, which stays open on equivalence. The sign-off configurations
 are ``vpu-12`` (softmax workload) and ``vpu-12-shift`` (shift workload),
 built in ``build/vpu12`` by ``make GRADE=12`` (or ``make vpu12-TARGET``).
 The sources are release 1.1's patched copy (``make eco1-src``); ``rtl/``
-and the testbench stay release 1.0's. Releases 1.0, 1.1 and 2.0 build as
-before, with no spare step.
+and the testbench stay release 1.0's. Releases 1.0 and 2.0 build with no
+spare step; release 1.1's ECO is not built (Release 1.1 change document).
 
 Targets
 -------
@@ -130,8 +130,7 @@ of the minimum set, with a flip-flop in every second one, take 35.52 um2.
 An XOR2 and a buffer in every cluster (44.69 um2) fitted that estimate, but
 the layout with them grew 27 um2 more than release 1.0 in its repairs and
 filled the L to 54.52% (r28-respin-layout), so release 1.2 has the minimum
-set alone. Its final layout fills the L to 54.23% (54.12% without the
-spares).
+set alone. Its final layout of r31-mends fills the L to 54.22% with the 35.5 um2 of spares, 54.11% without.
 
 Use in an ECO
 ~~~~~~~~~~~~~
@@ -171,13 +170,13 @@ own shift power, insertion delay and skew) with the two spare checks, run by
 Result
 ------
 
-Run r29-release12, a clean ``make signoff`` of commit ``9b32de6``, signed
-off ``vpu-12`` and ``vpu-12-shift`` (SIGNOFF PASS) with every own check and
-view check of the release passing: setup +44.4 ps at SS, hold +9.5 ps at
-FF, static drop 1.52% and 1.58% (softmax) and 0.63% and 0.75% (shift),
-40.3 mW and 20.7 mW, the L at 54.30% with the spares (54.18% without), no
-SLVT cell, 89.2% of the flip-flops behind clock gates, 16 chains of 419 to
-422 flops, 237 cycles a softmax row. Run r30-release12 ran sign-off of
-both configurations with the release bars on the same layout: SIGNOFF
-PASS for each, the record check 20 of 20. r28-respin-layout records the
-layouts before it.
+Run r31-mends, ``make signoff`` of commit ``6a39ad0``, laid release 1.2 out
+anew with the mends of the ring node, of the assertions in test mode and
+of the capture timing, in release 1.0's slot with the strip at 20% and
+global routing holding back a tenth of M6 and a fifth of M4: SIGNOFF PASS for ``vpu-12`` and ``vpu-12-shift``: setup +43.9 ps at
+SS, hold +7.8 ps at FF, static drop 1.52% and 1.59% (softmax) and 0.80%
+and 0.78% (shift), 40.34 mW and 20.67 mW, the L at 54.22% with the spares
+(54.11% without), no SLVT cell, 16 chains of 419 to 423 flops, 237 cycles
+a softmax row. ``signoff run --release`` was not run on it.
+Runs r29-release12 and r30-release12 signed off the layout before the
+mends; r28-respin-layout records the layouts before those.

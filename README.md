@@ -11,14 +11,23 @@ clock gating, its 900 MHz speed grade (release 2.0) and its respin with
 spare cells (release 1.2) in the same slot.
 The NPU top places four copies of it.
 
-![Routed layout of release 1.1 (run r16-release11; r18-release11-cause drew it again byte for byte, and r20-own-shift-power gave the same final DEF): the L-shaped die, the ten SRAMs, the standard cells, and in red the cells that the release 1.1 ECO added](runs/r16-eco1-cells.png)
+![Routed layout of release 1.2 (run r31-mends): release 1.0's L-shaped die, SRAMs and pins, the standard cells, and in red the 352 spare cells in 37 clusters](runs/r31-release12-spares.png)
+
+The three releases that the project delivers, 1.0, 2.0 and 1.2, were laid
+out anew in r31-mends with three mends: the ring node drops a frame that is
+under way when a ring reset ends, instead of sending its tail on as a false
+short frame (Clocking, Ring node); the functional assertions stay silent in
+scan shift, in capture and until the resets after test mode; and capture
+pulses `ring_clk` two `clk` periods or more after `clk`, with the hold
+checks between the two clocks kept and timed in capture (Clocking, Test
+protocol). Release 1.1's ECO, which release 1.2 replaces, was not mended.
 
 ## Release 1.2
 
 Release 1.2 is release 1.1's function (the saturation flag, `ID` version
 0x02) synthesized and laid out anew at 800 MHz in release 1.0's slot, with
 spare cells across the block for later fixes in metal alone (Release 1.2
-document). It replaces release 1.1's ECO, which stays open on equivalence.
+document). It replaces release 1.1's ECO.
 The synthesis is bottom-up: the lane module in a run of its own, joined as
 a fixed netlist into the run of the rest, so that a change outside the
 lanes leaves their cells as they are; a variant with one register added
@@ -26,24 +35,19 @@ outside the lanes brought all eight lanes back statement by statement
 (r27-respin-numbers). 37 clusters of spare gates (two NAND2, two NOR2, two
 inverters, an AOI22 and an OAI22 with their own tie cell), with a scan
 flip-flop in every second cluster, stand on a staggered 30 um grid, LOCKED,
-inputs tied and outputs open; every placed cell is within 19.72 um of a
-whole cluster, and the L is 54.23% full (54.12% without the 35.5 um2 of
-spares). It is built by `make GRADE=12` in `build/vpu12`; the configurations
-are `vpu-12` and `vpu-12-shift`, and `doc/release_1_2_spares.csv` lists the
-spares for ECO work.
+inputs tied and outputs open. It is built by `make GRADE=12` in
+`build/vpu12`; the configurations are `vpu-12` and `vpu-12-shift`, and
+`doc/release_1_2_spares.csv` lists the spares of the r31-mends layout for
+ECO work.
 
-**Status: release 1.2 is signed off.** Run r29-release12, a clean `make
-signoff` with `--record` of commit `9b32de6`, built all four releases,
-ended with status 0, and gave SIGNOFF PASS for `vpu-12` and `vpu-12-shift`
-with every own check and view check of the release passing (releases 1.0
-and 2.0 PASS, release 1.1 OPEN on equiv alone, as before); r30-release12
-ran `signoff run --release` of both configurations on a clean checkout of
-`8093429`, which adds their rows to `runs/signoff.csv`: SIGNOFF PASS for
-each with the release bars, the record check 20 of 20. The layouts before
-it, and why the ECO's hold margin and the join changed on the way, are in
-r28-respin-layout.
-
-![Routed layout of release 1.2 (run r29-release12, the same final DEF as r28-respin-layout's spare 6): release 1.0's L-shaped die, SRAMs and pins, the standard cells, and in red the 352 spare cells in 37 clusters](runs/r29-release12-spares.png)
+**Status: release 1.2 with the mends is signed off by sign-off's verdicts:
+SIGNOFF PASS for `vpu-12` and `vpu-12-shift` in r31-mends** (`make
+signoff` of `6a39ad0`, whose `--record` wrote their rows into
+`runs/signoff.csv`): setup +43.9 ps at SS, hold +7.8 ps at FF, static drop
+1.52% / 1.59% (softmax) and 0.80% / 0.78% (shift), 40.34 and 20.67 mW, the
+L at 54.22% with the spares, every check of both configurations passing.
+Its own checks passed (latency and loops, shares, the floorplan check and comparison, the reset runs, the shift simulation through the 16 chains with 0 misses, the shift switching with a peak ratio of 2.85, the clock report, both spare checks, with the farthest cell 19.60 um from a whole cluster), and so did the checks of its hand-off views (LEF pins, scan chain definition, top-level harness). `signoff run --release` was not run on this layout. The layout
+before the mends (r29-release12, r30-release12) is superseded.
 
 ## Release 2.0
 
@@ -54,72 +58,103 @@ clusters run at 900 MHz (Speed grade document). `clk` runs at 1.111 ns in
 `func` and `capture` and at 1.25 ns in `shift`, so that the shift clocks
 keep 200 MHz; every crossing and asynchronous reset is bounded to 1.111 ns.
 The layout takes release 1.0's synthesis and floorplan (die, core, notch,
-pins and SRAMs equal to release 1.0's). Release 1.0's routed layout timed at
-1.111 ns misses by 119.9 ps on logic depth, so the grade closes the period
-by Vt: a scripted step swaps the cells of failing paths to their SLVT
-twins, which cost no area, within a budget under the specification's 25%,
-and the flow's own repairs use no SLVT and mend no setup. The final layout
-has 4.90% SLVT cells and fills the L to 54.44%, 73 um2 over release 1.0.
-It is built by `make GRADE=900` in `build/vpu900`; the configurations are
-`vpu-900` and `vpu-900-shift`.
+pins and SRAMs equal to release 1.0's) and closes the period by Vt: a
+scripted step swaps the cells of failing paths to their SLVT twins, which
+cost no area, within a budget under the specification's 25%, and the
+flow's own repairs use no SLVT and mend no setup. It is built by `make
+GRADE=900` in `build/vpu900`; the configurations are `vpu-900` and
+`vpu-900-shift`.
 
-**Status: release 2.0 is signed off.** Run r25-release20, a clean `make
-signoff` of commit `3de7e93`, ended SIGNOFF PASS for `vpu-900` and
-`vpu-900-shift` and recorded their figures, with every own check and view
-check of the grade passing, and r26-release20 ran `signoff run --release`
-on both configurations from a clean checkout of `1769bca`: SIGNOFF PASS
-for each with the release bars, the record check 20 of 20. Release 1.0
-keeps SIGNOFF PASS in the same run, its synthesis and final DEF byte for
-byte those of a rebuild of r20-own-shift-power's commit; release 1.1 stays
-OPEN on equiv alone. That `make signoff` ended with status 2 on the view
-checks of releases 1.0 and 1.1, whose harness lacked the crossing bound;
-after the fix (`817c9cc`) they passed on the same databases, outside the
-clean run (Closed and open).
+**Status: release 2.0 with the mends is not signed off.** In r31-mends
+`vpu-900` ended SIGNOFF FAIL on gatesim, as release 1.0, and on clocks: the
+port skew of `clk` is 88.4 ps at SS in func against 5% of 1.111 ns (55.6
+ps). Setup +13.6 ps at SS and hold +10.1 ps at FF passed, with 9.83% SLVT
+after the swap steps. `vpu-900-shift` failed the same gatesim item and clocks, and its power and ir could not run, since they take the activity of the failing `test=shift`; the grade's own floorplan check fails the utilization budget (54.71% against 54% +- 0.5). The last signed-off release 2.0 stays the
+layout of r25-release20 and r26-release20 (commit `1769bca`), which has
+the faults that the mends remove.
 
-![Routed layout of release 2.0 (run r22-grade-signoff; r25-release20's final DEF draws the same picture byte for byte): release 1.0's L-shaped die, SRAMs and pins, the standard cells placed and routed at 900 MHz](runs/r22-grade-layout.png)
+![Routed layout of release 2.0 (run r31-mends): release 1.0's L-shaped die, SRAMs and pins, the standard cells placed and routed at 900 MHz](runs/r31-release20.png)
+
+## Release 1.0
+
+Release 1.0 is the unit at 800 MHz, built by `make` in `build/vpu`; its
+configurations are `vpu` (softmax workload) and `vpu-shift` (shift
+workload).
+
+**Status: release 1.0 with the mends is not signed off.** In r31-mends
+(`make signoff` of `6a39ad0`) `vpu` ended SIGNOFF FAIL on gatesim alone:
+the bench's `test=shift` on the final netlist counts two result words
+beyond those expected, in the two core cycles between the end of test mode
+and the core reset (Closed and open). Every other check of `vpu` passed:
+setup +49.1 ps at SS, hold +10.1 ps at FF, static drop 1.54% / 1.60%,
+40.56 mW, drc, lvs, equivalence and the goals in release 1.0's slot (die
+237.870 x 160.110 um). `vpu-shift` failed the same gatesim item, and its power and ir could not run, since they take the activity of the failing `test=shift`; release 1.0's own checks passed but the shift switching, which has no shift power to scale to. The last signed-off release 1.0 stays the
+layout of r13-closure and r14-release (commit `7802e1c`, signed off again
+in r29-release12), which has the faults that the mends remove.
+
+![Routed layout of release 1.0 (run r31-mends): the L-shaped die, the ten SRAMs and the standard cells](runs/r31-release10.png)
 
 ## Release 1.1
 
 Release 1.1 adds the saturation flag (`STATUS` bit 2, set when the
 requantizer stores a clipped int8 result) and reads `ID` version 0x02
 (Interface, Registers and Saturation flag). It was made as an ECO on
-release 1.0's routed database, which stays frozen: the RTL, model and
-testbench changes are patches in `eco/` that `make eco1-src` applies to a
-copy, and `eco/eco1.tcl` adds the new cells to release 1.0's final database
-with no release 1.0 cell moved, removed or resized (Release 1.1 change
-document; review findings in the Design review document).
+release 1.0's routed database: the RTL, model and testbench changes are
+patches in `eco/` that `make eco1-src` applies to a copy, and
+`eco/eco1.tcl` adds the new cells to release 1.0's final database with no
+release 1.0 cell moved, removed or resized (Release 1.1 change document).
 
-**Status: release 1.1 is not signed off; release 1.0 is.** Run
-r20-own-shift-power, a clean `make signoff` of commit `d4913a1`, ended
-SIGNOFF PASS for release 1.0's configurations (`vpu`, `vpu-shift`), and
-r25-release20 gave the same verdicts and figures again. Release
-1.1's configurations (`vpu-eco1`, `vpu-eco1-shift`) passed every check but
-equivalence and end SIGNOFF OPEN: sign-off's equiv leaves 82 lane registers
-undecided between the ECO's netlist and the synthesis of the patched RTL,
-as in r18-release11-cause and, at four times the patience, r16-release11.
-Run r17-eco1-cause found the cause: synthesis fixes the gates in front of
-the lane products' operands before it builds operators, that choice moves
-with the registers that the design holds, and release 1.1 needs nine new
-ones, so the products of lanes 2 to 7 are not built as release 1.0's
-netlist has them. A fifth attempt (r19-eco1-apart) synthesized the nine
-registers apart from the design, with the design around them as a black
-box; that run still rebuilt four or six lanes, so it was not carried into
-the ECO. The five attempts are listed in `signoff/pending`. The patched RTL
-is proved equal to its own synthesis. Every own check and view check of
-both releases passed (r20-own-shift-power; in r25-release20 the view
-checks passed after the harness fix). `signoff run --release` was not run on release 1.1,
-because its bars allow no open item.
+**Status: release 1.1 is not signed off, and release 1.2 replaces it.**
+Its configurations (`vpu-eco1`, `vpu-eco1-shift`) passed every check but
+equivalence in r20-own-shift-power, r25-release20 and r29-release12:
+sign-off's equiv left 82 lane registers undecided between the ECO's
+netlist and the synthesis of the patched RTL (cause in r17-eco1-cause, five
+attempts in `signoff/pending`). The ECO's scripts, make targets and
+configurations run at commit `f350900`, on release 1.0's layout of that
+commit; the mends of r31-mends are not in it, and `make signoff` and CI no
+longer build it. The patches in `eco/` still make the sources that release
+1.2 lays out.
 
 | Release | Commit | Runs | Status |
 |---|---|---|---|
-| 1.2 | `8093429` (the sources, layout and checks of `9b32de6`, which r29 built, and release 1.2's rows in `runs/signoff.csv`) | r29-release12 (`make signoff` of `9b32de6`), r30-release12 (`signoff run --release` of `8093429`), r28-respin-layout, r27-respin-numbers | signed off: SIGNOFF PASS for `vpu-12` and `vpu-12-shift` in r29-release12 and with the release bars in r30-release12 |
-| 2.0 | `1769bca` (the sources, layout and checks of `3de7e93`, which r25 built, and `vpu-900-shift`'s row in `runs/signoff.csv`) | r25-release20 (`make signoff` of `3de7e93`), r26-release20 (`signoff run --release` of `1769bca`), r22-grade-signoff, r21-grade-numbers | signed off: SIGNOFF PASS for `vpu-900` and `vpu-900-shift` in r25-release20 and with the release bars in r26-release20 |
-| 1.1 | `d4913a1` (sources, layout and checks; the RTL and patches are those of `2497199`, and the final databases are byte for byte those of r16 and r18) | r20-own-shift-power (`make signoff` of `d4913a1`), r19-eco1-apart, r18-release11-cause, r17-eco1-cause, r16-release11 | not signed off: equiv open (82 of 6,742 registers undecided, cause found, five attempts); every other check of `vpu-eco1` and `vpu-eco1-shift` passes |
-| 1.0 | `7802e1c` | r13-closure (`make signoff` of `131fd92`), r14-release (`signoff run --release`) | signed off: SIGNOFF PASS for `vpu` and `vpu-shift` with the release bars |
+| 1.2 | `6a39ad0` (sources and layout; `8c35f2d` adds its rows to `runs/signoff.csv`) | r31-mends (`make signoff` of `6a39ad0`); earlier layouts r29-release12, r30-release12, r28-respin-layout, r27-respin-numbers | signed off: SIGNOFF PASS `vpu-12` and `vpu-12-shift` in r31-mends; not run with the release bars |
+| 2.0 | `1769bca` signed off; `6a39ad0` with the mends | r31-mends; r25-release20, r26-release20, r22-grade-signoff, r21-grade-numbers | signed off at `1769bca` (SIGNOFF PASS with the release bars in r26-release20); with the mends SIGNOFF FAIL `vpu-900` (gatesim, port skew) |
+| 1.0 | `7802e1c` signed off; `6a39ad0` with the mends | r31-mends; r13-closure, r14-release | signed off at `7802e1c` (SIGNOFF PASS with the release bars in r14-release); with the mends SIGNOFF FAIL `vpu` (gatesim) |
+| 1.1 | `f350900` (the ECO's scripts and configurations; its last sign-off r29-release12 of `9b32de6`) | r29-release12, r25-release20, r20-own-shift-power, r19-eco1-apart, r18-release11-cause, r17-eco1-cause, r16-release11 | not signed off: equiv open (82 of 6,742 registers undecided, cause found, five attempts); replaced by release 1.2 |
 
 ## Targets and results
 
-Figures come from run r25-release20, a clean `make signoff THREADS=10
+### The layouts with the mends (r31-mends)
+
+Figures come from run r31-mends, `make signoff THREADS=8 SIGNOFF_JOBS=4
+SIGNOFF_ARGS=--record` of commit `6a39ad0` (`runs/r31-mends.rst`), from
+sign-off's reports of each configuration and from each release's own
+checks. The rows of `runs/signoff.csv` are those of `vpu-12` and
+`vpu-12-shift` from this run; the other configurations' rows stay those of
+the signed-off layouts below, since their r31 runs failed.
+
+| Target | Specification | Release 1.0 | Release 2.0 | Release 1.2 |
+|---|---|---|---|---|
+| Verdict, softmax workload | SIGNOFF PASS | FAIL `vpu`: gatesim (`test=shift` on the final netlist) | FAIL `vpu-900`: gatesim (the same), clocks (port skew of `clk`) | PASS `vpu-12` |
+| Verdict, shift workload | SIGNOFF PASS | FAIL `vpu-shift`: gatesim, and power and ir, which could not run | FAIL `vpu-900-shift`: gatesim, clocks, and power and ir, which could not run | PASS `vpu-12-shift` |
+| Setup at SS, func / shift / capture | slack >= 0 | +49.1 / +55.7 / +49.1 ps | +13.6 / +123.5 / +13.6 ps | +43.9 / +68.9 / +43.9 ps |
+| Hold at FF (every mode) and SS | slack >= 0 | +10.1 ps at FF, +32.7 ps at SS | +10.1 ps at FF, +29.9 ps at SS | +7.8 ps at FF, +29.2 ps at SS |
+| Hold between `clk` and `ring_clk` in capture (flow's timing after the ECO, at FF) | slack >= 0 | `clk` to `ring_clk` 43 paths, worst +130.8 ps; `ring_clk` to `clk` 81 paths, worst +2,387.7 ps | 43 paths, +159.4 ps; 81 paths, +2,070.9 ps | 44 paths, +155.1 ps; 82 paths, +2,365.6 ps |
+| Port skew of `clk` at SS in func | 5% of the period | 26.8 ps (limit 62.5) | **88.4 ps (limit 55.6), 68 of 356 port registers over**; 85.0 ps in capture, 65.0 ps at TT | 18.8 ps (limit 62.5) |
+| Static IR drop, softmax workload, VDD / VSS | 2.4% at 1.0 x | 1.54% / 1.60% | 1.73% / 1.82% | 1.52% / 1.59% |
+| Static IR drop, shift workload, VDD / VSS | 2.4% | not measured: the shift workload's run (`test=shift` on the final netlist) fails | not measured: the shift workload's run (`test=shift` on the final netlist) fails | 0.80% / 0.78% |
+| Power at TT, softmax / shift window | | 40.56 / - mW | 45.89 / - mW | 40.34 / 20.67 mW |
+| Cells (sign-off's count, buffers and ties aside) | about 50,000 | 52,468 (52,578 synthesized) | 52,468 | 53,602 |
+| Outline | release 1.0's slot, die 37,950 to 38,650 um2 | 237.870 x 160.110 um (38,085 um2) | the same | the same |
+| Utilization of the L | 54% | 53.98% | **54.71%, over the grade's 54% +- 0.5** (8,007 um2 of cells, 231 um2 over release 1.0) | 54.22% with the 35.5 um2 of spares, 54.11% without |
+| Coverage lines / branches; mutants all / control | 90%, 90%; 85%, 70% | 98.03% / 98.23%; 30 of 30, 19 of 20 | the same | 98.05% / 98.26%; 30 of 30, 20 of 20 |
+| DRC, LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | pass |
+
+### The signed-off layouts before the mends
+
+These layouts are the last ones that sign-off passed; they have the faults
+that the mends remove (ring node, assertions in test mode, hold cut in
+capture). Figures come from run r25-release20, a clean `make signoff THREADS=10
 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--record` of commit `3de7e93`: the three
 releases' databases built, the six sign-off configurations (`vpu`,
 `vpu-shift`, `vpu-eco1`, `vpu-eco1-shift`, `vpu-900`, `vpu-900-shift`), the
@@ -171,6 +206,78 @@ has the figures of the layouts before it.
 | Insertion delay, `clk` at SS / FF | | not measured again; the ECO adds sinks to existing leaf nets only [427 ps / 241 ps mean] | 423 ps / 238 ps mean | 412 ps / 236 ps mean |
 
 ## Closed and open
+
+Closed in r31-mends (`make signoff` of `6a39ad0`): the ring node drops a
+frame that is under way when a ring reset ends, or whose byte 0 is sampled
+while the reset acts (two new ring unit tests, both failing on the ring
+node before the mend); no functional assertion fires in scan shift, in
+capture or before the resets after test mode (a new test of the top in
+shift with the lane pipeline busy, failing on the RTL before the mend);
+capture pulses `ring_clk` two `clk` periods or more after `clk`, the hold
+checks between the two clocks stay in capture and are met in all three
+layouts, the flow's capture timing stops when either direction has no hold
+check (seen to fail on the previous `crossing.sdc`), and the shift
+simulation captures in the same order. Release 1.2 is laid out anew with the mends and passes sign-off in both configurations. The Interface,
+Arithmetic and Clocking documents' two false statements and eight open
+points are settled (documents only).
+
+Open after r31-mends, each with its figure and cause:
+
+- **Releases 1.0 and 2.0 with the mends are not signed off.** Sign-off's
+  gatesim runs the bench's `test=shift` on the final netlist, and from all
+  four start states (three random, all ones) it counts two result words
+  beyond the 112 expected, in the two core cycles after `test_mode` falls
+  and before the core reset acts; on the synthesized netlist, which has no
+  scan chains, the test passes. Cause, from the run's logs and by reading
+  the RTL, not proved: scan shift leaves the result egress in a scanned
+  state; once `test_mode` is low, `res_valid` is `out_valid` and not
+  `rst`, and `rst` follows `rst_n` only through the reset synchronizer, a
+  few cycles after `rst_n` falls; with these layouts' chain order
+  `out_valid` is 1 then, and the words carry the SRAMs' start contents.
+  Release 1.2's netlist, with another chain order, passes, as the layouts
+  before the mends did. The design does not keep the ports quiet between
+  test mode and the resets after it, which the bench expects. A mend needs
+  state that survives scan shift (every flop is scanned) or a path from
+  `rst_n` or `test_mode` that does not wait for the synchronizer, and a new
+  layout; it was not started. The layouts signed off before the mends stay
+  the last signed-off releases 1.0 and 2.0.
+- Release 2.0's port skew of `clk` is 88.4 ps at SS in func (limit 55.6 ps,
+  5% of 1.111 ns; 68 of 356 port registers over; the earliest is
+  `u_clock_ctrl.u_core_reset_sync.stage4` at 335 ps against a mean of 423
+  ps), 85.0 ps in capture and 65.0 ps at TT; releases 1.0 and 1.2 have
+  26.8 and 18.8 ps on the same floorplan. The cause was not analysed.
+- Release 2.0's L is 54.71% full in r31 (8,007 um2 of cells), over the
+  grade's budget of 54% +- 0.5 (about 93 um2 over release 1.0; it is 231
+  um2 over): the ECO added 1,444 hold cells, against 932 in release 1.0's
+  trial 3 and none in its final layout. The cause was not analysed.
+- The shift workload's power and IR drop of releases 1.0 and 2.0 were not
+  measured in r31: sign-off takes their activity from `test=shift` on the
+  final netlist, which fails, and their own checks' shift switching had no
+  shift power to scale to.
+- `signoff run --release` was not run on r31's layouts.
+- Release 2.0's post-route ECO may take setup down to the grade's routed
+  target of 5 ps (in r31 the flow read +8.3 ps after it, and sign-off
+  +13.6 ps); releases 1.0 and 1.2 keep the 2 ps allowance below 50 ps.
+- The test of the top in shift (`tests/shift_mode`): under its stimulus the
+  crossbar's and row accumulator's checks before the mend never fired; it
+  tells them apart only by reading the units' reset-cycle counters, which
+  must be 0 in test mode. `scan_in` does not reach the state in RTL
+  simulation, which has no scan muxes, and it runs one seed.
+- Capture timing relies on the tester keeping the protocol's gap: `ring_clk`
+  rising two `clk` periods or more after the last `clk` rise. The hold check
+  from `clk` to `ring_clk` is timed on the common edge, stricter than the
+  protocol. The shift simulation evaluates the capture without delays, `clk`
+  first, then `ring_clk` on the state that `clk` left.
+- The outline is release 1.0's slot for every netlist. The mended netlist
+  alone would take a core of 232.848 x 155.250 um at 54%; in the slot
+  release 1.0's final L is 53.98% full.
+- The project's grid check (`grid M5 widths` in the floorplan check) covers
+  the M5 rule that sign-off's drc found; other layers' width rules are
+  left to sign-off's drc, which ran on 82 of the die's 408 windows.
+- The Integration document's figures of release 1.0 (insertion delay, shift
+  switching, hand-off views) are those of r13-closure's layout, release
+  2.0's of r25-release20 and release 1.2's of r29-release12; they were not
+  measured again on r31's layouts.
 
 Closed in release 1.2 (r29-release12, a clean `make signoff` of `9b32de6`
 that ended with status 0, and with the release bars in r30-release12): release 1.1's function synthesized bottom-up and
@@ -226,7 +333,7 @@ to its own synthesis. Closed in r20-own-shift-power: release 1.0's own
 checks follow its shift sign-off and scale the shift switching to that
 run's power, as the Integration document's tables do.
 
-Open items, each with its figure and cause:
+Open items from before r31-mends, each with its figure and cause (figures of the layouts that they name):
 
 - Release 1.2's spare budget: the L takes 54.30% with the spares, and the
   layouts' growth in repairs varies by some 30 um2 from one layout to the
@@ -266,11 +373,11 @@ Open items, each with its figure and cause:
   shift clocks then: an estimate from above, which also inflates the
   scaled shift switching (20.9 mW of the 36.9 mW shift power is that
   top-up).
-- The grade's floorplan differs from release 1.0's in one placement
-  setting: the strip between S1, O0 and the notch takes cells at 20%, not
-  30%, and global routing uses 85% of M6's tracks, not 75%. The floorplan
-  comparison checks die, rows, pins and SRAMs only, not blockages, tracks,
-  tap cells or the grid.
+- Every release takes the strip between S1, O0 and the notch at 20% and
+  lets global routing use 90% of M6's tracks and 80% of M4's (Floorplan
+  document). The
+  floorplan comparison of releases 2.0 and 1.2 with release 1.0 checks die,
+  rows, pins and SRAMs only, not blockages, tracks, tap cells or the grid.
 - No second candidate netlist (a synthesis at 1.111 ns) was placed: the
   numbers of release 1.0's own layout showed it closes with 15% SLVT and
   no area, so the plan's judgement at placement covered one candidate.
@@ -287,7 +394,7 @@ Open items, each with its figure and cause:
   256x128 banks' top-up that is still above the same energy an access at
   200 MHz (0.3 to 0.875 mW), and release 1.0's figures are unchanged; the
   comment was corrected.
-- Release 1.1: sign-off's equiv leaves 82 of 6,742 registers undecided, all
+- Release 1.1 (at commit `f350900`, not built since): sign-off's equiv leaves 82 of 6,742 registers undecided, all
   in the stage-1 product registers (`u_lane.s1_wide`) of lanes 2 to 7. The
   ECO's netlist keeps release 1.0's lane products, and the synthesis of the
   patched RTL builds those of lanes 2 to 7 otherwise. Cause (r17-eco1-cause,
@@ -307,12 +414,12 @@ Open items, each with its figure and cause:
   the ECO's netlist against the patched RTL apart from 705 compare points
   that rest on 20,000 random cycles, as for release 1.0, and the project's
   equivalence proves the patched RTL against its own synthesis.
-- No own check proves the ECO's final netlist directly against the patched
+- Release 1.1: no own check proves the ECO's final netlist directly against the patched
   RTL: that run ended undecided with the hints of another synthesis, whose
   registers the checker could not pair, and was replaced by the proof of
   the patched RTL against its own synthesis. A reference in words, tried by
   hand in r19-eco1-apart, is refused for the design's muxed clocks.
-- Release 1.1's worst hold is +11.0 ps at FF, on the ECO's path from the
+- Release 1.1's worst hold (at `f350900`) is +11.0 ps at FF, on the ECO's path from the
   core reset's last synchronizer stage into the saturation flag, which
   sign-off reads 4.8 ps below the flow's timing; release 1.0's +13.6 ps
   elsewhere is unchanged.
@@ -382,9 +489,9 @@ Open items, each with its figure and cause:
 | `doc/interface.rst` | ports, operations, data layout, bank order, ring, registers (with release 1.1's saturation flag), resets, test mode |
 | `doc/arithmetic.rst` | number formats, rounding, the approximations, the datapath pipelines |
 | `doc/pipeline.rst` | sequencer, scoreboard, pass programs, the 20-cycle path, clock quarters |
-| `doc/clocking.rst` | clocks, shift clocks, insertion delay, resets, crossings, the register handshake |
+| `doc/clocking.rst` | clocks, shift clocks, insertion delay, resets, the test protocol, crossings, the register handshake, the ring node |
 | `doc/floorplan.rst` | outline, macros, pins, power grid, IR budget, the floorplan checks |
-| `doc/eco.rst` | release 1.1's change and its ECO plan: RTL change, clip table, layout steps, frozen table and targets, tests |
+| `doc/eco.rst` | release 1.1's change and its ECO plan: RTL change, clip table, layout steps, frozen table and targets, tests (the ECO runs at commit `f350900`) |
 | `doc/design_review.rst` | review findings of the plan, of release 1.1's change, of the speed grade's plan and of the respin's plan, fixes and the tests that cover them |
 | `doc/integration.rst` | what the NPU top provides and receives: clocks, ring, test, power, bumps, pins, shift current and the hand-off views of both releases, and what the 900 MHz grade and the respin change |
 | `doc/release_1_2.rst` | release 1.2, the respin with spare cells: targets, the bottom-up synthesis and its lane comparison, the spare cells, their budget and use in an ECO, the checks |
@@ -402,22 +509,19 @@ ASAP7 platform, Verilator, Yosys, KLayout's Python module and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, synthesis, the flow through placement with the scan chains, the flow's own checks, equivalence of the placed netlist with the RTL, sign-off's early run on the placed DEF, and the floorplan and scan check; release 2.0's two configurations read, and its floorplan comparison failing on a moved SRAM and a moved pin of release 1.0's placed layout; release 1.2's two configurations read, its bottom-up synthesis, the lane comparison against the variant and its failing on a resized lane cell; beside them, sign-off's lock, design and bench checks and the unit tests of release 1.1's patched copy; then the patched synthesis and its equivalence with the patched RTL |
-| `make unit` | the unit testbenches (datapath against the model, ring and clock control, SRAM models, quarter balance) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, synthesis, the flow through placement with the scan chains, the flow's own checks (among them the hold checks between `clk` and `ring_clk` in capture), equivalence of the placed netlist with the RTL, sign-off's early run on the placed DEF, and the floorplan and scan check; release 2.0's two configurations read, and its floorplan comparison failing on a moved SRAM and a moved pin of release 1.0's placed layout; release 1.2's two configurations read, its bottom-up synthesis, the lane comparison against the variant and its failing on a resized lane cell; beside them, sign-off's lock, design and bench checks of release 1.2's patched copy of the sources, with release 1.2's configuration |
+| `make unit` | the unit testbenches (datapath against the model, ring and clock control, the top in scan shift with the lane pipeline busy and the assertions on, SRAM models, quarter balance) |
 | `make gds` | release 1.0's whole flow to GDS: synthesis, floorplan, placement, clock trees, routing (stopped if global routing leaves overflow), the post-route repair stage, the final report |
 | `make eco` | the post-route repair stage alone, with its report in `build/vpu/eco` |
-| `make eco1-src eco1-synth` | release 1.1's patched copy of the sources in `build/eco1/src`, and its synthesis |
-| `make eco1` | release 1.1's ECO on release 1.0's final database, the post-route repair stage, the final report and GDS, in `build/eco1` |
-| `make eco1-unit eco1-bench` | the patched copy's unit tests, and sign-off's bench, coverage and mutant checks on it |
-| `make eco1-paths eco1-equivalence` | the slack of the ECO's paths by mode and corner, and equivalence of the patched RTL with its own synthesis |
-| `make eco1-cause` | the released RTL and twelve variants synthesized with release 1.0's record of choices (two of them with the flag registers synthesized apart), and which lanes' products each builds as release 1.0 (r17-eco1-cause, r19-eco1-apart) |
-| `make views view-checks`, `make eco1-views eco1-view-checks` | the hand-off views of release 1.0 and of release 1.1, and their checks (LEF pins, scan chain definition, timing views in a top-level harness) |
+| `make eco1-src` | release 1.1's patched copy of the sources in `build/eco1/src`, which release 1.2 lays out |
+| `make eco1`, `eco1-synth`, `eco1-unit`, `eco1-bench`, `eco1-paths`, `eco1-equivalence`, `eco1-cause`, `eco1-views`, `eco1-view-checks`, `eco1-picture`, `eco1-own-checks` | release 1.1's ECO on release 1.0's final database and its checks, in `build/eco1`; they run at commit `f350900`, on release 1.0's layout of that commit, and are not part of `make signoff` or CI (Release 1.1) |
+| `make views view-checks` | the hand-off views of release 1.0, and their checks (LEF pins, scan chain definition, timing views in a top-level harness) |
 | `make paths clock-report` | the worst paths of each mode and the insertion delay and skew of every clock |
-| `make picture unit-picture eco1-picture` | the layout picture, the cells by unit, and release 1.1's layout with the ECO's cells marked |
-| `make own-checks eco1-own-checks` | latency and loops, SLVT and clock-gating shares, the final floorplan check, the reset simulations, the scan shift simulation and the shift switching, of either release |
+| `make picture unit-picture` | the layout picture and the cells by unit |
+| `make own-checks` | latency and loops, SLVT and clock-gating shares, the final floorplan check, the reset simulations, the scan shift simulation and the shift switching |
 | `make GRADE=900 TARGET`, `make vpu900-TARGET` | release 2.0's targets in `build/vpu900`: `gds`, `views`, `view-checks`, `own-checks`, `paths`, `clock-report`, `picture`, `check-final`, `compare-floorplan` (the final DEF against release 1.0's), `numbers` (release 1.0's layout at 1.111 ns and swapped to SLVT), `ir-estimate` (the early drop at 900 MHz), `grade-signoff` (both configurations, own checks, view checks) |
 | `make GRADE=12 TARGET`, `make vpu12-TARGET` | release 1.2's targets in `build/vpu12`: `synth` (the lane run, the rest's run and the joined netlist), `lane-variant` and `lane-compare-faults` (the lanes against a variant with a register outside them, and the comparison failing on a resized lane cell), `gds` (with `SPARES=0` the layout without spares), `views`, `view-checks`, `check-spares`, `check-spares-faults`, `spare-table`, `respin-picture`, `check-final`, `compare-floorplan`, `respin-signoff` (both configurations, own checks, view checks) |
-| `make signoff` | everything from a clean checkout: the four releases' databases (releases 2.0 and 1.2 laid out side by side), the eight sign-off configurations, the own checks and the view checks of each |
+| `make signoff` | everything from a clean checkout: the databases of releases 1.0, 2.0 and 1.2 (releases 2.0 and 1.2 laid out side by side), their six sign-off configurations, the own checks and the view checks of each |
 
 CI runs `.ci/run`, which calls `make ci`.
 
