@@ -20,7 +20,10 @@ short frame (Clocking, Ring node); the functional assertions stay silent in
 scan shift, in capture and until the resets after test mode; and capture
 pulses `ring_clk` two `clk` periods or more after `clk`, with the hold
 checks between the two clocks kept and timed in capture (Clocking, Test
-protocol). Release 1.1's ECO, which release 1.2 replaces, was not mended.
+protocol). Release 1.2 passes sign-off with them; releases 1.0 and 2.0 do
+not yet (Closed and open), so their last signed-off layouts are those from
+before the mends. Release 1.1's ECO, which release 1.2 replaces, was not
+mended.
 
 ## Release 1.2
 
