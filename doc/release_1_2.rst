@@ -177,6 +177,8 @@ global routing holding back a tenth of M6 and a fifth of M4: SIGNOFF PASS for ``
 SS, hold +7.8 ps at FF, static drop 1.52% and 1.59% (softmax) and 0.80%
 and 0.78% (shift), 40.34 mW and 20.67 mW, the L at 54.22% with the spares
 (54.11% without), no SLVT cell, 16 chains of 419 to 423 flops, 237 cycles
-a softmax row. ``signoff run --release`` was not run on it.
+a softmax row. Run r32-release12 ran sign-off of both configurations with
+the release bars on the same layout: SIGNOFF PASS for each, the record
+check 20 of 20.
 Runs r29-release12 and r30-release12 signed off the layout before the
 mends; r28-respin-layout records the layouts before those.

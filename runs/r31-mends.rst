@@ -210,6 +210,7 @@ Final DEFs (SHA-256): release 1.0 ``4daedae2df34...``, release 2.0
 Not run
 -------
 
-``signoff run --release`` on any of the three layouts. The Integration
+``signoff run --release`` on releases 1.0 and 2.0 (release 1.2's followed
+in r32-release12, PASS). The Integration
 document's figures were not measured again on these layouts.
 

@@ -29,3 +29,4 @@ r28-respin-layout,45e0e2a,"release 1.2 with spares: layouts spare 1 to 6; sign-o
 r29-release12,9b32de6,"sign-off (make signoff from a clean clone: four releases' databases, releases 2.0 and 1.2 laid out side by side; vpu; vpu-shift; vpu-eco1; vpu-eco1-shift; vpu-900; vpu-900-shift; vpu-12; vpu-12-shift; own checks of each release after its shift run; view checks of each)",0.044,0.000,0.009,0,0,17119,60247,"make exit 0 in 3 h 21 min; SIGNOFF PASS vpu, vpu-shift, vpu-900, vpu-900-shift, vpu-12 and vpu-12-shift; vpu-eco1 and vpu-eco1-shift OPEN, only equiv; --record added vpu-12's and vpu-12-shift's rows (8093429); release 1.2: setup +44.4 ps at SS, hold +9.5 ps at FF, L 54.30% with 35.5 um2 of spares, IR 1.52/1.58% softmax and 0.63/0.75% shift, 40.3 and 20.7 mW; every own and view check of the four releases passes; releases 1.0 and 1.1 byte for byte r25's, release 2.0's figures r25's"
 r30-release12,8093429,"sign-off with the release bars (signoff run --release) of vpu-12 and vpu-12-shift on r29-release12's layout, nothing rebuilt",0.044,0.000,0.009,0,0,17119,60247,"SIGNOFF PASS vpu-12 and vpu-12-shift with the release bars, record check 20 of 20 each; figures equal r29-release12's (40.29 and 20.66 mW; drop 1.58% and 0.75% on the worst rail)"
 r31-mends,6a39ad0,"sign-off (make signoff of 6a39ad0: releases 1.0, 2.0 and 1.2 laid out with the mends of the ring node, the assertions in test mode and the capture timing; vpu; vpu-shift; vpu-900; vpu-900-shift; vpu-12; vpu-12-shift; own checks of each release after its shift run; view checks of each); trials 1 to 8 of the flow before it",0.044,0.000,0.008,0,0,16982,60071,"release 1.2 figures (area: sign-off's 7,852.6 um2 of cells plus 9,129 um2 of SRAM outlines; cells: the layout picture's count): SIGNOFF PASS vpu-12 and vpu-12-shift, IR 1.52/1.59% softmax and 0.80/0.78% shift, 40.34 and 20.67 mW, L 54.22% with spares; SIGNOFF FAIL vpu and vpu-shift (gatesim test=shift on the final netlist: 2 result words between test mode and the reset; shift power and ir could not run), setup +49.1 ps, hold +10.1 ps; SIGNOFF FAIL vpu-900 and vpu-900-shift (the same gatesim item; port skew of clk 88.4 ps at SS against 55.6), setup +13.6 ps, hold +10.1 ps, L 54.71% over the grade's budget; --record rows of vpu-12 and vpu-12-shift committed, the others' rows kept from the signed-off layouts"
+r32-release12,c09174f,"sign-off with the release bars (signoff run --release) of vpu-12 and vpu-12-shift on r31-mends' layout, nothing rebuilt",0.044,0.000,0.008,0,0,16982,60071,"SIGNOFF PASS vpu-12 and vpu-12-shift with the release bars, record check 20 of 20 each; figures equal r31-mends'"

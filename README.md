@@ -49,7 +49,7 @@ signoff` of `6a39ad0`, whose `--record` wrote their rows into
 `runs/signoff.csv`): setup +43.9 ps at SS, hold +7.8 ps at FF, static drop
 1.52% / 1.59% (softmax) and 0.80% / 0.78% (shift), 40.34 and 20.67 mW, the
 L at 54.22% with the spares, every check of both configurations passing.
-Its own checks passed (latency and loops, shares, the floorplan check and comparison, the reset runs, the shift simulation through the 16 chains with 0 misses, the shift switching with a peak ratio of 2.85, the clock report, both spare checks, with the farthest cell 19.60 um from a whole cluster), and so did the checks of its hand-off views (LEF pins, scan chain definition, top-level harness). `signoff run --release` was not run on this layout. The layout
+Its own checks passed (latency and loops, shares, the floorplan check and comparison, the reset runs, the shift simulation through the 16 chains with 0 misses, the shift switching with a peak ratio of 2.85, the clock report, both spare checks, with the farthest cell 19.60 um from a whole cluster), and so did the checks of its hand-off views (LEF pins, scan chain definition, top-level harness). Run r32-release12 ran `signoff run --release` of both configurations on this layout from a clean checkout of `c09174f`: SIGNOFF PASS for each with the release bars, the record check 20 of 20. The layout
 before the mends (r29-release12, r30-release12) is superseded.
 
 ## Release 2.0
@@ -120,7 +120,7 @@ longer build it. The patches in `eco/` still make the sources that release
 
 | Release | Commit | Runs | Status |
 |---|---|---|---|
-| 1.2 | `6a39ad0` (sources and layout; `8c35f2d` adds its rows to `runs/signoff.csv`) | r31-mends (`make signoff` of `6a39ad0`); earlier layouts r29-release12, r30-release12, r28-respin-layout, r27-respin-numbers | signed off: SIGNOFF PASS `vpu-12` and `vpu-12-shift` in r31-mends; not run with the release bars |
+| 1.2 | `6a39ad0` (sources and layout; `8c35f2d` adds its rows to `runs/signoff.csv`) | r31-mends (`make signoff` of `6a39ad0`), r32-release12 (`signoff run --release` of `c09174f`); earlier layouts r29-release12, r30-release12, r28-respin-layout, r27-respin-numbers | signed off: SIGNOFF PASS `vpu-12` and `vpu-12-shift` in r31-mends and with the release bars in r32-release12 (`c09174f`) |
 | 2.0 | `1769bca` signed off; `6a39ad0` with the mends | r31-mends; r25-release20, r26-release20, r22-grade-signoff, r21-grade-numbers | signed off at `1769bca` (SIGNOFF PASS with the release bars in r26-release20); with the mends SIGNOFF FAIL `vpu-900` (gatesim, port skew) |
 | 1.0 | `7802e1c` signed off; `6a39ad0` with the mends | r31-mends; r13-closure, r14-release | signed off at `7802e1c` (SIGNOFF PASS with the release bars in r14-release); with the mends SIGNOFF FAIL `vpu` (gatesim) |
 | 1.1 | `f350900` (the ECO's scripts and configurations; its last sign-off r29-release12 of `9b32de6`) | r29-release12, r25-release20, r20-own-shift-power, r19-eco1-apart, r18-release11-cause, r17-eco1-cause, r16-release11 | not signed off: equiv open (82 of 6,742 registers undecided, cause found, five attempts); replaced by release 1.2 |
@@ -257,7 +257,7 @@ Open after r31-mends, each with its figure and cause:
   measured in r31: sign-off takes their activity from `test=shift` on the
   final netlist, which fails, and their own checks' shift switching had no
   shift power to scale to.
-- `signoff run --release` was not run on r31's layouts.
+- `signoff run --release` ran on release 1.2's r31 layout only (r32-release12, PASS); releases 1.0 and 2.0 failed sign-off before it.
 - Release 2.0's post-route ECO may take setup down to the grade's routed
   target of 5 ps (in r31 the flow read +8.3 ps after it, and sign-off
   +13.6 ps); releases 1.0 and 1.2 keep the 2 ps allowance below 50 ps.
