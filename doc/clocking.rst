@@ -242,10 +242,19 @@ outputs are active high and drive synchronous resets only.
 
 The first two stages are set asynchronously by the pin and release
 synchronously, and two plain registers follow them. ``rst`` is the last of
-the four, so it changes only on a rising edge of its clock, for assertion as
-well as release. An asynchronous assertion would drop ``op_ready``,
-``tile_ready`` and ``res_valid`` through their AND gates at any time, also
-inside the neighbour's setup window. The port gates take the same ``rst``.
+the four, so in functional mode it changes only on a rising edge of its
+clock, for assertion as well as release. An asynchronous assertion would
+drop ``op_ready``, ``tile_ready`` and ``res_valid`` through their AND gates
+at any time, also inside the neighbour's setup window. The port gates take
+the same ``rst``.
+
+A fifth register, ``after_test``, is set by ``test_mode`` at once and
+cleared on the first rising edge at which the last stage is high. The output
+is the OR of the two, so when test mode ends ``rst`` and ``ring_rst`` rise
+at once, with the clocks stopped, and stay high until each pin's own reset
+has passed its synchronizer. Neither the logic nor the port gates act on the
+state that the scan chains left, also when the clocks run before the resets
+of step 4 of the test protocol.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +267,9 @@ inside the neighbour's setup window. The port gates take the same ``rst``.
      - falls on the fourth rising edge after the rise
    * - ``test_mode`` high
      - low, whatever the pin
+   * - ``test_mode`` falls
+     - rises at once; falls on the fourth rising edge after the pin rises
+       from a reset that began after test mode
 
 Both are within the four cycles of the interface. The clock must run while
 the pin is low. A pin pulse shorter than a clock cycle still sets the first
@@ -502,7 +514,7 @@ Scan
 
 Every register under ``u_clock_ctrl`` stays out of the scan chains: the
 generator (``count``, ``armed``, ``shift_q``), ``scan_phase`` and the four
-stages of each reset synchronizer. Every other register of these units has a
+stages and ``after_test`` of each reset synchronizer. Every other register of these units has a
 synchronous reset or none and is scanned, the synchronizers included.
 
 Verification
@@ -531,7 +543,10 @@ flight carries, or to the reset value on an edge with ``rst`` high, and that
    * - ``reset_timing``
      - at nine phases of the pin against ``clk``: assertion on the second and
        release on the fourth rising edge, ``rst`` changing only on rising
-       edges; a pin pulse of half a cycle; the test-mode bypass
+       edges or with ``test_mode``; a pin pulse of half a cycle; the
+       test-mode bypass; both resets high at once when test mode ends with
+       the pins high, held with the clocks running until each pin's own
+       reset, and released by it
    * - ``hop_addressing``
      - a write to unit 1 changes unit 1 alone and the reverse; reads of every
        register; errors for read-only registers and missing addresses;
@@ -583,6 +598,8 @@ the build folder, and missed as follows.
      - ``shift``
    * - ``rst`` taken from the second synchronizer stage
      - ``reset_timing``
+   * - resets low after test mode until the pins' resets
+     - ``reset_timing`` (3 misses on the synchronizer without ``after_test``)
 
 Not checked here: the order of an error event and a clearing write in one
 cycle (no test puts them in one cycle), the clock ratio on which the

@@ -10,6 +10,7 @@ module vpu_reset_sync (
   logic stage2;
   logic stage3;
   logic stage4;
+  logic after_test;
 
   // test mode holds the pin inactive
   assign pin_rst_n = rst_n | test_mode;
@@ -33,7 +34,19 @@ module vpu_reset_sync (
     stage4 <= stage3;
   end
 
+  // after test mode the reset stays asserted until the pin's reset has
+  // reached stage4, so that neither the logic nor the port gates act on the
+  // state that the scan chains left. test_mode sets the register at once,
+  // without a clock edge
+  always_ff @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      after_test <= 1'b1;
+    end else if (stage4) begin
+      after_test <= 1'b0;
+    end
+  end
+
   // bypass in test mode
-  assign rst = stage4 & ~test_mode;
+  assign rst = (stage4 | after_test) & ~test_mode;
 
 endmodule

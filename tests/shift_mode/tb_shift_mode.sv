@@ -249,6 +249,35 @@ module tb_shift_mode;
     end
   endtask
 
+  // from the end of test mode until rst_n rises at the end of the resets,
+  // no port may act and no result word may leave
+  bit watch_quiet = 1'b0;
+  int quiet_cycles = 0;
+
+  always @(before_rise) begin
+    if (watch_quiet) begin
+      quiet_cycles++;
+      if (op_ready !== 1'b0 || tile_ready !== 1'b0 || res_valid !== 1'b0)
+        miss($sformatf("port active %0d cycles after test mode: op_ready %b tile_ready %b res_valid %b",
+                       quiet_cycles, op_ready, tile_ready, res_valid));
+    end
+  end
+
+  always @(posedge rst_n)
+    watch_quiet = 1'b0;
+
+  // both internal resets high, so that the checks are off too. The ring
+  // node's frame strobe is a plain register: it is low once a ring edge has
+  // passed with ring_rst high
+  task automatic expect_held(string when, bit ring_edge_passed);
+    if (ring_edge_passed && ring_out_frame !== 1'b0)
+      miss($sformatf("%s: ring_out_frame %b", when, ring_out_frame));
+    if (dut.rst !== 1'b1 || dut.ring_rst !== 1'b1)
+      miss($sformatf("%s: rst %b ring_rst %b, both high expected", when, dut.rst, dut.ring_rst));
+    if (op_ready !== 1'b0 || tile_ready !== 1'b0 || res_valid !== 1'b0)
+      miss($sformatf("%s: op_ready %b tile_ready %b res_valid %b", when, op_ready, tile_ready, res_valid));
+  endtask
+
   // the checks are live only with test mode and shift off, the core out of
   // reset and four cycles of reset counted in each checking unit
   task automatic expect_checks_live(string when);
@@ -338,15 +367,23 @@ module tb_shift_mode;
     if (out_of_step_cycles == 0)
       miss("the valids were never out of step in shift: the stimulus missed the hazard");
 
-    // leave test mode; the clocks run a while before the resets
+    // leave test mode; the clocks run a while before the resets. Both
+    // internal resets rise as test mode ends and hold the core and the ring
+    // node until the pins' resets, so no port acts on the shifted state
     stop_clocks();
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+    #(CLK_HALF_NS);
+    expect_held("as test mode ends", 1'b0);
+    watch_quiet = 1'b1;
     start_clocks();
     repeat (OPEN_WINDOW_EDGES) @(negedge clk);
-    expect_checks_off("between test mode and the resets");
+    @(negedge ring_clk);
+    expect_held("between test mode and the resets", 1'b1);
     reset_both();
+    if (quiet_cycles < OPEN_WINDOW_EDGES)
+      miss($sformatf("ports watched in only %0d cycles after test mode", quiet_cycles));
     expect_checks_live("after the resets");
 
     // a complete operation against the model

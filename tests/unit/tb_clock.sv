@@ -155,10 +155,19 @@ module tb_clock;
     last_clk_edge = $time;
   end
 
+  // test_mode changes only with the clocks stopped, and the resets follow it at once
+  time test_mode_change_time = -1;
+
+  task automatic set_test_mode(input logic value);
+    test_mode = value;
+    test_mode_change_time = $time;
+  endtask
+
   always @(rst) begin
     rst_change_time = $time;
     if (test_name == "reset_timing") begin
-      check($time == last_clk_edge, $sformatf("rst changed at %0t, off the clock edge %0t", $time, last_clk_edge));
+      check($time == last_clk_edge || $time == test_mode_change_time,
+            $sformatf("rst changed at %0t, off the clock edge %0t", $time, last_clk_edge));
     end
   end
 
@@ -224,7 +233,7 @@ module tb_clock;
 
     // test mode holds the resets inactive
     stop_clock();
-    test_mode = 1'b1;
+    set_test_mode(1'b1);
     #1;
     check(rst == 1'b0 && ring_rst == 1'b0, "test mode does not hold the resets inactive");
     start_clock();
@@ -233,10 +242,67 @@ module tb_clock;
     repeat (10) @(posedge ring_clk);
     check(rst == 1'b0 && ring_rst == 1'b0, "reset pin reached the logic in test mode");
     stop_clock();
-    test_mode = 1'b0;
+    set_test_mode(1'b0);
     start_clock();
     repeat (10) @(posedge ring_clk);
     check(rst == 1'b1 && ring_rst == 1'b1, "resets not asserted after test mode");
+
+    // leaving test mode with the pins high: the resets rise at once, with the
+    // clocks stopped, and stay high until each pin's own reset has passed its
+    // synchronizer
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (10) @(posedge ring_clk);
+    check(rst == 1'b0 && ring_rst == 1'b0, "resets not released before the second test mode");
+    stop_clock();
+    set_test_mode(1'b1);
+    #1;
+    check(rst == 1'b0 && ring_rst == 1'b0, "second test mode does not hold the resets inactive");
+    start_clock();
+    repeat (10) @(posedge clk);
+    stop_clock();
+    set_test_mode(1'b0);
+    #1;
+    check(rst == 1'b1 && ring_rst == 1'b1,
+          $sformatf("resets %b %b, not high at once when test mode ends", rst, ring_rst));
+    start_clock();
+    repeat (6) @(posedge ring_clk);
+    #1;
+    check(rst == 1'b1 && ring_rst == 1'b1,
+          $sformatf("resets %b %b released after test mode without a reset at the pins", rst, ring_rst));
+
+    // the core pin alone: rst follows it, ring_rst stays high
+    @(posedge clk);
+    #(CLK_HALF / 2);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #(CLK_HALF / 2);
+    rst_n = 1'b1;
+    edges = 0;
+    while (rst && edges < 8) begin
+      @(posedge clk);
+      edges++;
+      #1;
+    end
+    check(edges == 4, $sformatf("release after test mode took %0d edges", edges));
+    check(ring_rst == 1'b1, "ring_rst released by the core pin");
+    repeat (20) @(posedge clk);
+    check(rst == 1'b0, "rst high again after its release");
+
+    // the ring pin releases ring_rst
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    edges = 0;
+    while (ring_rst && edges < 8) begin
+      @(posedge ring_clk);
+      edges++;
+      #1;
+    end
+    check(edges == 4, $sformatf("ring release after test mode took %0d edges", edges));
+    repeat (4) @(posedge ring_clk);
+    check(ring_rst == 1'b0 && rst == 1'b0, "a reset high again after both releases");
   endtask
 
   initial begin
