@@ -72,22 +72,41 @@ global_connect
 # the shift clocks against clk at the quarter multiplexers. The generator's
 # registers move to the root of the clk tree, and buffers delay the rest of
 # the tree behind them until both clocks reach the multiplexers together.
-# Otherwise every shift clock lags clk by the whole tree
-set root [[[$block findInst u_clock_ctrl.u_quarter_mux_0.u_mux] findITerm A1] getNet]
-set delayed {}
-foreach load [$root getITerms] {
-  if {[$load isOutputSignal]} continue
-  lappend delayed [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+# Otherwise every shift clock lags clk by the whole tree. The tree builder
+# may feed the four multiplexers from more than one leaf net: each such net
+# gets its own delay, with all of its loads behind it, so that no quarter
+# and no register beside a multiplexer keeps the undelayed arrival
+set muxes {}
+for {set quarter 0} {$quarter < 4} {incr quarter} {
+  set inst [$block findInst u_clock_ctrl.u_quarter_mux_${quarter}.u_mux]
+  if {$inst eq "NULL"} {
+    error "post_cts: no quarter multiplexer $quarter"
+  }
+  lappend muxes $inst
 }
+set root [[[lindex $muxes 0] findITerm A1] getNet]
+set groups {}
+foreach inst $muxes quarter {0 1 2 3} {
+  set net [[$inst findITerm A1] getNet]
+  if {![dict exists $groups [$net getName]]} {
+    set delayed {}
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      lappend delayed [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    dict set groups [$net getName] [dict create quarters {} delayed $delayed location [$inst getLocation] done 0]
+  }
+  dict with groups [$net getName] {
+    lappend quarters $quarter
+  }
+}
+puts "post_cts: the quarter multiplexers hang on [dict size $groups] clk net(s)"
 foreach inst [$block getInsts] {
   if {![regexp {^u_clock_ctrl\.(count|armed|shift_q)} [$inst getName]]} continue
   set pin [$inst findITerm CLK]
   $pin disconnect
   $pin connect $root
 }
-set mux_input [get_pins -hierarchical *u_quarter_mux_0.u_mux/A1]
-set shift_input [get_pins -hierarchical *u_quarter_mux_0.u_mux/B1]
-lassign [[$block findInst u_clock_ctrl.u_quarter_mux_0.u_mux] getLocation] mux_x mux_y
 
 proc late_arrival {pin clock} {
   with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
@@ -97,15 +116,33 @@ proc late_arrival {pin clock} {
   return $late
 }
 
+# shift clock N rises N clk periods after shift clock 0: that offset is
+# taken off each quarter's lag
 set_propagated_clock [all_clocks]
+set clk_period [get_property [get_clocks clk] period]
 for {set step 0} {$step < 12} {incr step} {
   estimate_parasitics -placement
-  set lag [expr {[late_arrival $shift_input shift_clk0] - [late_arrival $mux_input clk]}]
-  puts "post_cts: shift_clk0 reaches the multiplexers [format %.1f $lag] ps after clk"
-  if {$lag < 20} break
-  insert_buffer -buffer_cell $::env(SMALL_CLOCK_BUFFER) -load_pins $delayed \
-    -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
-    -buffer_name clk_mux_delay -net_name clk_mux_delay
+  set inserted 0
+  foreach name [dict keys $groups] {
+    if {[dict get $groups $name done]} continue
+    set lag -1e9
+    foreach quarter [dict get $groups $name quarters] {
+      set mux_name u_clock_ctrl.u_quarter_mux_${quarter}.u_mux
+      set quarter_lag [expr {[late_arrival [get_pins $mux_name/B1] shift_clk$quarter] - [late_arrival [get_pins $mux_name/A1] clk] - $quarter * $clk_period}]
+      puts "post_cts: shift_clk$quarter reaches its multiplexer [format %.1f $quarter_lag] ps after clk"
+      set lag [expr {max($lag, $quarter_lag)}]
+    }
+    if {$lag < 20} {
+      dict set groups $name done 1
+      continue
+    }
+    lassign [dict get $groups $name location] mux_x mux_y
+    insert_buffer -buffer_cell $::env(SMALL_CLOCK_BUFFER) -load_pins [dict get $groups $name delayed] \
+      -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+      -buffer_name clk_mux_delay -net_name clk_mux_delay
+    incr inserted
+  }
+  if {!$inserted} break
 }
 detailed_placement
 
