@@ -248,13 +248,21 @@ drop ``op_ready``, ``tile_ready`` and ``res_valid`` through their AND gates
 at any time, also inside the neighbour's setup window. The port gates take
 the same ``rst``.
 
-A fifth register, ``after_test``, is set by ``test_mode`` at once and
-cleared on the first rising edge at which the last stage is high. The output
-is the OR of the two, so when test mode ends ``rst`` and ``ring_rst`` rise
-at once, with the clocks stopped, and stay high until each pin's own reset
-has passed its synchronizer. Neither the logic nor the port gates act on the
-state that the scan chains left, also when the clocks run before the resets
-of step 4 of the test protocol.
+A fifth plain register, ``after_test``, is set by ``test_mode`` at once
+and cleared on the first rising edge at which the third stage is high, that
+is by any reset at the pin. The last stage takes the OR of the third stage
+and ``after_test``, so in test mode it is set on the first edge of its
+clock, while the bypass holds the output low. When test mode ends, ``rst``
+and ``ring_rst`` therefore rise with ``test_mode``'s fall, with the clocks
+stopped, and stay high until each pin's own reset has passed its
+synchronizer. Neither the logic nor the port gates act on the state that
+the scan chains left, also when the clocks run before the resets of step 4
+of the test protocol. The output is still the last stage alone, so the
+crossing of ``ring_rst`` into ``vpu_config`` keeps one register as its
+source. ``ring_clk`` runs in test mode only in capture (step 3): after a
+test-mode session with no capture, ``ring_rst`` rises on the first
+``ring_clk`` edge after test mode, and the ring node takes that one edge
+from the shifted state.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +275,7 @@ of step 4 of the test protocol.
      - falls on the fourth rising edge after the rise
    * - ``test_mode`` high
      - low, whatever the pin
-   * - ``test_mode`` falls
+   * - ``test_mode`` falls, after an edge of the clock in test mode
      - rises at once; falls on the fourth rising edge after the pin rises
        from a reset that began after test mode
 

@@ -26,27 +26,29 @@ module vpu_reset_sync (
     end
   end
 
+  // after test mode the reset stays asserted until the pin's reset has
+  // reached stage3, so that the logic does not run from the state that the
+  // scan chains left. test_mode sets after_test at once; through stage4 it
+  // asserts the reset on the first clock edge in test mode, where the bypass
+  // below still holds the output low, so the output rises as test_mode
+  // falls. Any reset at the pin clears after_test
+  always_ff @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      after_test <= 1'b1;
+    end else if (stage3) begin
+      after_test <= 1'b0;
+    end
+  end
+
   // two plain flops, so that assertion also reaches the logic on a clock edge.
   // the asynchronous edge of the pin would otherwise drop the port handshakes
   // inside the neighbour's setup window
   always_ff @(posedge clk) begin
     stage3 <= stage2;
-    stage4 <= stage3;
-  end
-
-  // after test mode the reset stays asserted until the pin's reset has
-  // reached stage4, so that neither the logic nor the port gates act on the
-  // state that the scan chains left. test_mode sets the register at once,
-  // without a clock edge
-  always_ff @(posedge clk or posedge test_mode) begin
-    if (test_mode) begin
-      after_test <= 1'b1;
-    end else if (stage4) begin
-      after_test <= 1'b0;
-    end
+    stage4 <= stage3 | after_test;
   end
 
   // bypass in test mode
-  assign rst = (stage4 | after_test) & ~test_mode;
+  assign rst = stage4 & ~test_mode;
 
 endmodule
