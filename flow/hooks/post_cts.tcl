@@ -73,9 +73,10 @@ global_connect
 # registers move to the root of the clk tree, and buffers delay the rest of
 # the tree behind them until both clocks reach the multiplexers together.
 # Otherwise every shift clock lags clk by the whole tree. The tree builder
-# may feed the four multiplexers from more than one leaf net: each such net
-# gets its own delay, with all of its loads behind it, so that no quarter
-# and no register beside a multiplexer keeps the undelayed arrival
+# may feed the four multiplexers from more than one net, the clock port's
+# among them: each such net gets its own delay, with all of its loads behind
+# it but those that lead to the generator's net, so that no quarter and no
+# register beside a multiplexer keeps the undelayed arrival
 set muxes {}
 for {set quarter 0} {$quarter < 4} {incr quarter} {
   set inst [$block findInst u_clock_ctrl.u_quarter_mux_${quarter}.u_mux]
@@ -85,6 +86,19 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
   lappend muxes $inst
 }
 set root [[[lindex $muxes 0] findITerm A1] getNet]
+
+# the tree's input pins between the clock port and the generator's net: a
+# delay in front of one of them would delay the shift clocks too
+set upstream {}
+set net $root
+while {[set driver [$net getFirstOutput]] ne "NULL"} {
+  set cell [$driver getInst]
+  set input [lindex [lmap term [$cell getITerms] { if {[$term isInputSignal]} { set term } else continue }] 0]
+  if {$input eq "" || [$input getNet] eq "NULL"} break
+  lappend upstream "[$cell getName]/[[$input getMTerm] getName]"
+  set net [$input getNet]
+}
+
 set groups {}
 foreach inst $muxes quarter {0 1 2 3} {
   set net [[$inst findITerm A1] getNet]
@@ -92,9 +106,11 @@ foreach inst $muxes quarter {0 1 2 3} {
     set delayed {}
     foreach load [$net getITerms] {
       if {[$load isOutputSignal]} continue
-      lappend delayed [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      if {$name in $upstream} continue
+      lappend delayed [get_pins $name]
     }
-    dict set groups [$net getName] [dict create quarters {} delayed $delayed location [$inst getLocation] done 0]
+    dict set groups [$net getName] [dict create quarters {} delayed $delayed location [$inst getLocation] done 0 lag 1e9]
   }
   dict with groups [$net getName] {
     lappend quarters $quarter
@@ -120,7 +136,7 @@ proc late_arrival {pin clock} {
 # taken off each quarter's lag
 set_propagated_clock [all_clocks]
 set clk_period [get_property [get_clocks clk] period]
-for {set step 0} {$step < 12} {incr step} {
+for {set step 0} {$step <= 12} {incr step} {
   estimate_parasitics -placement
   set inserted 0
   foreach name [dict keys $groups] {
@@ -136,6 +152,11 @@ for {set step 0} {$step < 12} {incr step} {
       dict set groups $name done 1
       continue
     }
+    if {$lag > [dict get $groups $name lag] - 5} {
+      error "post_cts: the delay in front of quarter(s) [dict get $groups $name quarters] left the lag at [format %.1f $lag] ps"
+    }
+    dict set groups $name lag $lag
+    if {$step == 12} continue
     lassign [dict get $groups $name location] mux_x mux_y
     insert_buffer -buffer_cell $::env(SMALL_CLOCK_BUFFER) -load_pins [dict get $groups $name delayed] \
       -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
@@ -143,6 +164,11 @@ for {set step 0} {$step < 12} {incr step} {
     incr inserted
   }
   if {!$inserted} break
+}
+dict for {name group} $groups {
+  if {![dict get $group done]} {
+    error "post_cts: quarter(s) [dict get $group quarters] still lag clk after 12 delays"
+  }
 }
 detailed_placement
 
