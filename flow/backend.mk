@@ -22,14 +22,18 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 # post-route ECO, in ps: the hold slack to reach in every mode at SS and FF,
 # and the setup slack at SS that a repair may cost before the stage fails.
 # Sign-off read the hold of a ring input (ring_in_data) 3.8 ps below the
-# flow's own timing of one corner a session, and a block's hold reads 4 to
-# 6 ps worse in the NPU top's flat timing than alone, so the margin is 10 ps.
+# flow's own timing of one corner a session, so the margin is 5 ps. A
+# block's hold reads 4 to 6 ps worse in the NPU top's flat timing than
+# alone; a margin of 10 ps for that took 1,420 cells in release 1.0 in
+# r33-reset-hold, on input ports whose hold was 3.4 to 10 ps, and the L
+# over its budget (54.63% against 54% +- 0.5)
 # A mode whose setup slack stays at or above the floor may lose more than
-# the allowed loss: the floor is twice the 25 ps by which the flow's last
-# slack may differ from sign-off's
-export ECO_HOLD_MARGIN = 10
+# the allowed loss: the floor is the 25 ps by which the flow's last slack
+# may differ from sign-off's. In r31-mends sign-off read setup 5 to 15 ps
+# above the flow's own timing after this stage in all three releases
+export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_LOSS  = 2
-export ECO_SETUP_FLOOR = 50
+export ECO_SETUP_FLOOR = 25
 
 # final report
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/hooks/pre_final_report.tcl

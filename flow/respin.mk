@@ -109,10 +109,11 @@ GRADE_STAMP_VARS    = $(SPARE_VARS)
 GRADE_FLOW_VARS      = $(SPARE_VARS)
 GRADE_ROUTE_STAMP    = $(GRADE_FLOW_VARS)
 
-# the post-route ECO lifts every hold endpoint under its margin. At release
-# 1.0's 10 ps it added 1,256 cells (97 um2) to a routed layout whose worst
-# hold was already 9.2 ps, which took the L over 54.5% (r28-respin-layout);
-# 5 ps keeps room for sign-off's timing, 1.8 ps below the router's there
+# the post-route ECO lifts every hold endpoint under its margin. At 10 ps,
+# the margin before r33-reset-hold, it added 1,256 cells (97 um2) to a
+# routed layout whose worst hold was already 9.2 ps, which took the L over
+# 54.5% (r28-respin-layout); 5 ps, now every release's margin, keeps room
+# for sign-off's timing, 1.8 ps below the router's there
 GRADE_ECO_VARS = ECO_HOLD_MARGIN=5
 
 # the project's own checks of release 1.2: those of release 2.0, and the spares
