@@ -73,10 +73,9 @@ global_connect
 # registers move to the root of the clk tree, and buffers delay the rest of
 # the tree behind them until both clocks reach the multiplexers together.
 # Otherwise every shift clock lags clk by the whole tree. The tree builder
-# may feed the four multiplexers from more than one net, the clock port's
-# among them: each such net gets its own delay, with all of its loads behind
-# it but those that lead to the generator's net, so that no quarter and no
-# register beside a multiplexer keeps the undelayed arrival
+# may feed the four multiplexers from different nets, the clock port's among
+# them (r31-mends, r33-reset-hold): all four first move onto quarter 0's
+# net, so that one delay serves them all and the quarters stay in step
 set muxes {}
 for {set quarter 0} {$quarter < 4} {incr quarter} {
   set inst [$block findInst u_clock_ctrl.u_quarter_mux_${quarter}.u_mux]
@@ -86,43 +85,27 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
   lappend muxes $inst
 }
 set root [[[lindex $muxes 0] findITerm A1] getNet]
-
-# the tree's input pins between the clock port and the generator's net: a
-# delay in front of one of them would delay the shift clocks too
-set upstream {}
-set net $root
-while {[set driver [$net getFirstOutput]] ne "NULL"} {
-  set cell [$driver getInst]
-  set input [lindex [lmap term [$cell getITerms] { if {[$term isInputSignal]} { set term } else continue }] 0]
-  if {$input eq "" || [$input getNet] eq "NULL"} break
-  lappend upstream "[$cell getName]/[[$input getMTerm] getName]"
-  set net [$input getNet]
+set moved 0
+foreach inst $muxes {
+  set term [$inst findITerm A1]
+  if {[$term getNet] eq $root} continue
+  $term disconnect
+  $term connect $root
+  incr moved
 }
-
-set groups {}
-foreach inst $muxes quarter {0 1 2 3} {
-  set net [[$inst findITerm A1] getNet]
-  if {![dict exists $groups [$net getName]]} {
-    set delayed {}
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} continue
-      set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
-      if {$name in $upstream} continue
-      lappend delayed [get_pins $name]
-    }
-    dict set groups [$net getName] [dict create quarters {} delayed $delayed location [$inst getLocation] done 0 lag 1e9]
-  }
-  dict with groups [$net getName] {
-    lappend quarters $quarter
-  }
+puts "post_cts: $moved quarter multiplexer(s) moved onto quarter 0's clk net [$root getName]"
+set delayed {}
+foreach load [$root getITerms] {
+  if {[$load isOutputSignal]} continue
+  lappend delayed [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
 }
-puts "post_cts: the quarter multiplexers hang on [dict size $groups] clk net(s)"
 foreach inst [$block getInsts] {
   if {![regexp {^u_clock_ctrl\.(count|armed|shift_q)} [$inst getName]]} continue
   set pin [$inst findITerm CLK]
   $pin disconnect
   $pin connect $root
 }
+lassign [[lindex $muxes 0] getLocation] mux_x mux_y
 
 proc late_arrival {pin clock} {
   with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
@@ -133,41 +116,99 @@ proc late_arrival {pin clock} {
 }
 
 # shift clock N rises N clk periods after shift clock 0: that offset is
-# taken off each quarter's lag
+# taken off each quarter's lag, and the worst quarter decides
 set_propagated_clock [all_clocks]
 set clk_period [get_property [get_clocks clk] period]
+set aligned 0
+set last_lag 1e9
 for {set step 0} {$step <= 12} {incr step} {
   estimate_parasitics -placement
-  set inserted 0
-  foreach name [dict keys $groups] {
-    if {[dict get $groups $name done]} continue
-    set lag -1e9
-    foreach quarter [dict get $groups $name quarters] {
-      set mux_name u_clock_ctrl.u_quarter_mux_${quarter}.u_mux
-      set quarter_lag [expr {[late_arrival [get_pins $mux_name/B1] shift_clk$quarter] - [late_arrival [get_pins $mux_name/A1] clk] - $quarter * $clk_period}]
-      puts "post_cts: shift_clk$quarter reaches its multiplexer [format %.1f $quarter_lag] ps after clk"
-      set lag [expr {max($lag, $quarter_lag)}]
-    }
-    if {$lag < 20} {
-      dict set groups $name done 1
-      continue
-    }
-    if {$lag > [dict get $groups $name lag] - 5} {
-      error "post_cts: the delay in front of quarter(s) [dict get $groups $name quarters] left the lag at [format %.1f $lag] ps"
-    }
-    dict set groups $name lag $lag
-    if {$step == 12} continue
-    lassign [dict get $groups $name location] mux_x mux_y
-    insert_buffer -buffer_cell $::env(SMALL_CLOCK_BUFFER) -load_pins [dict get $groups $name delayed] \
-      -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
-      -buffer_name clk_mux_delay -net_name clk_mux_delay
-    incr inserted
+  set lag -1e9
+  for {set quarter 0} {$quarter < 4} {incr quarter} {
+    set mux_name u_clock_ctrl.u_quarter_mux_${quarter}.u_mux
+    set quarter_lag [expr {[late_arrival [get_pins $mux_name/B1] shift_clk$quarter] - [late_arrival [get_pins $mux_name/A1] clk] - $quarter * $clk_period}]
+    puts "post_cts: shift_clk$quarter reaches its multiplexer [format %.1f $quarter_lag] ps after clk"
+    set lag [expr {max($lag, $quarter_lag)}]
   }
-  if {!$inserted} break
+  if {$lag < 20} {
+    set aligned 1
+    break
+  }
+  if {$lag > $last_lag - 5} {
+    error "post_cts: a delay in front of the multiplexers left the lag at [format %.1f $lag] ps"
+  }
+  set last_lag $lag
+  if {$step == 12} break
+  insert_buffer -buffer_cell $::env(SMALL_CLOCK_BUFFER) -load_pins $delayed \
+    -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+    -buffer_name clk_mux_delay -net_name clk_mux_delay
 }
-dict for {name group} $groups {
-  if {![dict get $group done]} {
-    error "post_cts: quarter(s) [dict get $group quarters] still lag clk after 12 delays"
+if {!$aligned} {
+  error "post_cts: the shift clocks still lag clk after 12 delays"
+}
+
+# the core reset synchronizer drives the port gates, so its registers count
+# among the port registers, whose clock must arrive within 5% of the period
+# of the mean. The tree builder balances them against the multiplexers'
+# inputs, before the delay above, and they may hang on another net than
+# quarter 0's. Where they arrive over 20 ps before the registers behind the
+# multiplexers, buffers on their own clock pins delay them
+proc quarter_registers {mux count} {
+  set frontier [list [[$mux findITerm Y] getNet]]
+  set found {}
+  while {[llength $frontier] && [llength $found] < $count} {
+    set next {}
+    foreach net $frontier {
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+          }
+        } elseif {[[$term getMTerm] getName] eq "CLK" && [llength $found] < $count} {
+          lappend found [get_pins [$inst getName]/CLK]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+set sync_pins {}
+set stage4 ""
+foreach inst [$block getInsts] {
+  if {![string match u_clock_ctrl.u_core_reset_sync.* [$inst getName]]} continue
+  set term [$inst findITerm CLK]
+  if {$term eq "NULL"} continue
+  set pin [get_pins [$inst getName]/CLK]
+  dict lappend sync_pins [[$term getNet] getName] $pin
+  if {[string match u_clock_ctrl.u_core_reset_sync.stage4* [$inst getName]]} {
+    set stage4 $pin
+  }
+}
+if {![dict size $sync_pins] || $stage4 eq ""} {
+  error "post_cts: no registers of the core reset synchronizer"
+}
+for {set step 0} {$step <= 12} {incr step} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach mux $muxes {
+    foreach pin [quarter_registers $mux 48] {
+      lappend arrivals [late_arrival $pin clk]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set early [expr {$median - [late_arrival $stage4 clk]}]
+  puts "post_cts: the core reset synchronizer's clock [format %.1f $early] ps before the quarters' median ([llength $arrivals] registers)"
+  if {$early < 20} break
+  if {$step == 12} {
+    error "post_cts: the core reset synchronizer still [format %.1f $early] ps early after 12 delays"
+  }
+  dict for {net pins} $sync_pins {
+    insert_buffer -buffer_cell $::env(SMALL_CLOCK_BUFFER) -load_pins $pins \
+      -buffer_name reset_sync_delay -net_name reset_sync_delay
   }
 }
 detailed_placement
