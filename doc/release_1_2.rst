@@ -130,7 +130,8 @@ of the minimum set, with a flip-flop in every second one, take 35.52 um2.
 An XOR2 and a buffer in every cluster (44.69 um2) fitted that estimate, but
 the layout with them grew 27 um2 more than release 1.0 in its repairs and
 filled the L to 54.52% (r28-respin-layout), so release 1.2 has the minimum
-set alone. Its final layout of r31-mends fills the L to 54.22% with the 35.5 um2 of spares, 54.11% without.
+set alone. Its final layout of r33-reset-hold fills the L to 54.27% with
+the 35.5 um2 of spares, 54.16% without.
 
 Use in an ECO
 ~~~~~~~~~~~~~
@@ -170,15 +171,17 @@ own shift power, insertion delay and skew) with the two spare checks, run by
 Result
 ------
 
-Run r31-mends, ``make signoff`` of commit ``6a39ad0``, laid release 1.2 out
-anew with the mends of the ring node, of the assertions in test mode and
-of the capture timing, in release 1.0's slot with the strip at 20% and
-global routing holding back a tenth of M6 and a fifth of M4: SIGNOFF PASS for ``vpu-12`` and ``vpu-12-shift``: setup +43.9 ps at
-SS, hold +7.8 ps at FF, static drop 1.52% and 1.59% (softmax) and 0.80%
-and 0.78% (shift), 40.34 mW and 20.67 mW, the L at 54.22% with the spares
-(54.11% without), no SLVT cell, 16 chains of 419 to 423 flops, 237 cycles
-a softmax row. Run r32-release12 ran sign-off of both configurations with
-the release bars on the same layout: SIGNOFF PASS for each, the record
-check 20 of 20.
+Run r33-reset-hold, ``make signoff`` of commit ``3086bc3``, laid release
+1.2 out anew with the mends of the ring node, of the assertions in test
+mode, of the capture timing and of the resets after test mode, in release
+1.0's slot with the strip at 20% and global routing holding back a tenth of
+M6 and a fifth of M4: SIGNOFF PASS for ``vpu-12`` and ``vpu-12-shift``:
+setup +53.6 ps at SS (+58.6 ps in func), hold +11.9 ps at FF, static drop
+1.53% and 1.57% (softmax) and 0.53% / 0.78% (shift), 40.35 mW and 20.70 mW, the L
+at 54.27% with the spares (54.16% without), no SLVT cell, 237 cycles a
+softmax row. The release bars (``signoff run --release``) were not run on
+this layout. Run r31-mends laid out the mends but the reset after test
+mode, and r32-release12 signed that layout off with the release bars; both
+are superseded.
 Runs r29-release12 and r30-release12 signed off the layout before the
 mends; r28-respin-layout records the layouts before those.

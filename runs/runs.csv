@@ -30,3 +30,4 @@ r29-release12,9b32de6,"sign-off (make signoff from a clean clone: four releases'
 r30-release12,8093429,"sign-off with the release bars (signoff run --release) of vpu-12 and vpu-12-shift on r29-release12's layout, nothing rebuilt",0.044,0.000,0.009,0,0,17119,60247,"SIGNOFF PASS vpu-12 and vpu-12-shift with the release bars, record check 20 of 20 each; figures equal r29-release12's (40.29 and 20.66 mW; drop 1.58% and 0.75% on the worst rail)"
 r31-mends,6a39ad0,"sign-off (make signoff of 6a39ad0: releases 1.0, 2.0 and 1.2 laid out with the mends of the ring node, the assertions in test mode and the capture timing; vpu; vpu-shift; vpu-900; vpu-900-shift; vpu-12; vpu-12-shift; own checks of each release after its shift run; view checks of each); trials 1 to 8 of the flow before it",0.044,0.000,0.008,0,0,16982,60071,"release 1.2 figures (area: sign-off's 7,852.6 um2 of cells plus 9,129 um2 of SRAM outlines; cells: the layout picture's count): SIGNOFF PASS vpu-12 and vpu-12-shift, IR 1.52/1.59% softmax and 0.80/0.78% shift, 40.34 and 20.67 mW, L 54.22% with spares; SIGNOFF FAIL vpu and vpu-shift (gatesim test=shift on the final netlist: 2 result words between test mode and the reset; shift power and ir could not run), setup +49.1 ps, hold +10.1 ps; SIGNOFF FAIL vpu-900 and vpu-900-shift (the same gatesim item; port skew of clk 88.4 ps at SS against 55.6), setup +13.6 ps, hold +10.1 ps, L 54.71% over the grade's budget; --record rows of vpu-12 and vpu-12-shift committed, the others' rows kept from the signed-off layouts"
 r32-release12,c09174f,"sign-off with the release bars (signoff run --release) of vpu-12 and vpu-12-shift on r31-mends' layout, nothing rebuilt",0.044,0.000,0.008,0,0,16982,60071,"SIGNOFF PASS vpu-12 and vpu-12-shift with the release bars, record check 20 of 20 each; figures equal r31-mends'"
+r33-reset-hold,3086bc3,"sign-off (make signoff of 3086bc3: releases 1.0, 2.0 and 1.2 laid out with the reset held after test mode, the quarter multiplexers on one clk net and the core reset synchronizer delayed to the quarters; vpu; vpu-shift; vpu-900; vpu-900-shift; vpu-12; vpu-12-shift; own checks of each release after its shift run; view checks of each); trials 1 to 4 of the flow before it",0.019,0.000,0.0055,0,0,16966,59390,"WNS and worst hold are the worst of the three releases (release 2.0, func); area and cells are release 1.0's (sign-off's 7,836.9 um2 of cells plus 9,129 um2 of SRAM outlines; placed cells); make exit 0 in 2 h 59 min; SIGNOFF PASS for all six configurations; release 1.0 setup +30.8 ps, hold +11.4 ps, L 54.17%; release 2.0 setup +19.1 ps, hold +5.5 ps, port skew of clk 18.7 ps, L 54.49%, SLVT 5.26%; release 1.2 setup +53.6 ps, hold +11.9 ps, L 54.27% with spares; IR at most 1.78% softmax and 1.41% shift; every own and view check passes; --record rows of all six configurations committed (9b5f940)"

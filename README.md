@@ -11,19 +11,20 @@ clock gating, its 900 MHz speed grade (release 2.0) and its respin with
 spare cells (release 1.2) in the same slot.
 The NPU top places four copies of it.
 
-![Routed layout of release 1.2 (run r31-mends): release 1.0's L-shaped die, SRAMs and pins, the standard cells, and in red the 352 spare cells in 37 clusters](runs/r31-release12-spares.png)
+![Routed layout of release 1.2 (run r33-reset-hold): release 1.0's L-shaped die, SRAMs and pins, the standard cells, and in red the 352 spare cells in 37 clusters](runs/r33-release12-spares.png)
 
 The three releases that the project delivers, 1.0, 2.0 and 1.2, were laid
-out anew in r31-mends with three mends: the ring node drops a frame that is
+out anew in r33-reset-hold and pass sign-off there, each in both of its
+configurations. They carry four mends: the ring node drops a frame that is
 under way when a ring reset ends, instead of sending its tail on as a false
 short frame (Clocking, Ring node); the functional assertions stay silent in
-scan shift, in capture and until the resets after test mode; and capture
-pulses `ring_clk` two `clk` periods or more after `clk`, with the hold
-checks between the two clocks kept and timed in capture (Clocking, Test
-protocol). Release 1.2 passes sign-off with them; releases 1.0 and 2.0 do
-not yet (Closed and open), so their last signed-off layouts are those from
-before the mends. Release 1.1's ECO, which release 1.2 replaces, was not
-mended.
+scan shift, in capture and until the resets after test mode; capture pulses
+`ring_clk` two `clk` periods or more after `clk`, with the hold checks
+between the two clocks kept and timed in capture (Clocking, Test protocol);
+and both internal resets rise as test mode ends and hold the core, the ring
+node and the port gates until the pins' resets, so that no port acts on the
+state that the scan chains left (Clocking, Resets). Release 1.1's ECO,
+which release 1.2 replaces, was not mended.
 
 ## Release 1.2
 
@@ -40,17 +41,18 @@ inverters, an AOI22 and an OAI22 with their own tie cell), with a scan
 flip-flop in every second cluster, stand on a staggered 30 um grid, LOCKED,
 inputs tied and outputs open. It is built by `make GRADE=12` in
 `build/vpu12`; the configurations are `vpu-12` and `vpu-12-shift`, and
-`doc/release_1_2_spares.csv` lists the spares of the r31-mends layout for
-ECO work.
+`doc/release_1_2_spares.csv` lists the spares of the r33-reset-hold layout
+for ECO work.
 
-**Status: release 1.2 with the mends is signed off by sign-off's verdicts:
-SIGNOFF PASS for `vpu-12` and `vpu-12-shift` in r31-mends** (`make
-signoff` of `6a39ad0`, whose `--record` wrote their rows into
-`runs/signoff.csv`): setup +43.9 ps at SS, hold +7.8 ps at FF, static drop
-1.52% / 1.59% (softmax) and 0.80% / 0.78% (shift), 40.34 and 20.67 mW, the
-L at 54.22% with the spares, every check of both configurations passing.
-Its own checks passed (latency and loops, shares, the floorplan check and comparison, the reset runs, the shift simulation through the 16 chains with 0 misses, the shift switching with a peak ratio of 2.85, the clock report, both spare checks, with the farthest cell 19.60 um from a whole cluster), and so did the checks of its hand-off views (LEF pins, scan chain definition, top-level harness). Run r32-release12 ran `signoff run --release` of both configurations on this layout from a clean checkout of `c09174f`: SIGNOFF PASS for each with the release bars, the record check 20 of 20. The layout
-before the mends (r29-release12, r30-release12) is superseded.
+**Status: release 1.2 is signed off by sign-off's verdicts: SIGNOFF PASS
+for `vpu-12` and `vpu-12-shift` in r33-reset-hold** (`make signoff` of
+`3086bc3`, whose `--record` wrote their rows into `runs/signoff.csv`):
+setup +53.6 ps at SS (shift; +58.6 ps in func), hold +11.9 ps at FF, port
+skew of `clk` 25.6 ps at SS, static drop 1.53% / 1.57% (softmax) and
+0.53% / 0.78% (shift), 40.35 and 20.70 mW, the L at 54.27% with the spares
+(54.16% without). Its own checks passed (latency and loops, shares, the floorplan check and comparison, the reset runs, the shift simulation through the 16 chains with 0 misses, the shift switching with a peak ratio of 2.88, the clock report, both spare checks, with the farthest cell 19.69 um from a whole cluster), and so did the checks of its hand-off views. `signoff run --release` was not run on this
+layout. The layouts of r31-mends (with the release bars in r32-release12)
+and of r29-release12 and r30-release12 are superseded.
 
 ## Release 2.0
 
@@ -68,15 +70,17 @@ flow's own repairs use no SLVT and mend no setup. It is built by `make
 GRADE=900` in `build/vpu900`; the configurations are `vpu-900` and
 `vpu-900-shift`.
 
-**Status: release 2.0 with the mends is not signed off.** In r31-mends
-`vpu-900` ended SIGNOFF FAIL on gatesim, as release 1.0, and on clocks: the
-port skew of `clk` is 88.4 ps at SS in func against 5% of 1.111 ns (55.6
-ps). Setup +13.6 ps at SS and hold +10.1 ps at FF passed, with 9.83% SLVT
-after the swap steps. `vpu-900-shift` failed the same gatesim item and clocks, and its power and ir could not run, since they take the activity of the failing `test=shift`; the grade's own floorplan check fails the utilization budget (54.71% against 54% +- 0.5). The last signed-off release 2.0 stays the
-layout of r25-release20 and r26-release20 (commit `1769bca`), which has
-the faults that the mends remove.
+**Status: release 2.0 is signed off by sign-off's verdicts: SIGNOFF PASS
+for `vpu-900` and `vpu-900-shift` in r33-reset-hold** (`make signoff` of
+`3086bc3`, with `--record`): setup +19.1 ps at SS in func and capture
+(+165.7 ps in shift), hold +5.5 ps at FF (`tile_data[35]` into the tile
+ingress), port skew of `clk` 18.7 ps at SS against 55.6 ps, static drop
+1.72% / 1.78% (softmax) and 1.20% / 1.41% (shift), 45.90 and 37.00 mW, the L
+at 54.49% within the grade's budget of 54% +- 0.5. Its own checks passed (latency and loops, shares with 5.26% SLVT, the floorplan check and comparison, the reset runs, the shift simulation through the 16 chains with 0 misses, the shift switching with a peak ratio of 2.82, the clock report), and so did the checks of its hand-off views. `signoff run
+--release` was not run on this layout. The layouts of r25-release20 and
+r26-release20 (commit `1769bca`) are superseded.
 
-![Routed layout of release 2.0 (run r31-mends): release 1.0's L-shaped die, SRAMs and pins, the standard cells placed and routed at 900 MHz](runs/r31-release20.png)
+![Routed layout of release 2.0 (run r33-reset-hold): release 1.0's L-shaped die, SRAMs and pins, the standard cells placed and routed at 900 MHz](runs/r33-release20.png)
 
 ## Release 1.0
 
@@ -84,18 +88,18 @@ Release 1.0 is the unit at 800 MHz, built by `make` in `build/vpu`; its
 configurations are `vpu` (softmax workload) and `vpu-shift` (shift
 workload).
 
-**Status: release 1.0 with the mends is not signed off.** In r31-mends
-(`make signoff` of `6a39ad0`) `vpu` ended SIGNOFF FAIL on gatesim alone:
-the bench's `test=shift` on the final netlist counts two result words
-beyond those expected, in the two core cycles between the end of test mode
-and the core reset (Closed and open). Every other check of `vpu` passed:
-setup +49.1 ps at SS, hold +10.1 ps at FF, static drop 1.54% / 1.60%,
-40.56 mW, drc, lvs, equivalence and the goals in release 1.0's slot (die
-237.870 x 160.110 um). `vpu-shift` failed the same gatesim item, and its power and ir could not run, since they take the activity of the failing `test=shift`; release 1.0's own checks passed but the shift switching, which has no shift power to scale to. The last signed-off release 1.0 stays the
-layout of r13-closure and r14-release (commit `7802e1c`, signed off again
-in r29-release12), which has the faults that the mends remove.
+**Status: release 1.0 is signed off by sign-off's verdicts: SIGNOFF PASS
+for `vpu` and `vpu-shift` in r33-reset-hold** (`make signoff` of
+`3086bc3`, with `--record`): setup +30.8 ps at SS in func and capture
+(+38.9 ps in shift), hold +11.4 ps at FF, port skew of `clk` 24.8 ps at SS
+against 62.5 ps, static drop 1.53% / 1.59% (softmax) and 0.82% / 0.79% (shift),
+40.50 and 20.73 mW, the L at 54.17%, drc, lvs, equivalence, gate
+simulation from four start states and the goals in release 1.0's slot (die
+237.870 x 160.110 um). Its own checks passed (latency and loops, shares, the floorplan check, the reset runs, the shift simulation through the 16 chains with 0 misses, the shift switching with a peak ratio of 2.81), and so did the checks of its hand-off views (LEF pins, scan chain definition, top-level harness). `signoff run --release` was not run on this
+layout. The layout of r13-closure and r14-release (commit `7802e1c`) is
+superseded.
 
-![Routed layout of release 1.0 (run r31-mends): the L-shaped die, the ten SRAMs and the standard cells](runs/r31-release10.png)
+![Routed layout of release 1.0 (run r33-reset-hold): the L-shaped die, the ten SRAMs and the standard cells](runs/r33-release10.png)
 
 ## Release 1.1
 
@@ -120,44 +124,45 @@ longer build it. The patches in `eco/` still make the sources that release
 
 | Release | Commit | Runs | Status |
 |---|---|---|---|
-| 1.2 | `6a39ad0` (sources and layout; `8c35f2d` adds its rows to `runs/signoff.csv`) | r31-mends (`make signoff` of `6a39ad0`), r32-release12 (`signoff run --release` of `c09174f`); earlier layouts r29-release12, r30-release12, r28-respin-layout, r27-respin-numbers | signed off: SIGNOFF PASS `vpu-12` and `vpu-12-shift` in r31-mends and with the release bars in r32-release12 (`c09174f`) |
-| 2.0 | `1769bca` signed off; `6a39ad0` with the mends | r31-mends; r25-release20, r26-release20, r22-grade-signoff, r21-grade-numbers | signed off at `1769bca` (SIGNOFF PASS with the release bars in r26-release20); with the mends SIGNOFF FAIL `vpu-900` (gatesim, port skew) |
-| 1.0 | `7802e1c` signed off; `6a39ad0` with the mends | r31-mends; r13-closure, r14-release | signed off at `7802e1c` (SIGNOFF PASS with the release bars in r14-release); with the mends SIGNOFF FAIL `vpu` (gatesim) |
+| 1.2 | `3086bc3` (sources and layout; `9b5f940` adds its rows to `runs/signoff.csv`) | r33-reset-hold (`make signoff` of `3086bc3`); earlier layouts r31-mends, r32-release12, r29-release12, r30-release12, r28-respin-layout, r27-respin-numbers | signed off: SIGNOFF PASS `vpu-12` and `vpu-12-shift` in r33-reset-hold; release bars not run on this layout |
+| 2.0 | `3086bc3` (the same) | r33-reset-hold; earlier layouts r31-mends, r25-release20, r26-release20, r22-grade-signoff, r21-grade-numbers | signed off: SIGNOFF PASS `vpu-900` and `vpu-900-shift` in r33-reset-hold; release bars not run on this layout |
+| 1.0 | `3086bc3` (the same) | r33-reset-hold; earlier layouts r31-mends, r13-closure, r14-release | signed off: SIGNOFF PASS `vpu` and `vpu-shift` in r33-reset-hold; release bars not run on this layout |
 | 1.1 | `f350900` (the ECO's scripts and configurations; its last sign-off r29-release12 of `9b32de6`) | r29-release12, r25-release20, r20-own-shift-power, r19-eco1-apart, r18-release11-cause, r17-eco1-cause, r16-release11 | not signed off: equiv open (82 of 6,742 registers undecided, cause found, five attempts); replaced by release 1.2 |
 
 ## Targets and results
 
-### The layouts with the mends (r31-mends)
+### The layouts of r33-reset-hold
 
-Figures come from run r31-mends, `make signoff THREADS=8 SIGNOFF_JOBS=4
-SIGNOFF_ARGS=--record` of commit `6a39ad0` (`runs/r31-mends.rst`), from
-sign-off's reports of each configuration and from each release's own
-checks. The rows of `runs/signoff.csv` are those of `vpu-12` and
-`vpu-12-shift` from this run; the other configurations' rows stay those of
-the signed-off layouts below, since their r31 runs failed.
+Figures come from run r33-reset-hold, `make signoff THREADS=8
+SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record RUN_NAME=r33-reset-hold` of commit
+`3086bc3` (`runs/r33-reset-hold.rst`), from sign-off's reports of each
+configuration and from each release's own checks; the capture row is the
+flow's own timing after the post-route ECO. The rows of all six
+configurations in `runs/signoff.csv` are this run's.
 
 | Target | Specification | Release 1.0 | Release 2.0 | Release 1.2 |
 |---|---|---|---|---|
-| Verdict, softmax workload | SIGNOFF PASS | FAIL `vpu`: gatesim (`test=shift` on the final netlist) | FAIL `vpu-900`: gatesim (the same), clocks (port skew of `clk`) | PASS `vpu-12` |
-| Verdict, shift workload | SIGNOFF PASS | FAIL `vpu-shift`: gatesim, and power and ir, which could not run | FAIL `vpu-900-shift`: gatesim, clocks, and power and ir, which could not run | PASS `vpu-12-shift` |
-| Setup at SS, func / shift / capture | slack >= 0 | +49.1 / +55.7 / +49.1 ps | +13.6 / +123.5 / +13.6 ps | +43.9 / +68.9 / +43.9 ps |
-| Hold at FF (every mode) and SS | slack >= 0 | +10.1 ps at FF, +32.7 ps at SS | +10.1 ps at FF, +29.9 ps at SS | +7.8 ps at FF, +29.2 ps at SS |
-| Hold between `clk` and `ring_clk` in capture (flow's timing after the ECO, at FF) | slack >= 0 | `clk` to `ring_clk` 43 paths, worst +130.8 ps; `ring_clk` to `clk` 81 paths, worst +2,387.7 ps | 43 paths, +159.4 ps; 81 paths, +2,070.9 ps | 44 paths, +155.1 ps; 82 paths, +2,365.6 ps |
-| Port skew of `clk` at SS in func | 5% of the period | 26.8 ps (limit 62.5) | **88.4 ps (limit 55.6), 68 of 356 port registers over**; 85.0 ps in capture, 65.0 ps at TT | 18.8 ps (limit 62.5) |
-| Static IR drop, softmax workload, VDD / VSS | 2.4% at 1.0 x | 1.54% / 1.60% | 1.73% / 1.82% | 1.52% / 1.59% |
-| Static IR drop, shift workload, VDD / VSS | 2.4% | not measured: the shift workload's run (`test=shift` on the final netlist) fails | not measured: the shift workload's run (`test=shift` on the final netlist) fails | 0.80% / 0.78% |
-| Power at TT, softmax / shift window | | 40.56 / - mW | 45.89 / - mW | 40.34 / 20.67 mW |
-| Cells (sign-off's count, buffers and ties aside) | about 50,000 | 52,468 (52,578 synthesized) | 52,468 | 53,602 |
+| Verdict, softmax workload | SIGNOFF PASS | PASS `vpu` | PASS `vpu-900` | PASS `vpu-12` |
+| Verdict, shift workload | SIGNOFF PASS | PASS `vpu-shift` | PASS `vpu-900-shift` | PASS `vpu-12-shift` |
+| Setup at SS, func / shift / capture | slack >= 0 | +30.8 / +38.9 / +30.8 ps | +19.1 / +165.7 / +19.1 ps | +58.6 / +53.6 / +58.6 ps |
+| Hold at FF (every mode) and SS | slack >= 0 | +11.4 ps at FF, +33.3 ps at SS | +5.5 ps at FF, +26.7 ps at SS | +11.9 ps at FF, +32.9 ps at SS |
+| Hold between `clk` and `ring_clk` in capture (flow's timing after the ECO, at FF) | slack >= 0 | `clk` to `ring_clk` 43 paths, worst +175.7 ps; `ring_clk` to `clk` 80 paths, worst +2,350.4 ps | 43 paths, +164.1 ps; 80 paths, +2,080.4 ps | 43 paths, +177.3 ps; 81 paths, +2,330.0 ps |
+| Port skew of `clk` at SS in func | 5% of the period | 24.8 ps (limit 62.5) | 18.7 ps (limit 55.6) | 25.6 ps (limit 62.5) |
+| Static IR drop, softmax workload, VDD / VSS | 2.4% at 1.0 x | 1.53% / 1.59% | 1.72% / 1.78% | 1.53% / 1.57% |
+| Static IR drop, shift workload, VDD / VSS | 2.4% | 0.82% / 0.79% | 1.20% / 1.41% | 0.53% / 0.78% |
+| Power at TT, softmax / shift window | | 40.50 / 20.73 mW | 45.90 / 37.00 mW | 40.35 / 20.70 mW |
+| Cells (sign-off's count, buffers and ties aside) | about 50,000 | 52,748 (52,870 synthesized) | 52,748 | 53,769 (53,791 in the joined synthesis) |
 | Outline | release 1.0's slot, die 37,950 to 38,650 um2 | 237.870 x 160.110 um (38,085 um2) | the same | the same |
-| Utilization of the L | 54% | 53.98% | **54.71%, over the grade's 54% +- 0.5** (8,007 um2 of cells, 231 um2 over release 1.0) | 54.22% with the 35.5 um2 of spares, 54.11% without |
-| Coverage lines / branches; mutants all / control | 90%, 90%; 85%, 70% | 98.03% / 98.23%; 30 of 30, 19 of 20 | the same | 98.05% / 98.26%; 30 of 30, 20 of 20 |
-| DRC, LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | pass |
+| Utilization of the L | 54% (+- 0.5 after the final stage) | 54.17% | 54.49% | 54.27% with the 35.5 um2 of spares, 54.16% without |
+| Coverage lines / branches; mutants all / control | 90%, 90%; 85%, 70% | 98.04% / 98.24%; 30 of 30, 19 of 20 | the same | 98.06% / 98.27%; 30 of 30, 20 of 20 |
+| DRC, LVS, routing, equivalence, RTL match, crossings, gate simulation | pass | pass | pass | pass |
+| Own checks | pass | pass (shift switching peak ratio 2.81; SLVT 0%) | pass (peak ratio 2.82; SLVT 5.26%) | pass (peak ratio 2.88; SLVT 0%; spares within 19.69 um) |
 
-### The signed-off layouts before the mends
+### The signed-off layouts before the mends (superseded)
 
-These layouts are the last ones that sign-off passed; they have the faults
-that the mends remove (ring node, assertions in test mode, hold cut in
-capture). Figures come from run r25-release20, a clean `make signoff THREADS=10
+These layouts were signed off before the mends; r33-reset-hold's replace
+them, and they have the faults that the mends remove (ring node,
+assertions in test mode, hold cut in capture, ports after test mode). Figures come from run r25-release20, a clean `make signoff THREADS=10
 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--record` of commit `3de7e93`: the three
 releases' databases built, the six sign-off configurations (`vpu`,
 `vpu-shift`, `vpu-eco1`, `vpu-eco1-shift`, `vpu-900`, `vpu-900-shift`), the
@@ -172,8 +177,8 @@ layout picture equal those of r22-grade-signoff. Records
 are in `runs/r25-release20.rst`, `runs/r26-release20.rst`,
 `runs/r22-grade-signoff.rst`,
 `runs/r21-grade-numbers.rst`, `runs/r20-own-shift-power.rst`,
-`runs/r16-release11.rst` and `runs/r14-release.rst`, and sign-off's
-figures of all six configurations in `runs/signoff.csv`.
+`runs/r16-release11.rst` and `runs/r14-release.rst`; their rows of
+`runs/signoff.csv` were replaced by r33-reset-hold's.
 
 Release 1.2's column comes from r29-release12, the clean `make signoff`
 of commit `9b32de6`, with its own checks and view checks; r28-respin-layout
@@ -210,6 +215,18 @@ has the figures of the layouts before it.
 
 ## Closed and open
 
+Closed in r33-reset-hold (`make signoff` of `3086bc3`): releases 1.0, 2.0
+and 1.2 are laid out with the mends and pass sign-off, each in both
+configurations. Both internal resets rise as test mode ends and hold the
+core, the ring node and the port gates until the pins' resets, so that the
+bench's `test=shift` on each final netlist takes no result word between
+test mode and the reset (gatesim from four start states; two tests that
+fail on the synchronizer before the mend). The quarter multiplexers hang on
+one `clk` net with one delay for them, and the core reset synchronizer is
+delayed to the quarters: release 2.0's port skew of `clk` is 18.7 ps
+against 55.6 ps, and its L 54.49% within its budget. The shift workload's
+power and static drop are measured in all three releases again.
+
 Closed in r31-mends (`make signoff` of `6a39ad0`): the ring node drops a
 frame that is under way when a ring reset ends, or whose byte 0 is sampled
 while the reset acts (two new ring unit tests, both failing on the ring
@@ -224,43 +241,32 @@ simulation captures in the same order. Release 1.2 is laid out anew with the men
 Arithmetic and Clocking documents' two false statements and eight open
 points are settled (documents only).
 
-Open after r31-mends, each with its figure and cause:
+Open after r33-reset-hold, each with its figure and cause:
 
-- **Releases 1.0 and 2.0 with the mends are not signed off.** Sign-off's
-  gatesim runs the bench's `test=shift` on the final netlist, and from all
-  four start states (three random, all ones) it counts two result words
-  beyond the 112 expected, in the two core cycles after `test_mode` falls
-  and before the core reset acts; on the synthesized netlist, which has no
-  scan chains, the test passes. Cause, from the run's logs and by reading
-  the RTL, not proved: scan shift leaves the result egress in a scanned
-  state; once `test_mode` is low, `res_valid` is `out_valid` and not
-  `rst`, and `rst` follows `rst_n` only through the reset synchronizer, a
-  few cycles after `rst_n` falls; with these layouts' chain order
-  `out_valid` is 1 then, and the words carry the SRAMs' start contents.
-  Release 1.2's netlist, with another chain order, passes, as the layouts
-  before the mends did. The design does not keep the ports quiet between
-  test mode and the resets after it, which the bench expects. A mend needs
-  state that survives scan shift (every flop is scanned) or a path from
-  `rst_n` or `test_mode` that does not wait for the synchronizer, and a new
-  layout; it was not started. The layouts signed off before the mends stay
-  the last signed-off releases 1.0 and 2.0.
-- Release 2.0's port skew of `clk` is 88.4 ps at SS in func (limit 55.6 ps,
-  5% of 1.111 ns; 68 of 356 port registers over; the earliest is
-  `u_clock_ctrl.u_core_reset_sync.stage4` at 335 ps against a mean of 423
-  ps), 85.0 ps in capture and 65.0 ps at TT; releases 1.0 and 1.2 have
-  26.8 and 18.8 ps on the same floorplan. The cause was not analysed.
-- Release 2.0's L is 54.71% full in r31 (8,007 um2 of cells), over the
-  grade's budget of 54% +- 0.5 (about 93 um2 over release 1.0; it is 231
-  um2 over): the ECO added 1,444 hold cells, against 932 in release 1.0's
-  trial 3 and none in its final layout. The cause was not analysed.
-- The shift workload's power and IR drop of releases 1.0 and 2.0 were not
-  measured in r31: sign-off takes their activity from `test=shift` on the
-  final netlist, which fails, and their own checks' shift switching had no
-  shift power to scale to.
-- `signoff run --release` ran on release 1.2's r31 layout only (r32-release12, PASS); releases 1.0 and 2.0 failed sign-off before it.
+- `signoff run --release` (the release bars) was not run on r33's layouts;
+  the last release-bar runs were r32-release12 (release 1.2, r31's layout),
+  r26-release20 (release 2.0) and r14-release (release 1.0), all on layouts
+  that r33 supersedes.
+- After a test-mode session with no capture, `ring_clk` has had no edge in
+  test mode, so `ring_rst` rises on its first edge after test mode and the
+  ring node takes that one edge from the shifted state (Clocking, Resets);
+  the bench and `tests/shift_mode` always capture, so no test covers it.
+- The post-route ECO's hold margin is now 5 ps in every release, and
+  release 2.0's sign-off hold is +5.5 ps at FF on an input port
+  (`tile_data[35]`), under the 4 to 6 ps by which a top's flat timing can
+  read a block's hold worse. At a 10 ps margin the ECO took release 1.0's L
+  over its budget (trial 3 of r33-reset-hold).
+- The ECO's hold repair adds many more buffers than endpoints under its
+  margin: 831 buffers for 23 endpoints in trial 3, 1,137 cells in release
+  2.0's layout. The cause was not analysed; the repair times both corners
+  in one session, where a generated clock's latency can mix the corners.
+- The tree builder put the quarter multiplexers on two or three `clk` nets
+  in every r33 layout; the tree stage moves them onto quarter 0's net after
+  the tree is built. The core reset synchronizer's target is the median of
+  a sample, the 48 registers nearest the root of each quarter's tree.
 - Release 2.0's post-route ECO may take setup down to the grade's routed
-  target of 5 ps (in r31 the flow read +8.3 ps after it, and sign-off
-  +13.6 ps); releases 1.0 and 1.2 keep the 2 ps allowance below 50 ps.
+  target of 5 ps (in r33 the flow read +9.6 ps after it, and sign-off +19.1
+  ps); releases 1.0 and 1.2 allow 2 ps of loss below 25 ps.
 - The test of the top in shift (`tests/shift_mode`): under its stimulus the
   crossbar's and row accumulator's checks before the mend never fired; it
   tells them apart only by reading the units' reset-cycle counters, which
@@ -272,15 +278,15 @@ Open after r31-mends, each with its figure and cause:
   protocol. The shift simulation evaluates the capture without delays, `clk`
   first, then `ring_clk` on the state that `clk` left.
 - The outline is release 1.0's slot for every netlist. The mended netlist
-  alone would take a core of 232.848 x 155.250 um at 54%; in the slot
-  release 1.0's final L is 53.98% full.
+  of r31 alone would take a core of 232.848 x 155.250 um at 54%; in the
+  slot release 1.0's final L is 54.17% full (r33).
 - The project's grid check (`grid M5 widths` in the floorplan check) covers
   the M5 rule that sign-off's drc found; other layers' width rules are
   left to sign-off's drc, which ran on 82 of the die's 408 windows.
 - The Integration document's figures of release 1.0 (insertion delay, shift
   switching, hand-off views) are those of r13-closure's layout, release
   2.0's of r25-release20 and release 1.2's of r29-release12; they were not
-  measured again on r31's layouts.
+  measured again on r33's layouts.
 
 Closed in release 1.2 (r29-release12, a clean `make signoff` of `9b32de6`
 that ended with status 0, and with the release bars in r30-release12): release 1.1's function synthesized bottom-up and
@@ -513,7 +519,7 @@ ASAP7 platform, Verilator, Yosys, KLayout's Python module and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, synthesis, the flow through placement with the scan chains, the flow's own checks (among them the hold checks between `clk` and `ring_clk` in capture), equivalence of the placed netlist with the RTL, sign-off's early run on the placed DEF, and the floorplan and scan check; release 2.0's two configurations read, and its floorplan comparison failing on a moved SRAM and a moved pin of release 1.0's placed layout; release 1.2's two configurations read, its bottom-up synthesis, the lane comparison against the variant and its failing on a resized lane cell; beside them, sign-off's lock, design and bench checks of release 1.2's patched copy of the sources, with release 1.2's configuration |
-| `make unit` | the unit testbenches (datapath against the model, ring and clock control, the top in scan shift with the lane pipeline busy and the assertions on, SRAM models, quarter balance) |
+| `make unit` | the unit testbenches (datapath against the model, ring and clock control, the top in scan shift with the lane pipeline busy and the assertions on, then its resets and quiet ports after test mode, SRAM models, quarter balance) |
 | `make gds` | release 1.0's whole flow to GDS: synthesis, floorplan, placement, clock trees, routing (stopped if global routing leaves overflow), the post-route repair stage, the final report |
 | `make eco` | the post-route repair stage alone, with its report in `build/vpu/eco` |
 | `make eco1-src` | release 1.1's patched copy of the sources in `build/eco1/src`, which release 1.2 lays out |
