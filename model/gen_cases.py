@@ -625,7 +625,36 @@ def eltwise():
                            param_base=100, dst=2 + fmt, dst_base=40))
         segment.drain(fmt, 32, 16)
     run.play(segment)
-    run.play(cancelling_segment(run))
+    segment = cancelling_segment(run)
+    sticky_boundary(segment, rng)
+    run.play(segment)
+
+
+def sticky_boundary(segment, rng):
+    """FP16 sums whose rounding turns on the top bit of the addend's sticky field.
+
+    The lane shifts the smaller addend right by the exponent difference s and
+    keeps six bits below its significand; significand bits s - 7 and below fold
+    into the sticky bit. Each scalar lies s = 7 to 12 binades below 1, with its
+    lowest set bit at s - 7, the top of the sticky field, and its upper bits
+    chosen so that, with the row's values, sums land exactly halfway between
+    two FP16 values but for that bit, which decides the rounding. The row holds
+    values near 1 of both signs in every lane (1 + k/8 for k from 1 to 7, 1,
+    and odd 11-bit significands), so that every lane adds and subtracts every
+    scalar.
+    """
+    values = []
+    for group in (lambda lane: 9 + lane % 7, lambda lane: 8, lambda lane: 65 + 2 * lane):
+        for sign in (1, -1):
+            values += [sign * group(lane) for lane in range(8)]
+    segment.load_pair(0, 64, pack(values, 8))
+    segment.load_params(0, 64, [bf16(-3), bf16(-3), bf16(-6, 8)], rng)
+    scalars = (fp16(-7, 0x0C1), fp16(-8, 0x182), fp16(-9, 0x304), fp16(-10, 0x208),
+               fp16(-11, 0x010), fp16(-12, 0x020))
+    for k, scalar in enumerate(scalars):
+        segment.op(compute(vm.OP_ELTWISE, 48, fmt=1, src=0, src_base=64, group=4, param_base=64,
+                           dst=2, dst_base=64 + 6 * k, func=0, imm=scalar))
+    segment.drain(0, 64, 6 * len(scalars))
 
 
 def cancelling_segment(run):
