@@ -215,6 +215,16 @@ has the figures of the layouts before it.
 
 ## Closed and open
 
+Closed after r33-reset-hold, in the bench's cases alone (no RTL change):
+the eltwise run's last segment adds FP16 sums that sit on a rounding tie
+but for the top bit of the lane's sticky field (significand bit s - 7 of
+the smaller addend, with scalars s = 7 to 12 binades below values near 1
+of both signs, in every lane; `sticky_boundary` in `model/gen_cases.py`).
+With that bit left out of the sticky bit, `test=eltwise` misses 12 result
+words, in all eight lanes; the RTL passes sign-off's bench, coverage and
+mutant checks (`make bench`). The layouts, their gate simulations and every
+figure below are r33-reset-hold's, from the cases before this one.
+
 Closed in r33-reset-hold (`make signoff` of `3086bc3`): releases 1.0, 2.0
 and 1.2 are laid out with the mends and pass sign-off, each in both
 configurations. Both internal resets rise as test mode ends and hold the
