@@ -282,6 +282,12 @@ Open after r33-reset-hold, each with its figure and cause:
   tells them apart only by reading the units' reset-cycle counters, which
   must be 0 in test mode. `scan_in` does not reach the state in RTL
   simulation, which has no scan muxes, and it runs one seed.
+- The case for the top bit of the lane's sticky field is FP16 alone. By
+  reasoning on the lane's alignment, BF16 operands (8-bit significands)
+  never put an element-wise sum on such a tie, so no BF16 element-wise
+  result shows a fault there; a BF16 softmax, whose subtraction rounds to
+  F19 before the exponent, was not examined, and the new case has not run
+  in gate simulation.
 - Capture timing relies on the tester keeping the protocol's gap: `ring_clk`
   rising two `clk` periods or more after the last `clk` rise. The hold check
   from `clk` to `ring_clk` is timed on the common edge, stricter than the
